@@ -1,0 +1,329 @@
+Eidsvoll-SME specification
+==========================
+
+Eidsvoll-SME is one slice of a SmartNIC's 100 GbE intrusion-prevention engine.
+The NIC carries eight slices, one per port. A slice takes one port's packets on
+a 64-bit AXI4-Stream at 1.5625 GHz, walks a decision tree over a key taken from
+each header, matches the payload against signature positions in four matcher
+partitions, and returns one 32-bit verdict per packet. It is built in ASAP7 as
+a top level (``sme_slice``) and one hardened partition (``sme_partition``)
+placed four times.
+
+What the ports and registers do is given in the interface note
+(``doc/interface.rst``). This document is the plan: the pipeline, the
+floorplan, the clocking, the scan and power structure, and the budgets, with
+their derivations.
+
+Levels and sizes
+----------------
+
+============ =============== =========== ============================ ========
+Level        Module          Instances   SRAMs                        Cells
+                                                                      (plan)
+============ =============== =========== ============================ ========
+top          ``sme_slice``   1           4 x 128x64 regfile, 2048x39, 30,000
+                                         256x256                      own
+partition    ``sme_partition`` ``u_part0`` 12 x 64x256 (3 per group)  60,000
+                             to ``u_part3``                           each
+============ =============== =========== ============================ ========
+
+``N_GROUPS`` (matcher groups per partition) is 4, which gives the stated 54
+SRAMs. The measured cell counts of the first synthesis are in the section
+Measured size.
+
+Clocks and modes
+----------------
+
+============== ========== ================================ ======= =======
+Clock          Port       Waveform                         Setup   Hold
+                                                           uncert. uncert.
+============== ========== ================================ ======= =======
+``core_clk``   core_clk   0.64 ns                          20 ps   8 ps
+``fabric_clk`` fabric_clk 1.0 ns, asynchronous to core     30 ps   8 ps
+``shift_clk0`` shift_clk0 5 ns, rising at 0                30 ps   8 ps
+``shift_clk1`` shift_clk1 5 ns, rising at 1.25 ns          30 ps   8 ps
+``shift_clk2`` shift_clk2 5 ns, rising at 2.5 ns           30 ps   8 ps
+``shift_clk3`` shift_clk3 5 ns, rising at 3.75 ns          30 ps   8 ps
+============== ========== ================================ ======= =======
+
+The timing corners are SS (0.63 V, 100 C) for setup and FF for hold, with 5%
+derates on cells and nets, early and late, and 10% on the SRAMs, whose views
+are typical only.
+
+=========== ============= =========== ==========================================
+Mode        ``test_mode`` ``scan_en`` Clocks
+=========== ============= =========== ==========================================
+``func``    0             0           ``core_clk``, ``fabric_clk``
+``shift``   1             1           ``shift_clk0`` .. ``shift_clk3``
+=========== ============= =========== ==========================================
+
+Phase groups
+~~~~~~~~~~~~
+
+Each level splits its flip-flops into four near-equal phase groups. Group n is
+clocked through its own clock mux (``sme_clock_mux``), which passes
+``core_clk`` when ``test_mode`` is 0 and ``shift_clkn`` when it is 1. In the
+RTL every core-domain module receives the four mux outputs as ``clk[3:0]``,
+which are one clock in functional mode. Bit i of a wide register is clocked by
+``clk[i % 4]``, so each phase group is spread over the whole area of a level and
+each stagger window's current over the whole grid. Narrow control registers
+are given to phases module by module, to keep the four groups within 5% of
+each other. The fabric-domain flops form part of phase group 3 at the top, with
+a mux of their own that passes ``fabric_clk`` or ``shift_clk3``.
+
+Clock gates (``sme_clock_gate``, the kit's ICG) sit on every SRAM clock,
+enabled by an access and held closed in test mode, and on the configuration
+banks, enabled by their write strobes and held open in test mode so that the
+banks shift.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``fabric_rst_n`` are synchronised at the top by
+``sme_reset_sync`` (two non-scan flops with asynchronous clear, inactive in test
+mode). ASAP7's scan flops have no asynchronous reset, so every other flop has a
+synchronous reset or none. The synchronised core reset is registered once more
+at the top and once per hop as it travels east: partition k sees it k + 2
+cycles after the synchroniser. Each partition returns ``done_west``, which is
+high when it and every partition east of it are out of reset, registered once
+per hop. The ingress takes no beat until partition 0's ``done_west`` is seen.
+
+Configuration contents (key offsets, tables, start, loop and final vectors)
+have no reset, like the SRAMs.
+
+The minimum lengths of the interface note follow from these delays. For the
+core reset: the synchroniser's release takes up to 3 cycles, partition 3 sees
+the reset 5 cycles after the synchroniser, and one cycle of reset clears every
+synchronous flop there; so 9 core cycles would do, and we state 16. The fabric
+half must see the core reset (3 fabric cycles of synchroniser and one cycle to
+act), so at least 6 fabric cycles. For the fabric reset: the fabric
+synchroniser and one cycle (4 fabric cycles, stated 6), and the core half must
+see it and finish an access in flight (3 core cycles of synchroniser and up to
+5 for a partition access), so at least 10 core cycles.
+
+Data flow at the top
+--------------------
+
+The top's logic stands in a west column beside the four partitions.
+
+Ingress
+~~~~~~~
+
+``sme_ingress`` takes beats into a two-entry skid buffer, so that
+``s_axis_tready`` is a register and never depends on this cycle's ``tuser``. The
+head beat of the skid buffer is routed by its packet's partition
+(``tuser[7:6]`` of the first beat, held for the packet). It stops taking beats
+(``s_axis_tready`` low one cycle later) when the head beat's packet buffer is
+full, when the first beat's start-record queue, end-record queue or the header
+queue is full, or when the first beat's partition is paused.
+
+At the first beat a start record (flow, context, 15-bit sequence number) is
+queued for the partition. At ``tlast`` an end record (the last word's buffer
+pointer and the number of valid bytes in it, 1 to 8) is queued. Every beat is
+written into the partition's packet buffer, a 128-word ``fakeregfile_128x64``
+(``sme_ram_128x64``). Record queues hold 8 entries each.
+
+Key extraction
+~~~~~~~~~~~~~~
+
+``sme_key_extract`` watches the beats as they are accepted. For beat b (0 to 7)
+of a packet and each key byte i whose offset has bits 5:3 equal to b, it takes
+byte ``KEY_OFFSET[i][2:0]`` of the beat if that byte's ``tkeep`` bit is set. The
+key is cleared at each first beat, so missing bytes read as zero. At the eighth
+beat, or at ``tlast`` if sooner, the key and the partition go into a four-entry
+header queue. A first beat is taken only while the header queue has room for
+its header.
+
+Tree walk
+~~~~~~~~~
+
+``sme_tree`` reads the node table (``fakeram7_2048x39`` in ``sme_ram_2048x39``).
+The loop from the node data to the next address holds the macro's 218 ps
+access, 10% derate on it, and 73 to 158 um of wire between its ``rd_out`` and
+``addr_in`` pins, so each level takes two cycles: one in which the SRAM reads
+and its data is registered, one in which the test is computed and the next
+address is presented. Two walks are interleaved, one using the SRAM in even
+cycles and one in odd cycles. Every walk takes exactly eight levels (16
+cycles): once a leaf is read, the remaining levels read nothing and keep the
+leaf. Walks therefore finish in the order they start, one header every 8
+cycles, and each result goes into its partition's leaf queue (8 entries).
+Software accesses to the node table use cycles in which neither walk reads.
+
+Feeders
+~~~~~~~
+
+Each partition has a feeder (``sme_feeder``) that cuts through. It starts a
+packet from its start record as soon as the first word is in the buffer and
+sends the packet two bytes a cycle on that partition's slot of the eastward
+slot bus. A packet always starts in lane 0. A slot carries:
+
+=========== ===== ==============================================================
+Field       Bits  Meaning
+=========== ===== ==============================================================
+valid       1     the slot carries a byte pair
+first       1     first pair of a packet
+last        1     last pair of a packet
+lane1       1     byte 1 is present (byte 0 always is)
+data        16    byte 0 in bits 7:0, byte 1 in bits 15:8
+flow        6     the packet's flow
+=========== ===== ==============================================================
+
+The feeder sends the pairs of a word once the next word is in the buffer or
+the end record has arrived, so that it knows whether the word is the last. It
+holds the packet's last pair until the packet's rule vector is in its rule
+register. Two more rules space the packets, so that the partition never stalls:
+
+- a packet's first pair leaves at least 4 cycles after the previous packet's
+  first pair (the flow-state SRAM serves one read and one write per packet);
+- with ``PAUSE[k]`` set no new packet is started.
+
+Rule table and rule registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule table (``fakeram7_256x256`` in ``sme_ram_256x256``) has one port. Each
+cycle it serves one of the four feeders, in turn, or else a software access.
+Each partition has one rule register of 256 bits with the packet's context,
+sequence number and the launch time of its last pair. A feeder requests the
+read for its current packet once the packet's leaf index is known and the rule
+register is free. The register is free once the previous packet's hits have
+been ANDed with it. This one rule is the partition's hit credit: at most one
+packet per partition is between its rule load and its AND, so the hit capture
+register is always free when hits arrive, and a packet's hits are never judged
+by another packet's rule vector.
+
+Verdict
+~~~~~~~
+
+``sme_verdict`` captures each partition's hit vector straight from the
+westward hit bus into a capture register, before any select. Per partition,
+the next cycle ANDs it with the rule register (which is then free) and the
+cycle after encodes the lowest set bit into match and rule. A round-robin
+arbiter moves one encoded verdict a cycle into a two-entry output queue, whose
+head is the ``verdict_*`` register. Each per-partition stage holds when the
+next is full, so ``verdict_ready`` low backs up to the feeders and, through the
+packet buffers, to ``s_axis_tready``.
+
+``LAT_MAX`` is kept here: each verdict's latency is the cycle it enters the
+output register minus the cycle its last pair entered the partition (one after
+its launch from the feeder).
+
+Configuration
+~~~~~~~~~~~~~
+
+The AHB-Lite slave (``sme_ahb``) runs on ``fabric_clk``. It takes the address
+phase and the write data into held registers (no reset), then toggles a request
+bit to the core domain. The core half (``sme_core_regs``) synchronises the
+toggle, performs the access and returns read data and an error bit in held
+registers with an acknowledge toggle, which the fabric half synchronises and
+answers with OKAY or ERROR. Each half sees the other domain's reset through a
+synchroniser and returns to idle while it lasts. The fabric half answers ERROR
+while it sees the core domain not ready.
+
+The core half serves the top's registers, the key offsets and the two top
+tables itself. Partition accesses go east on the configuration request bus
+(request pulse, write, offset bits 15:2, write data, and one select bit per
+partition in slots) and return on a response bus (acknowledge pulse and read
+data) that each partition ORs into from the east. The core half checks
+``STATUS`` before it forwards a write or a partition access, and answers ERROR
+without an access where the interface note says so. A wide entry is written by
+read-modify-write, so one 32-bit write changes only its word.
+
+Data flow in a partition
+------------------------
+
+West to east, a partition receives four feeder slots and passes three on,
+taking slot 0 and shifting the others down. Westward, it drives four hit slots,
+its own in slot 0 and the three from the east in slots 1 to 3. These
+feedthroughs, the configuration request (broadcast, with slotted selects), the
+pause bits (slotted) and the OR'ed response cross the partition as plain
+wires, buffered in the layout. Every signal that crosses a partition edge
+leaves a register in its source level and ends at a register in its
+destination level.
+
+Pipeline
+~~~~~~~~
+
+======= ================================================================
+Stage   Work, per byte pair
+======= ================================================================
+P0      own slot registered at the west edge
+P1      character decode: the 256-entry class table, with two read ports,
+        gives two 6-bit class IDs, registered; they address every mask SRAM
+P2      mask SRAM read in every group, both lanes (1,024 bits a lane)
+P3      mask registers
+P4      state update and hit accumulation
+P5      at packet end, OR of the groups' hits into the hit register, which
+        is presented westward with a one-cycle valid
+======= ================================================================
+
+Each group (``sme_group``) keeps 256 positions with configuration bits start,
+loop and final, and applies in P4 lane 0 and then lane 1 in one cycle (lane 1
+is skipped when its byte is absent):
+
+``S'[p] = M[p] & (S[p-1] | start[p] | (S[p] & loop[p]))``
+
+The hits of a packet accumulate ``S' & final`` over both lanes, and are cleared
+at the first pair. At the first pair the context-load mux replaces ``S`` with
+the flow's saved state. After the last pair ``S`` is written back to the
+flow-state SRAM at the flow's entry.
+
+Flow state
+~~~~~~~~~~
+
+The flow-state SRAM has one port. A packet's read is issued when its first pair
+is in P1 and its data is registered until the pair reaches P4. The previous
+packet's write-back is issued in the cycle after its last pair leaves P4, or
+one cycle later if that cycle holds a read. With packet starts at least 4
+cycles apart, every write-back older than the previous packet's has been done
+before the read is issued, so only the previous packet can still be pending.
+Its state is the live ``S``, which the next packet takes when the flows are
+equal and the live state is valid. Core reset and pause clear the valid bit, so
+that after either the next packet always reads the SRAM. The write-back takes
+its data straight from ``S``, which holds until the next packet's first pair
+reaches P4.
+
+Latency
+~~~~~~~
+
+From the last pair in P0 to ``verdict_valid``: P1 to P5 (5 cycles), hit capture
+(1), AND (1), encode (1) and the verdict register (1), 9 of the 12 allowed. It
+holds for every packet length because the feeder sends the last pair only once
+the rule vector is in the rule register. A lone 1-byte packet would otherwise
+wait about 17 cycles for its tree walk.
+
+Throughput
+~~~~~~~~~~
+
+Four partitions at two bytes a cycle give exactly the 100 Gb/s line rate, with
+no margin, when traffic is spread over them: one 64-byte frame per 32 cycles
+per partition, and one header per 8 cycles from the tree. Nothing in the path
+of such traffic may stall for a cycle. A frame into one partition arrives four
+times faster than the partition drains it, so its 1 KB buffer fills after about
+1,360 bytes. Frames up to about 1,360 bytes sent round-robin run at line rate,
+1,518-byte frames at about 78 Gb/s.
+
+SRAM power
+----------
+
+The fakeram Liberty charges 1.345 pJ on every clock edge, which would make
+every SRAM draw 4.2 mW (8.4 mW for the two-clock regfile) whether used or not.
+Every SRAM clock therefore passes a clock gate enabled by an access, and the
+flow and sign-off read run-time copies of the SRAM Liberty whose clock-pin
+energy gives the stated full-access power at one access a cycle:
+
+=============== ============= ============== ====================
+SRAM            Stated power  Clock energy   Count
+=============== ============= ============== ====================
+64x256          3 mW          0.96 pJ        48
+128x64 regfile  2.5 mW        0.40 pJ a clock 4
+256x256         6 mW          1.92 pJ        1
+2048x39         5 mW          1.60 pJ        1
+=============== ============= ============== ====================
+
+Verification
+------------
+
+The reference model (``model/``) computes the verdict of every packet from the
+configured tables, and the self-checking testbench (``tb/``) compares the
+slice's verdicts with it by sequence number. The bench was written from the
+interface note alone.

@@ -1,0 +1,16 @@
+// Latch-based clock gate from the kit, with a test enable that opens it.
+module sme_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gclk)
+  );
+
+endmodule
