@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Runs each CI step in turn, keeps going after a failure, and ends with a count.
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_names=""
+
+step() {
+  local name="$1"
+  shift
+  local log="$log_dir/$name.log"
+  local start
+  start=$(date +%s)
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failed_names="$failed_names $name"
+    echo "   FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# FUNCTION
+step lock signoff lock
+step bench-sme_partition signoff run signoff/sme_partition.toml --only lock,design,bench --out build/ci/signoff_sme_partition
+step bench-sme_slice signoff run signoff/sme_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_sme_slice
+
+# FLOW AT FULL SIZE
+step place make place
+step flow-reports make check-flow
+step early make early
+step floorplan make check-floorplan
+
+echo
+[ -n "$failed_names" ] && echo "failed:$failed_names"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
