@@ -13,11 +13,13 @@
     "rtl/sme_group.sv",
     "rtl/sme_cfg_node.sv",
     "rtl/sme_partition.sv",
+    "rtl/sme_wide_reg.sv",
     "rtl/sme_queue.sv",
     "rtl/sme_ingress.sv",
     "rtl/sme_key_extract.sv",
     "rtl/sme_tree.sv",
     "rtl/sme_feeder.sv",
+    "rtl/sme_rules.sv",
     "rtl/sme_verdict.sv",
     "rtl/sme_ahb.sv",
     "rtl/sme_core_regs.sv",

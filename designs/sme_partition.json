@@ -23,11 +23,13 @@
       "rtl/sme_ram_256x256.sv",
       "rtl/sme_ram_2048x39.sv",
       "rtl/sme_ram_128x64.sv",
+      "rtl/sme_wide_reg.sv",
       "rtl/sme_queue.sv",
       "rtl/sme_ingress.sv",
       "rtl/sme_key_extract.sv",
       "rtl/sme_tree.sv",
       "rtl/sme_feeder.sv",
+      "rtl/sme_rules.sv",
       "rtl/sme_verdict.sv",
       "rtl/sme_ahb.sv",
       "rtl/sme_core_regs.sv",
