@@ -1,0 +1,203 @@
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF = $(PLATFORM_DIR)/lef
+BUILD = build
+LEVELS = sme_partition sme_slice
+PARTITION = $(BUILD)/sme_partition
+TOP = $(BUILD)/sme_slice
+
+export PLATFORM_DIR
+
+.PHONY: all synth floorplan pdn place abstract early check-floorplan pictures counts ci FORCE
+all: place
+
+# LIBRARIES
+# Slow corner for synthesis and placement; every view is read in place.
+VTS = LVT RVT SLVT
+cell_libs = $(foreach vt,$(VTS), \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+CELL_LIBS_SS = $(call cell_libs,SS)
+CELL_LEFS = $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+SRAMS = fakeram7_64x256 fakeram7_256x256 fakeram7_2048x39 fakeregfile_128x64
+SRAM_LIB_DIR = $(BUILD)/lib
+SRAM_LIBS = $(foreach ram,$(SRAMS),$(SRAM_LIB_DIR)/$(ram).lib)
+SRAM_LEFS = $(foreach ram,$(SRAMS),$(KIT_LEF)/$(ram).lef)
+
+MACROS_sme_partition = fakeram7_64x256
+MACROS_sme_slice = fakeram7_256x256 fakeram7_2048x39 fakeregfile_128x64
+macro_libs = $(foreach ram,$(MACROS_$(1)),$(SRAM_LIB_DIR)/$(ram).lib)
+macro_lefs = $(foreach ram,$(MACROS_$(1)),$(KIT_LEF)/$(ram).lef)
+
+# DESIGN FILES
+json_list = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open("$(1)"))["$(2)"]))')
+FILES_sme_partition := $(call json_list,designs/sme_partition.json,files)
+FILES_sme_slice := $(call json_list,design.json,files)
+BLACKBOX_sme_partition =
+BLACKBOX_sme_slice = sme_partition
+
+SYNTH_DONT_USE = DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+SYNTH_EFFORT = 2
+
+# The partition enters the top as a hard macro, by its abstract and its
+# timing views, which are written from its placed database.
+ABSTRACT = $(PARTITION)/abstract
+ABSTRACT_CORNERS = SS TT FF
+PARTITION_LEF = $(ABSTRACT)/sme_partition.lef
+PARTITION_LIBS = $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/sme_partition_$(corner).lib)
+SYNTH_VIEW = $(PARTITION)/synth_view/sme_partition_SS.lib
+SYNTH_VIEW_sme_slice = $(SYNTH_VIEW)
+
+stamp = python3 scripts/stamp.py
+
+# SRAM VIEWS
+$(SRAM_LIB_DIR)/sram.stamp: FORCE
+	@$(stamp) $@ --files scripts/sram_liberty.py $(foreach ram,$(SRAMS),$(KIT_LIB)/$(ram).lib)
+$(SRAM_LIBS) &: $(SRAM_LIB_DIR)/sram.stamp
+	python3 scripts/sram_liberty.py $(KIT_LIB) $(SRAM_LIB_DIR)
+
+# OUTLINE
+# Both levels are sized together, from the measured cell areas.
+$(BUILD)/outline.stamp: FORCE | $(PARTITION)/1_synth.v $(TOP)/1_synth.v
+	@$(stamp) $@ --files scripts/outline.py $(PARTITION)/1_synth.v $(TOP)/1_synth.v
+$(BUILD)/outline.tcl: $(BUILD)/outline.stamp
+	python3 scripts/outline.py --lefs $(CELL_LEFS) $(SRAM_LEFS) \
+	  --partition $(PARTITION)/1_synth.v --top $(TOP)/1_synth.v \
+	  --out $@ --report $(BUILD)/outline.rpt
+	cat $(BUILD)/outline.rpt
+
+# STAGES OF ONE LEVEL
+define level_rules
+$(1)_DIR = $(BUILD)/$(1)
+$(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) \
+  CELL_LIBS="$$(CELL_LIBS_SS)" \
+  MACRO_LIBS="$$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(ABSTRACT)/sme_partition_SS.lib)" \
+  MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
+  PNR_HOOKS=$$(PNR_HOOKS)
+$(1)_SDC = constraints/$(1)/func.sdc constraints/$(1)/shift.sdc
+$(1)_LAYOUT_INPUTS = flow/common.tcl flow/$(1)/config.tcl $$($(1)_SDC) $$(PNR_HOOKS) \
+  $$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF) $$(PARTITION_LIBS))
+
+$(BUILD)/$(1)/1_synth.stamp: FORCE | $$(SRAM_LIBS) $$(SYNTH_VIEW_$(1))
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$(stamp) $$@ --files $$(FILES_$(1)) constraints/$(1)/func.sdc tools/synth.tcl $$(call macro_libs,$(1)) \
+	  $$(SYNTH_VIEW_$(1)) \
+	  --settings "$$(SYNTH_DONT_USE)" "$$(SYNTH_EFFORT)" "$$(VTS)" "$$(BLACKBOX_$(1))"
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
+	@echo "synthesis of $(1)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$$(FILES_$(1))" \
+	SYNTH_CELL_LIBS="$$(CELL_LIBS_SS)" SYNTH_MACRO_LIBS="$$(call macro_libs,$(1)) $$(SYNTH_VIEW_$(1))" \
+	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_BLACKBOX="$$(BLACKBOX_$(1))" SYNTH_PARAMS="" \
+	SYNTH_SDC=constraints/$(1)/func.sdc SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$$(SYNTH_EFFORT) \
+	SYNTH_THREADS=$$(THREADS) $$(call SYNTH_RUN,$(1)) > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1)
+	@tail -3 $(BUILD)/$(1)/1_synth.results.rpt
+
+$(BUILD)/$(1)/2_floorplan.stamp: FORCE | $(BUILD)/$(1)/1_synth.v $(BUILD)/outline.tcl $$(SRAM_LIBS) \
+    $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))
+	@$$(stamp) $$@ --files $(BUILD)/$(1)/1_synth.v $(BUILD)/outline.tcl $$($(1)_LAYOUT_INPUTS) \
+	  flow/2_floorplan.tcl flow/scan_swap.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
+	@echo "2_floorplan of $(1)"
+	@$$($(1)_ENV) $$(call PNR_RUN,$(1)) flow/2_floorplan.tcl > $(BUILD)/$(1)/logs/2_floorplan.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/2_floorplan.log; exit 1)
+	@grep -E "^(macros|pins|scan swap):" $(BUILD)/$(1)/logs/2_floorplan.log || true
+
+$(BUILD)/$(1)/3_pdn.stamp: FORCE | $(BUILD)/$(1)/2_floorplan.odb
+	@$$(stamp) $$@ --files $(BUILD)/$(1)/2_floorplan.odb $$($(1)_LAYOUT_INPUTS) flow/3_pdn.tcl flow/$(1)/pdn.tcl
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.stamp
+	@echo "3_pdn of $(1)"
+	@$$($(1)_ENV) $$(call PNR_RUN,$(1)) flow/3_pdn.tcl > $(BUILD)/$(1)/logs/3_pdn.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/3_pdn.log; exit 1)
+
+$(BUILD)/$(1)/4_place.stamp: FORCE | $(BUILD)/$(1)/3_pdn.odb
+	@$$(stamp) $$@ --files $(BUILD)/$(1)/3_pdn.odb $$($(1)_LAYOUT_INPUTS) flow/4_place.tcl flow/scan_stitch.tcl
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp
+	@echo "4_place of $(1)"
+	@$$($(1)_ENV) $$(call PNR_RUN,$(1)) flow/4_place.tcl > $(BUILD)/$(1)/logs/4_place.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/4_place.log; exit 1)
+	@cat $(BUILD)/$(1)/4_place.summary.rpt; tail -1 $(BUILD)/$(1)/4_place.chains.rpt
+$(BUILD)/$(1)/4_place.def: $(BUILD)/$(1)/4_place.odb
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) early-$(1) check-floorplan-$(1) picture-$(1)
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
+place-$(1): $(BUILD)/$(1)/4_place.odb
+
+early-$(1): $(BUILD)/$(1)/4_place.def
+	$$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/signoff_early/$(1)
+
+check-floorplan-$(1): $(BUILD)/$(1)/4_place.def
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LEFS="$$(CELL_LEFS)" \
+	MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
+	$$(VIEW_RUN) scripts/check_floorplan.tcl
+
+picture-$(1): $(BUILD)/$(1)/4_place.def
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LEFS="$$(CELL_LEFS)" \
+	MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
+	PICTURE=doc/$(1)_placed.png $$(VIEW_RUN) scripts/picture.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS FOR THE TOP
+# Each corner's timing view is written in a session of its own, from
+# constraints without the driving cell, which would add its delay to every arc.
+# The top's synthesis takes a view of the synthesized partition, and its
+# layout the abstract and views of the placed one.
+view_env = $(sme_partition_ENV) CORNER=$(1) CELL_LIBS="$(call cell_libs,$(1))" VIEW_SOURCE=$(2) VIEW_DIR=$(3)
+
+$(PARTITION)/synth_view.stamp: FORCE | $(PARTITION)/1_synth.v
+	@$(stamp) $@ --files $(PARTITION)/1_synth.v flow/abstract.tcl flow/common.tcl constraints/sme_partition/func.sdc
+$(SYNTH_VIEW): $(PARTITION)/synth_view.stamp
+	@echo "synthesis view of sme_partition"
+	@$(call view_env,SS,1_synth,$(dir $@)) $(call PNR_RUN,sme_partition) flow/abstract.tcl \
+	  > $(PARTITION)/logs/synth_view.log 2>&1 || (tail -30 $(PARTITION)/logs/synth_view.log; exit 1)
+
+$(ABSTRACT)/abstract.stamp: FORCE | $(PARTITION)/4_place.odb
+	@mkdir -p $(ABSTRACT)
+	@$(stamp) $@ --files $(PARTITION)/4_place.odb flow/abstract.tcl constraints/sme_partition/func.sdc \
+	  --settings "$(ABSTRACT_CORNERS)"
+$(PARTITION_LEF) $(PARTITION_LIBS) &: $(ABSTRACT)/abstract.stamp
+	@echo "abstract and timing views of sme_partition"
+	@$(foreach corner,$(ABSTRACT_CORNERS), \
+	  $(call view_env,$(corner),4_place,$(ABSTRACT)) $(call PNR_RUN,sme_partition) flow/abstract.tcl \
+	  > $(PARTITION)/logs/abstract_$(corner).log 2>&1 || (tail -30 $(PARTITION)/logs/abstract_$(corner).log; exit 1);)
+
+# TARGETS OVER BOTH LEVELS
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+pdn: $(foreach level,$(LEVELS),pdn-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+abstract: $(PARTITION_LEF)
+early: $(foreach level,$(LEVELS),early-$(level))
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+pictures: $(foreach level,$(LEVELS),picture-$(level))
+
+# CELL COUNTS AT FOUR AND FIVE GROUPS
+# Only the count is taken at five groups; the design keeps four.
+counts: | $(SRAM_LIBS)
+	@mkdir -p $(BUILD)/counts
+	$(foreach groups,4 5, \
+	  SYNTH_TOP=sme_partition SYNTH_OUT=$(BUILD)/counts/groups_$(groups) \
+	  SYNTH_FILES="$(FILES_sme_partition)" SYNTH_CELL_LIBS="$(CELL_LIBS_SS)" \
+	  SYNTH_MACRO_LIBS="$(call macro_libs,sme_partition)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_BLACKBOX="" SYNTH_PARAMS="N_GROUPS=$(groups)" SYNTH_SDC=constraints/sme_partition/func.sdc \
+	  SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) \
+	  $(call SYNTH_RUN,sme_partition) > $(BUILD)/counts/groups_$(groups).log 2>&1 \
+	  || (tail -20 $(BUILD)/counts/groups_$(groups).log; exit 1);)
+	@for groups in 4 5; do echo "N_GROUPS $$groups:"; head -4 $(BUILD)/counts/groups_$$groups/1_synth.results.rpt; done
+
+ci:
+	scripts/ci_steps.sh
+
+FORCE:
+
+print-%:
+	@echo $($*)

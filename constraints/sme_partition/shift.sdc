@@ -1,0 +1,51 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+# Four shift clocks at 200 MHz, each rising 1.25 ns after the last.
+for {set phase 0} {$phase < 4} {incr phase} {
+  set rise [expr {$phase * 1250}]
+  create_clock -name shift_clk$phase -period 5000 -waveform [list $rise [expr {$rise + 2500}]] \
+    [get_ports shift_clk$phase]
+  set_clock_uncertainty -setup 30 [get_clocks shift_clk$phase]
+  set_clock_uncertainty -hold 8 [get_clocks shift_clk$phase]
+}
+
+# MODE
+# Shift mode: the phase muxes pass the shift clocks and the SRAMs are held off.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop takes its SI input.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+if {![info exists ::timing_model_view]} {
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -late -cell_delay 1.05
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -net_delay 1.05
+  # The SRAM views are typical only, so they carry twice the derate of the cells.
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+} else {
+  # The partition's timing views leave the 5% derates to the top, which
+  # applies them to the whole partition, so only the SRAMs' extra share is
+  # written into the views (0.90 / 0.95 and 1.10 / 1.05).
+  set_timing_derate -early -cell_delay 0.947 [get_lib_cells */fakeram7_64x256]
+  set_timing_derate -late -cell_delay 1.048 [get_lib_cells */fakeram7_64x256]
+}
+
+# PORT ELECTRICAL
+set_load 5 [all_outputs]
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# SCAN PORTS
+# Chain j of the partition shifts on shift_clk(j / 4).
+source /opt/signoff/sdc.tcl
+for {set chain 0} {$chain < 16} {incr chain} {
+  set outside [at_mean_arrival shift_clk[expr {$chain / 4}]]
+  set_input_delay {*}$outside -max 2000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max 2000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}

@@ -1,0 +1,48 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+# Four shift clocks at 200 MHz, each rising 1.25 ns after the last.
+for {set phase 0} {$phase < 4} {incr phase} {
+  set rise [expr {$phase * 1250}]
+  create_clock -name shift_clk$phase -period 5000 -waveform [list $rise [expr {$rise + 2500}]] \
+    [get_ports shift_clk$phase]
+  set_clock_uncertainty -setup 30 [get_clocks shift_clk$phase]
+  set_clock_uncertainty -hold 8 [get_clocks shift_clk$phase]
+}
+
+# MODE
+# Shift mode: the phase muxes pass the shift clocks and the SRAMs are held off.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop takes its SI input.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM views are typical only, so they carry twice the derate of the cells.
+set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeram7_2048x39 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# PORT ELECTRICAL
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# SCAN PORTS
+# Chains 0 to 7 are the top's own, on shift_clk(j / 2). Chain 8 + 16k + j is
+# chain j of partition k, on shift_clk(j / 4).
+source /opt/signoff/sdc.tcl
+for {set chain 0} {$chain < 72} {incr chain} {
+  if {$chain < 8} {
+    set phase [expr {$chain / 2}]
+  } else {
+    set phase [expr {(($chain - 8) % 16) / 4}]
+  }
+  set outside [at_mean_arrival shift_clk$phase]
+  set_input_delay {*}$outside -max 2000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max 2000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
