@@ -1,0 +1,58 @@
+source flow/common.tcl
+load_design 3_pdn
+
+# TIE CELLS
+# Each tied pin gets a tie cell of its own, so that no shared tie net pulls
+# its loads together in placement.
+repair_tie_fanout
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $PLACE_DENSITY
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# REPAIR
+# scan_en is held by case analysis in the functional constraints, so it is
+# buffered explicitly to give it a tree.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 0
+flow_hook place
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set report_file $build_dir/4_place.timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_file
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_file
+set summary [open $build_dir/4_place.summary.rpt w]
+puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set counts {}
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
+  dict incr counts $flavour
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts $summary "cells $cells"
+puts $summary "cell_area_um2 [format %.1f $cell_area]"
+dict for {flavour count} $counts {
+  puts $summary [format "cells_%s %d %.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+close $summary
+
+save_stage 4_place 1

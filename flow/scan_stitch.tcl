@@ -1,0 +1,196 @@
+# Chains are stitched by location after the first global placement. Each chain
+# holds the flops of one phase, the phase being the clock mux whose output
+# clocks the flop through any clock gates. SDFH has only QN, so every second
+# flop of a chain sees the data inverted, which a shift test allows for.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK PHASE OF A FLOP
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_phase {net} {
+  global phase_of_net
+  if {[info exists phase_of_net($net)]} {
+    return $phase_of_net($net)
+  }
+  set phase -1
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^shift_clk(\d)$} [$bterm getName] -> number]} {
+      set phase $number
+    }
+  }
+  set driver [driver_of $net]
+  if {$phase < 0 && $driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set phase [net_phase [[$inst findITerm CLK] getNet]]
+    } elseif {[string match AO22* $master] && [string match *clock_mux.u_select [$inst getName]]} {
+      set phase [net_phase [[$inst findITerm B1] getNet]]
+    } elseif {[string match BUF* $master]} {
+      set phase [net_phase [[$inst findITerm A] getNet]]
+    }
+  }
+  set phase_of_net($net) $phase
+  return $phase
+}
+
+# FLOPS BY PHASE
+set by_phase {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set phase [net_phase [[$inst findITerm CLK] getNet]]
+  if {$phase < 0} {
+    error "scan: [$inst getName] has no clock from a phase mux"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend by_phase $phase [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# ORDER BY LOCATION
+# The flops of a phase are cut into vertical stripes of equal count, one a
+# chain. A chain climbs the west half of its stripe and comes down the east
+# half, in snaking bands, so that both of its ends lie near the south edge.
+proc snake {flops band descending} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {int(floor($y / $band))}]
+    set along [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list [expr {$descending ? -$row : $row}] [expr {$descending ? -$along : $along}] $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+}
+
+proc order_chain {flops band} {
+  set by_x [lsort -real -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set up [snake [lrange $by_x 0 $half-1] $band 0]
+  set down [snake [lrange $by_x $half end] $band 1]
+  concat $up $down
+}
+
+proc split_even {items parts} {
+  set count [llength $items]
+  set pieces {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+    lappend pieces [lrange $items $first $last]
+  }
+  return $pieces
+}
+
+# NETS
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The RTL ties each scan output low, through a buffer from a tie cell. The
+# driver goes, and so does a tie cell that is left with no load.
+proc free_output {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|TIE)} $master]} {
+    error "scan: [$net getName] is driven by $master [$inst getName]"
+  }
+  set inputs {}
+  if {[string match BUF* $master]} {
+    set inputs [[$inst findITerm A] getNet]
+  }
+  odb::dbInst_destroy $inst
+  foreach input $inputs {
+    if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+      set tie [[lindex [$input getITerms] 0] getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+}
+
+proc stitch {chain flops in_port out_port} {
+  global block db SCAN_OUT_BUFFER
+  [[lindex $flops 0] findITerm SI] connect [port_net $in_port]
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    set previous [lindex $flops $index-1]
+    [[lindex $flops $index] findITerm SI] connect [output_net $previous QN]
+  }
+  set last [lindex $flops end]
+  set out_net [port_net $out_port]
+  free_output $out_net
+  set buffer [odb::dbInst_create $block [$db findMaster $SCAN_OUT_BUFFER] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect [output_net $last QN]
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# STITCH
+set phases [lsort -integer [dict keys $by_phase]]
+if {$phases ne {0 1 2 3}} {
+  error "scan: flops found on phases $phases"
+}
+set report [open $build_dir/4_place.chains.rpt w]
+set listing [open $build_dir/scan_chains.txt w]
+set lengths {}
+foreach phase $phases {
+  set stripes [split_even [lsort -real -index 1 [dict get $by_phase $phase]] $SCAN_CHAINS_PER_PHASE]
+  set stripe_index 0
+  foreach stripe $stripes {
+    set chain [expr {$phase * $SCAN_CHAINS_PER_PHASE + $stripe_index}]
+    set flops [order_chain $stripe $SCAN_BAND]
+    stitch $chain $flops "scan_in\[$chain\]" "scan_out\[$chain\]"
+    lappend lengths [llength $flops]
+    puts $report [format "chain %2d  phase %d  flops %6d  first %s  last %s" $chain $phase \
+      [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    puts $listing "chain $chain phase $phase length [llength $flops]"
+    foreach flop $flops {
+      puts $listing "  [$flop getName]"
+    }
+    incr stripe_index
+  }
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set spread [expr {100.0 * ($longest - $shortest) / $longest}]
+puts $report [format "chains %d  shortest %d  longest %d  spread %.1f%%" [llength $lengths] $shortest $longest $spread]
+close $report
+close $listing
+puts [format "scan: %d chains, %d to %d flops, spread %.1f%%" [llength $lengths] $shortest $longest $spread]
