@@ -9,6 +9,7 @@
     "rtl/sme_ram_256x256.sv",
     "rtl/sme_ram_2048x39.sv",
     "rtl/sme_ram_128x64.sv",
+    "rtl/sme_phase_reg.sv",
     "rtl/sme_char_decode.sv",
     "rtl/sme_group.sv",
     "rtl/sme_cfg_node.sv",

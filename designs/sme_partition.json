@@ -4,6 +4,7 @@
     "rtl/sme_clock_mux.sv",
     "rtl/sme_clock_gate.sv",
     "rtl/sme_ram_64x256.sv",
+    "rtl/sme_phase_reg.sv",
     "rtl/sme_char_decode.sv",
     "rtl/sme_group.sv",
     "rtl/sme_cfg_node.sv",

@@ -1,0 +1,141 @@
+// Configuration node of one partition: decodes its window and serves one access at a time.
+module sme_cfg_node #(
+  parameter int N_GROUPS      = 4,
+  parameter int CONTROL_PHASE = 0
+) (
+  input  logic [3:0]                clk,
+  input  logic                      rst_n,
+
+  // REQUEST FROM THE WEST
+  input  logic                      west_req,
+  input  logic                      west_sel,
+  input  logic                      west_write,
+  input  logic [13:0]               west_addr,
+  input  logic [31:0]               west_wdata,
+
+  // SHARED FIELDS
+  output logic                      busy,
+  output logic [7:0]                class_entry,
+  output logic [5:0]                entry,
+  output logic [2:0]                word,
+  output logic [31:0]               wdata,
+
+  // CLASS TABLE
+  output logic                      class_write,
+  input  logic [5:0]                class_rdata,
+
+  // GROUPS
+  output logic [N_GROUPS-1:0]       mask_read,
+  output logic [N_GROUPS-1:0]       mask_write,
+  output logic [N_GROUPS-1:0]       flow_read,
+  output logic [N_GROUPS-1:0]       flow_write,
+  output logic [N_GROUPS-1:0][2:0]  vector_write,
+  output logic [N_GROUPS-1:0][4:0]  read_select,
+  input  logic [N_GROUPS-1:0][31:0] group_rdata,
+
+  // RESPONSE
+  output logic                      rsp_ack,
+  output logic [31:0]               rsp_rdata
+);
+
+  logic        take;
+  logic        step1;
+  logic        step2;
+  logic        step3;
+  logic        write_q;
+  logic [13:0] addr_q;
+  logic [13:0] addr_d;
+  logic [31:0] wdata_q;
+  logic [31:0] wdata_d;
+  logic [31:0] read_word;
+  logic [31:0] rsp_rdata_d;
+  logic        class_hit;
+  logic        mask_hit;
+  logic        flow_hit;
+  logic [2:0]  vector_hit;
+  logic [N_GROUPS-1:0] group_hit;
+
+  // WEST EDGE REGISTERS
+  assign take = west_req & west_sel;
+  assign addr_d = take ? west_addr : addr_q;
+  assign wdata_d = take ? west_wdata : wdata_q;
+
+  sme_phase_reg #(
+    .WIDTH(46)
+  ) u_request_reg (
+    .clk(clk),
+    .d  ({wdata_d, addr_d}),
+    .q  ({wdata_q, addr_q})
+  );
+
+  always_ff @(posedge clk[CONTROL_PHASE]) begin
+    if (take) begin
+      write_q <= west_write;
+    end
+  end
+
+  // ACCESS STEPS
+  // Step 1 issues the SRAM read, step 3 writes the merged word and samples the
+  // read data, so every access is acknowledged four cycles after its request.
+  always_ff @(posedge clk[CONTROL_PHASE]) begin
+    if (!rst_n) begin
+      step1   <= 1'b0;
+      step2   <= 1'b0;
+      step3   <= 1'b0;
+      rsp_ack <= 1'b0;
+    end else begin
+      step1   <= take;
+      step2   <= step1;
+      step3   <= step2;
+      rsp_ack <= step3;
+    end
+  end
+
+  assign busy = step1 | step2 | step3;
+  assign class_entry = addr_q[7:0];
+  assign entry = addr_q[8:3];
+  assign word = addr_q[2:0];
+  assign wdata = wdata_q;
+
+  // WINDOW DECODE
+  assign class_hit = addr_q[13:8] == 6'd0;
+  assign mask_hit = addr_q[10:9] == 2'd0;
+  assign flow_hit = addr_q[10:9] == 2'd1;
+
+  for (genvar v = 0; v < 3; v++) begin : g_vector
+    assign vector_hit[v] = (addr_q[10:9] == 2'd2) & (addr_q[8:5] == 4'd0) & (addr_q[4:3] == 2'(v));
+  end
+
+  for (genvar g = 0; g < N_GROUPS; g++) begin : g_group
+    assign group_hit[g] = addr_q[13:11] == 3'(g + 1);
+    assign mask_read[g] = step1 & group_hit[g] & mask_hit;
+    assign flow_read[g] = step1 & group_hit[g] & flow_hit;
+    assign mask_write[g] = step3 & write_q & group_hit[g] & mask_hit;
+    assign flow_write[g] = step3 & write_q & group_hit[g] & flow_hit;
+    assign vector_write[g] = {3{step3 & write_q & group_hit[g]}} & vector_hit;
+    assign read_select[g] = {5{~write_q & group_hit[g]}} & {vector_hit, flow_hit, mask_hit};
+  end
+
+  assign class_write = step3 & write_q & class_hit;
+
+  // RESPONSE
+  // The response is OR'ed with the partitions further east, so its data is
+  // held at zero outside the acknowledge cycle.
+  always_comb begin
+    read_word = {26'd0, {6{class_hit}} & class_rdata};
+    for (int g = 0; g < N_GROUPS; g++) begin
+      read_word = read_word | group_rdata[g];
+    end
+  end
+
+  assign rsp_rdata_d = {32{rst_n & step3 & ~write_q}} & read_word;
+
+  sme_phase_reg #(
+    .WIDTH(32)
+  ) u_rsp_reg (
+    .clk(clk),
+    .d  (rsp_rdata_d),
+    .q  (rsp_rdata)
+  );
+
+endmodule
