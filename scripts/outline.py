@@ -129,7 +129,7 @@ x = snap_down(core[2] - partition_width, MACRO_GRID)
 for index in reversed(range(PARTITIONS)):
     origins[index] = (x, origin_y)
     x = snap_up(x - CHANNEL - partition_width, MACRO_GRID)
-column = (core[0], core[1], snap_down(origins[0][0] - CHANNEL, SITE), core[3])
+column = (core[0], core[1], snap_up(origins[0][0] - CHANNEL, SITE), core[3])
 
 partition_util = (partition["cell_area"] + partition["scan_area"] + partition["macro_area"]) / (
     partition_core_width * partition_core_height)

@@ -1,0 +1,16 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $build_dir/4_place.def
+
+# The supply straps of the upper layers would hide the cells.
+set options {}
+foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 1000 {*}$options $::env(PICTURE)
