@@ -38,6 +38,11 @@ module sme_cfg_node #(
   output logic [31:0]               rsp_rdata
 );
 
+  logic        req_edge;
+  logic        sel_edge;
+  logic        write_edge;
+  logic [13:0] addr_edge;
+  logic [31:0] wdata_edge;
   logic        take;
   logic        step1;
   logic        step2;
@@ -56,9 +61,33 @@ module sme_cfg_node #(
   logic [N_GROUPS-1:0] group_hit;
 
   // WEST EDGE REGISTERS
-  assign take = west_req & west_sel;
-  assign addr_d = take ? west_addr : addr_q;
-  assign wdata_d = take ? west_wdata : wdata_q;
+  always_ff @(posedge clk[CONTROL_PHASE]) begin
+    if (!rst_n) begin
+      req_edge <= 1'b0;
+    end else begin
+      req_edge <= west_req;
+    end
+  end
+
+  always_ff @(posedge clk[CONTROL_PHASE]) begin
+    sel_edge   <= west_sel;
+    write_edge <= west_write;
+  end
+
+  sme_phase_reg #(
+    .WIDTH(46)
+  ) u_edge_reg (
+    .clk(clk),
+    .d  ({west_wdata, west_addr}),
+    .q  ({wdata_edge, addr_edge})
+  );
+
+  // HELD REQUEST
+  // The fields are held apart from the edge registers, so that the select
+  // and the hold mux stay out of the port's input budget.
+  assign take = req_edge & sel_edge;
+  assign addr_d = take ? addr_edge : addr_q;
+  assign wdata_d = take ? wdata_edge : wdata_q;
 
   sme_phase_reg #(
     .WIDTH(46)
@@ -70,13 +99,13 @@ module sme_cfg_node #(
 
   always_ff @(posedge clk[CONTROL_PHASE]) begin
     if (take) begin
-      write_q <= west_write;
+      write_q <= write_edge;
     end
   end
 
   // ACCESS STEPS
   // Step 1 issues the SRAM read, step 3 writes the merged word and samples the
-  // read data, so every access is acknowledged four cycles after its request.
+  // read data, so every access is acknowledged five cycles after its request.
   always_ff @(posedge clk[CONTROL_PHASE]) begin
     if (!rst_n) begin
       step1   <= 1'b0;

@@ -49,6 +49,9 @@ module sme_group #(
   logic              mask_ce0;
   logic              mask_ce1;
   logic [255:0]      read_entry;
+  logic [7:0]        word_select;
+  logic [7:0]        word_select_q;     // one-hot cfg_word
+  logic [4:0]        read_select_q;
 
   // FLOW STATE
   logic [255:0]      load_q;
@@ -103,7 +106,7 @@ module sme_group #(
     for (genvar w = 0; w < 8; w++) begin : g_word
       logic word_write;
 
-      assign word_write = cfg_vector_write[v] & (cfg_word == 3'(w));
+      assign word_write = cfg_vector_write[v] & word_select_q[w];
 
       for (genvar ph = 0; ph < 4; ph++) begin : g_phase
         logic gclk;
@@ -130,6 +133,19 @@ module sme_group #(
     end
   end
 
+  // CONFIGURATION SELECTS
+  // The word and read selects are registered in every group, one cycle
+  // before step 3 uses them, to keep their fan-out to 768 merge and read
+  // bits off the paths into the SRAMs and the response.
+  for (genvar w = 0; w < 8; w++) begin : g_word_select
+    assign word_select[w] = cfg_word == 3'(w);
+  end
+
+  always_ff @(posedge clk[CONTROL_PHASE]) begin
+    word_select_q <= word_select;
+    read_select_q <= cfg_read_select;
+  end
+
   // MASK SRAMS
   // Both lanes hold the same table, and a configuration write updates both.
   assign mask_addr0 = cfg_busy ? cfg_entry : class0;
@@ -138,7 +154,7 @@ module sme_group #(
   assign mask_ce1 = (pair_valid & pair_lane1) | cfg_mask_write;
 
   for (genvar w = 0; w < 8; w++) begin : g_mask_merge
-    assign mask_merge[32 * w +: 32] = (cfg_word == 3'(w)) ? cfg_wdata : mask0_q[32 * w +: 32];
+    assign mask_merge[32 * w +: 32] = word_select_q[w] ? cfg_wdata : mask0_q[32 * w +: 32];
   end
 
   sme_ram_64x256 u_mask0_ram (
@@ -259,7 +275,7 @@ module sme_group #(
 
   // FLOW STATE SRAM
   for (genvar w = 0; w < 8; w++) begin : g_flow_merge
-    assign flow_merge[32 * w +: 32] = (cfg_word == 3'(w)) ? cfg_wdata : load_q[32 * w +: 32];
+    assign flow_merge[32 * w +: 32] = word_select_q[w] ? cfg_wdata : load_q[32 * w +: 32];
   end
 
   assign flow_addr = cfg_busy ? cfg_entry : (read_issue ? pair_flow : state_flow);
@@ -317,12 +333,18 @@ module sme_group #(
   assign hits = hits_q;
 
   // CONFIGURATION READ
-  assign read_entry = ({256{cfg_read_select[0]}} & mask0_q)
-                    | ({256{cfg_read_select[1]}} & load_q)
-                    | ({256{cfg_read_select[2]}} & vector_q[START])
-                    | ({256{cfg_read_select[3]}} & vector_q[LOOP])
-                    | ({256{cfg_read_select[4]}} & vector_q[FINAL]);
-  assign cfg_rdata = read_entry[32 * cfg_word +: 32];
+  assign read_entry = ({256{read_select_q[0]}} & mask0_q)
+                    | ({256{read_select_q[1]}} & load_q)
+                    | ({256{read_select_q[2]}} & vector_q[START])
+                    | ({256{read_select_q[3]}} & vector_q[LOOP])
+                    | ({256{read_select_q[4]}} & vector_q[FINAL]);
+
+  always_comb begin
+    cfg_rdata = '0;
+    for (int w = 0; w < 8; w++) begin
+      cfg_rdata = cfg_rdata | ({32{word_select_q[w]}} & read_entry[32 * w +: 32]);
+    end
+  end
 
   // CHECKS
   // First pairs must be at least 4 cycles apart, or the write-back of the
