@@ -15,6 +15,8 @@ for {set phase 0} {$phase < 4} {incr phase} {
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the tester holds the functional clocks low.
+set_case_analysis 0 [get_ports {core_clk}]
 
 # DERATES
 if {![info exists ::timing_model_view]} {
@@ -49,3 +51,31 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$outside -max 2000 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# FUNCTIONAL PORTS
+# The functional ports carry no data while the chains shift. They are timed
+# against the first shift clock with the budget of the scan ports.
+set outside [at_mean_arrival shift_clk0]
+set quiet {test_mode scan_en core_clk shift_clk* scan_in* scan_out*}
+proc functional_ports {ports quiet} {
+  set kept {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    set match 0
+    foreach pattern $quiet {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+set functional_inputs [functional_ports [all_inputs] $quiet]
+set functional_outputs [functional_ports [all_outputs] $quiet]
+set_input_delay {*}$outside -max 2000 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max 2000 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs
