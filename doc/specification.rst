@@ -320,6 +320,141 @@ SRAM            Stated power  Clock energy   Count
 2048x39         5 mW          1.60 pJ        1
 =============== ============= ============== ====================
 
+Floorplan and budgets
+---------------------
+
+We size both levels together from the measured cell areas of the first
+synthesis at ``N_GROUPS`` 4, with every flop counted as its scan twin. The
+outline script (``scripts/outline.py``) repeats the sums below from the
+netlists, so the outline follows the RTL until it is frozen.
+
+Sizes
+~~~~~
+
+================= =========== ============ ========== ==========================
+Level             Cells       Cell area    SRAMs      Region
+================= =========== ============ ========== ==========================
+partition         33,921      6,468 um2    18,673 um2 core 131.76 x 303.21 um,
+                                                      63% used
+column (top)      29,377      4,722 um2    7,304 um2  61.99 x 314.28 um, 62% used
+================= =========== ============ ========== ==========================
+
+- The cell area includes 753 um2 (partition) and 532 um2 (top) for the swap
+  of 10,323 and 7,292 flops to SDFH. A placed cell takes 0.17 um2 in the
+  partition and 0.14 um2 at the top, not the 0.155 um2 of the plan.
+- At five groups the partition has 40,793 cells. The top's own logic does not
+  depend on the group count. Both levels stay well under the 60,000 and 30,000
+  cells of the plan's estimate, and we keep four groups, which gives the 54
+  SRAMs.
+- Utilization is cells and macros over the region: the partition's core, or
+  the column (core edge to the column channel). Taps, repair buffers and the
+  clock tree come on top.
+
+Outline
+~~~~~~~
+
+The die is twice as wide as it is high. The core holds, west to east, the
+column, a 10 um channel, and four partitions with 10 um channels between
+them. The partitions are flush with the north and east core edges and stand
+above a 10 um channel along the south edge. With a 2.16 um margin from die to
+core, a 0.54 um margin inside each partition, and the two region areas above,
+this gives:
+
+================= ============================================================
+Item              Size
+================= ============================================================
+die               637.20 x 318.60 um
+partition         132.84 x 304.29 um, origins at x = 74.11, 216.77, 359.42 and
+                  502.08 um, y = 12.10 um
+column            x from 2.16 to 64.15 um
+================= ============================================================
+
+Partition origins lie on a 0.192 um grid, which is a multiple of the M4 to M7
+track pitches, so that the partition pins and supply straps stay on the top's
+tracks. The far partition's west edge is 502 um from the column's west edge.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+- The twelve 64x256 SRAMs stand in two columns of six, 3.0 um in from the
+  west and east edges, in rows of 50.5 um. The west column is mirrored, so
+  that all SRAM pins face the logic strip in the middle, which is 59.2 um wide.
+- From south to north the rows hold: group 0 masks, flow state of groups 0
+  and 1, group 1 masks, group 2 masks, flow state of groups 2 and 3, group 3
+  masks. Lane 0 masks are in the west column and lane 1 masks in the east
+  column, at the same height.
+- Placement rows exist only in the logic strip. In a first run, the narrow
+  rows between the SRAMs and the edge collected the feedthrough buffers, which
+  then ran up to 100 um along the edge.
+- West and east pins are on M4 at a pitch of 0.240 um (five tracks), 1,223
+  positions. Slot s of a westward bus stands at the height of slot s - 1 of
+  its eastward partner, with the slots interleaved bit by bit. Clock pins are
+  at the middle of the south edge, with the scan pins, ``scan_en`` and
+  ``test_mode`` on either side of them.
+- The partition routes on M2 to M6. Its grid has M5 and M6 straps at a pitch
+  of 5.4 um, and the M6 straps are its supply pins.
+
+Column floorplan
+~~~~~~~~~~~~~~~~
+
+- The node table stands at the west edge of the north half, and the rule
+  table directly below it, both mirrored so that their pins face east towards
+  the walker and the verdict logic.
+- The four packet buffers are stacked down the column's east edge from the
+  north-east corner, pins facing west towards the feeders.
+- Stream and verdict pins are on the west edge in the lowest 24 um. Clocks,
+  resets, ``test_mode`` and ``scan_en`` enter on the south edge at the
+  south-west corner, followed by the AHB bus and the top's own scan pins. The
+  scan pins of partition k are on the south edge right under the partition's
+  own scan pins.
+- Soft blockages keep logic out of the channels, where only repair and
+  clock buffers may be placed.
+
+Power grid of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top has straps on M5 and M6 over the column and the channels, and M7 to
+M9 over the whole die. M7 straps (0.544 um, pitch 10.8 um) meet the
+partitions' M6 supply pins through vias with a cut pitch of 0.078 um. M8 and
+M9 straps (1.6 um) are in pairs at a pitch of 10 um. The bumps lie on a 50 um
+grid, VDD and VSS alternating, and each is modelled as a 20 um pad, which
+covers two M9 straps of its own net.
+
+Port budgets of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One partition GDS is placed four times, so each port budget must hold at the
+place where it is tightest, which is partition 3 for the eastward buses and
+the hit and response paths from partition 3 for the westward ones. Of the
+640 ps period, 620 ps are left after the setup uncertainty. We take:
+
+- F = 125 ps for a feedthrough across one partition, channel included. A first
+  run with 100 ps missed it by 40 ps in the partition alone. Measured at the
+  top, the placed feedthroughs take 96 to 106 ps.
+- A = 90 ps from a column register to partition 0's west pins.
+- D = 60 ps from partition 0's west pins to a column register, setup
+  included.
+
+==================== ======================================== =========
+Ports                Rule                                     Budget
+==================== ======================================== =========
+west inputs          A + 3 F, so that partition 3 still has   465 ps
+                     155 ps to its own registers
+west outputs         620 - (620 - 3 F - D), so that the own   435 ps
+                     hit and response registers have 185 ps
+east inputs          620 - F - 435                            60 ps
+east outputs         620 - 465 - F                            30 ps
+scan, shift mode     against the chain's own shift clock      2 ns
+==================== ======================================== =========
+
+A feedthrough path from an east input to a west output, or from a west input
+to an east output, then has exactly F. The response bus is ORed in each
+partition, so its west outputs carry both the own register (185 ps) and the
+OR of the east input (F). These budgets are the partition's
+``[[timing.port]]`` entries. In functional mode the scan ports get half a
+period, and in shift mode the functional ports get the 2 ns of the scan
+ports against ``shift_clk0``.
+
 Verification
 ------------
 
