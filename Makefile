@@ -1,5 +1,6 @@
 include tools/tools.mk
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF = $(PLATFORM_DIR)/lef
