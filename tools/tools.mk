@@ -14,6 +14,7 @@ SYNTH_RUN = taskset -c $(CPUS_$(1)) gatesyn tools/synth.tcl
 
 # layout: laypnr takes OpenROAD scripts; the hooks file adds its own settings
 PNR_RUN = taskset -c $(CPUS_$(1)) laypnr -threads $(THREADS) -no_splash -exit
+PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 # pictures and DEF reading stay with OpenROAD itself
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
