@@ -1,6 +1,8 @@
 source flow/common.tcl
 load_design 3_pdn
 
+flow_hook place_start
+
 # TIE CELLS
 # Each tied pin gets a tie cell of its own, so that no shared tie net pulls
 # its loads together in placement.
