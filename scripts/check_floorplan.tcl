@@ -434,5 +434,24 @@ result scan-chains [expr {[llength $chain_faults] == 0 && $shortest > 0}] \
   "$chain_count chains of $shortest to $longest flops[expr {[llength $chain_faults] ? ", [lindex $chain_faults 0]" : ", each from its scan input on its own phase"}]"
 result chain-lengths [expr {$spread <= 10.0 && $shortest > 0}] [format "spread %.1f%% (at most 10%%)" $spread]
 
+# SCAN ENABLE TREE
+set widest 0
+set enable_nets 0
+foreach net [$block getNets] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    incr enable_nets
+    set widest [expr {max($widest, $loads)}]
+  }
+}
+set port_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+result scan-enable-tree [expr {$widest <= 64 && $port_loads <= 8}] \
+  "$enable_nets nets reach the SE pins, at most $widest on one; the port drives $port_loads pins"
+
 puts "[expr {$failures ? "FLOORPLAN CHECK FAIL" : "FLOORPLAN CHECK PASS"}] $level: $failures failed"
 exit [expr {$failures ? 1 : 0}]

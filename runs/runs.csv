@@ -1,0 +1,9 @@
+run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),placement overflow,router DRC,cell area (um2),record
+place-01,sme_partition,4_place,-104.3,-15841,-3.0,0.10,not routed,6934,place-01.rst
+place-02,sme_partition,4_place,-40.7,-18871,20.3,0.10,not routed,6900,place-02.rst
+place-03,sme_partition,4_place,-15.0,-591,16.9,0.10,not routed,6966,place-02.rst
+place-04,sme_slice,4_place,-250.4,-43172,14.7,0.10,not routed,5153,place-04.rst
+place-05,sme_slice,4_place,-154.6,-42344,16.2,0.10,not routed,5125,place-04.rst
+place-06,sme_partition,4_place,-9.9,-114,-11.4,0.10,not routed,7012,place-06.rst
+place-06,sme_slice,4_place,-90.4,-12445,0.0,0.10,not routed,5175,place-06.rst
+place-07,sme_slice,4_place,-94.3,-14781,0.6,0.10,not routed,5160,place-06.rst
