@@ -13,4 +13,7 @@ set options {}
 foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1000 {*}$options $::env(PICTURE)
+# The longer side of the picture is 1000 pixels.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {int(1000.0 * [$die dx] / max([$die dx], [$die dy]))}]
+save_image -width $width {*}$options $::env(PICTURE)
