@@ -11,7 +11,7 @@ TOP = $(BUILD)/sme_slice
 
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan pdn place abstract early check-floorplan pictures counts ci FORCE
+.PHONY: all synth floorplan pdn place abstract early check-floorplan pictures counts bumps ci FORCE
 all: place
 
 # LIBRARIES
@@ -170,6 +170,16 @@ $(PARTITION_LEF) $(PARTITION_LIBS) &: $(ABSTRACT)/abstract.stamp
 	@$(foreach corner,$(ABSTRACT_CORNERS), \
 	  $(call view_env,$(corner),4_place,$(ABSTRACT)) $(call PNR_RUN,sme_partition) flow/abstract.tcl \
 	  > $(PARTITION)/logs/abstract_$(corner).log 2>&1 || (tail -30 $(PARTITION)/logs/abstract_$(corner).log; exit 1);)
+
+# SUPPLY FEED POINTS OF THE TOP
+# One point per M9 strap under each bump's pad, for the sign-off IR check.
+$(TOP)/power_sources.toml: $(TOP)/4_place.def scripts/bump_sources.tcl
+	@LEVEL=sme_slice BUILD_DIR=$(TOP) CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LEFS="$(call macro_lefs,sme_slice) $(PARTITION_LEF)" \
+	$(VIEW_RUN) scripts/bump_sources.tcl > $(TOP)/logs/bump_sources.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/bump_sources.log; exit 1)
+	@grep "^bumps:" $(TOP)/logs/bump_sources.log
+bumps: $(TOP)/power_sources.toml
 
 # TARGETS OVER BOTH LEVELS
 synth: $(foreach level,$(LEVELS),synth-$(level))
