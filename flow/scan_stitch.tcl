@@ -1,12 +1,10 @@
-# Chains are stitched by location after the first global placement. Each chain
-# holds the flops of one phase, the phase being the clock mux whose output
-# clocks the flop through any clock gates. SDFH has only QN, so every second
-# flop of a chain sees the data inverted, which a shift test allows for.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK PHASE OF A FLOP
+# A flop's phase is the clock mux whose output reaches its clock pin, through
+# any clock gates.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -163,6 +161,7 @@ proc stitch {chain flops in_port out_port} {
 }
 
 # STITCH
+# SDFH has only QN, so the data is inverted at every second flop of a chain.
 set phases [lsort -integer [dict keys $by_phase]]
 if {$phases ne {0 1 2 3}} {
   error "scan: flops found on phases $phases"

@@ -1,10 +1,9 @@
-# Every DFFHQN flop takes the scan flop of the same drive and flavour. The
-# two-flop synchronisers stay plain: their flops are the pair meta and sync of
-# one instance path, and no chain may pass through them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SYNCHRONISER PAIRS
+# The flops of a two-flop synchroniser, meta and sync of one instance path,
+# stay plain, so that no chain passes through them.
 set stages {}
 foreach inst [$block getInsts] {
   if {[regexp {^(.*)\.(meta|sync)\$} [$inst getName] -> path stage]} {

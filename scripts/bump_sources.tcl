@@ -1,5 +1,3 @@
-# Writes the supply feed points of the top for the sign-off IR check: one
-# point on every M9 strap of a bump's own net under its 20 um pad.
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set bump_pitch 50.0
@@ -28,6 +26,7 @@ foreach name {VDD VSS} {
 }
 
 # BUMPS IN A CHECKERBOARD
+# Each bump feeds every M9 strap of its own net under its 20 um pad.
 set points {VDD {} VSS {}}
 set columns [expr {int(([$die dx] / $dbu - ($bump_pitch + $pad_size) / 2) / $bump_pitch) + 1}]
 set rows [expr {int(([$die dy] / $dbu - ($bump_pitch + $pad_size) / 2) / $bump_pitch) + 1}]

@@ -1,6 +1,3 @@
-# The twelve SRAMs stand in a west and an east column of six, pins facing the
-# logic strip between them. A group's two mask SRAMs face each other at one
-# height, and each flow-state row sits beside the mask rows of its two groups.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -27,7 +24,10 @@ foreach inst [$block getInsts] {
 set groups [lsort -integer [dict keys $rams]]
 
 # ROWS, SOUTH TO NORTH
-# Each row is {west east}; two groups give mask, flow state, mask.
+# The SRAMs stand in a west and an east column of six, pins facing the logic
+# strip. A group's two mask SRAMs face each other in one row, and each
+# flow-state row lies between the mask rows of its two groups. A row is
+# {west east}.
 set rows {}
 foreach {first second} $groups {
   lappend rows [list [dict get $rams $first mask0] [dict get $rams $first mask1]]

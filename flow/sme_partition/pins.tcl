@@ -1,7 +1,3 @@
-# The buses cross the partition from edge to edge. Slot s of a west bus leaves
-# as slot s - 1 on the east edge at the same height, so each crossing is a
-# straight wire, and the slots of a bus are interleaved bit by bit, so that the
-# shift by one slot moves a wire by one pin pitch in the channel.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -32,6 +28,9 @@ proc straight {west east width} {
 }
 
 # WEST AND EAST EDGES, SOUTH TO NORTH
+# Slot s of a west bus leaves as slot s - 1 on the east edge at the same
+# height, so each crossing is a straight wire. The slots are interleaved bit
+# by bit, so the shift by one slot moves a wire by one pin pitch.
 set hits [concat [slotted hit_west_valid hit_east_valid 4 1] [slotted hit_west_vec hit_east_vec 4 256]]
 set half [expr {[llength $hits] / 2}]
 set middle [concat \

@@ -1,8 +1,3 @@
-# The partitions stand in a row east of the column, flush with the north and
-# east core edges. In the column the node table takes the north half of the
-# west edge and the rule table the stretch below it, both mirrored so that
-# their pins face east, towards the walker and the verdict logic. The four
-# packet buffers stand along the column's east edge, pins facing the feeders.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $column_area column_lx column_ly column_ux column_uy
@@ -39,6 +34,8 @@ foreach inst [dict get $by_master sme_partition] {
 }
 
 # NODE TABLE AND RULE TABLE
+# Both are mirrored, so that their pins face east, towards the walker and the
+# verdict logic.
 set node_table [dict get $by_master fakeram7_2048x39]
 lassign [macro_size $node_table] width height
 set x [snap [expr {$column_lx + $MACRO_EDGE_SETBACK}] 0.216]
