@@ -32,6 +32,25 @@ estimate_parasitics -placement
 set report_file $build_dir/4_place.timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_file
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_file
+# Failing ends grouped by register or bus, so that the RTL paths at fault
+# stand out from the single bits.
+set groups {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0] {
+  regsub -all {\\?\[[0-9]+\\?\]} [get_full_name [$path_end pin]] {[*]} group
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {[dict exists $groups $group]} {
+    lassign [dict get $groups $group] worst count
+    dict set groups $group [list [expr {min($worst, $slack)}] [incr count]]
+  } else {
+    dict set groups $group [list $slack 1]
+  }
+}
+set failing [open $build_dir/4_place.failing.rpt w]
+foreach entry [lsort -real -index 1 [lmap {group value} $groups { list $group {*}$value }]] {
+  puts $failing [format "%8.1f ps %6d ends  %s" {*}[lrange $entry 1 2] [lindex $entry 0]]
+}
+close $failing
+
 set summary [open $build_dir/4_place.summary.rpt w]
 puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
