@@ -84,15 +84,19 @@ module sme_tree #(
     logic [127:0] key;
     logic [7:0]   key_byte;
     logic [7:0]   masked;
+    logic [7:0]   masked_q;
     logic         holds;
     logic         free;
 
     assign own = parity_q == 1'(w);
 
     // Node test
-    assign key_byte = key[8 * node[w][37:34] +: 8];
-    assign masked = key_byte & node[w][31:24];
-    assign holds = node[w][33] ? (masked >= node[w][23:16]) : (masked == node[w][23:16]);
+    // The key byte is selected and masked in the cycle the node returns from
+    // the SRAM, so the cycle that presents the next address holds only the
+    // compare and the child select.
+    assign key_byte = key[8 * ram_rdata[37:34] +: 8];
+    assign masked = key_byte & ram_rdata[31:24];
+    assign holds = node[w][33] ? (masked_q >= node[w][23:16]) : (masked_q == node[w][23:16]);
     assign next_address[w] = holds ? node[w][10:0] + 1'b1 : node[w][10:0];
 
     // Schedule
@@ -141,6 +145,15 @@ module sme_tree #(
       .enable(read_q[w]),
       .d     (ram_rdata),
       .q     (node[w])
+    );
+
+    sme_wide_reg #(
+      .WIDTH(8)
+    ) u_masked (
+      .clk   (clk),
+      .enable(read_q[w]),
+      .d     (masked),
+      .q     (masked_q)
     );
   end
 

@@ -53,13 +53,21 @@ module sme_verdict #(
       end
     end
 
+    // The capture register follows the bus while it is empty, so its enable
+    // comes from a local flop and not from the late valid at the west pins.
+    // The hit credit keeps it empty whenever a valid arrives.
     sme_wide_reg #(
       .WIDTH(256)
     ) u_capture (
       .clk   (clk),
-      .enable(hit_valid[k]),
+      .enable(~capture_valid_q),
       .d     (hit_vector[k]),
       .q     (capture_vector)
+    );
+
+    capture_free: assert property (
+      @(posedge clk[k]) disable iff (!rst_n)
+      hit_valid[k] |-> !capture_valid_q
     );
 
     logic taken_q;
