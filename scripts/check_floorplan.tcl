@@ -156,6 +156,41 @@ foreach macro $macros {
 }
 result macro-overlap [expr {$overlaps == 0}] "$overlaps cells over macros"
 
+# The top's grid must stay above M6 over the partitions, whose own grid
+# and wiring end there.
+if {$level eq "sme_slice"} {
+  set low_shapes 0
+  set partition_boxes {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "sme_partition"} {
+      lappend partition_boxes [$inst getBBox]
+    }
+  }
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          # A via may stand on a partition's M6 supply pins.
+          set lowest [expr {[[$via getBottomLayer] getRoutingLevel] + 1}]
+        } else {
+          set lowest [[$box getTechLayer] getRoutingLevel]
+        }
+        if {$lowest > 6} {
+          continue
+        }
+        foreach part $partition_boxes {
+          if {[$box xMin] < [$part xMax] && [$box xMax] > [$part xMin] && [$box yMin] < [$part yMax] && [$box yMax] > [$part yMin]} {
+            incr low_shapes
+            break
+          }
+        }
+      }
+    }
+  }
+  result grid-over-partitions [expr {$low_shapes == 0}] "$low_shapes supply shapes of the top below M7 over the partitions"
+}
+
 # MACRO PLACES AND ORIENTATION
 if {$level eq "sme_partition"} {
   set wrong {}
