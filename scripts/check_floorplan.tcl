@@ -234,7 +234,8 @@ if {$level eq "sme_partition"} {
       }
       fakeram7_2048x39 -
       fakeram7_256x256 {
-        set ok [expr {$orient eq "MY" && $lx < $rlx + 10.0}]
+        # Pins on the east side: mirrored, or turned by 180 degrees.
+        set ok [expr {$orient in {MY R180} && $lx < $rlx + 10.0}]
       }
       fakeregfile_128x64 {
         set ok [expr {$orient eq "R0" && $ux > $rux - 10.0}]

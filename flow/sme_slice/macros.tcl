@@ -34,13 +34,17 @@ foreach inst [dict get $by_master sme_partition] {
 }
 
 # NODE TABLE AND RULE TABLE
-# Both are mirrored, so that their pins face east, towards the walker and the
-# verdict logic.
+# Both have their pins on the east side, towards the walker and the verdict
+# logic. The rule table is mirrored.
+# The node table is turned by 180 degrees: its address pins, at the top of the
+# macro as drawn, then face the walker's logic, which sits towards the key
+# extraction in the south. The turn flips its pins off the M4 tracks unless
+# the origin lies 0.032 um above the 0.048 um grid.
 set node_table [dict get $by_master fakeram7_2048x39]
 lassign [macro_size $node_table] width height
 set x [snap [expr {$column_lx + $MACRO_EDGE_SETBACK}] 0.216]
-set node_y [snap [expr {$column_uy - $MACRO_EDGE_SETBACK - $height}] 0.048]
-place_locked $node_table $x $node_y MY
+set node_y [expr {[snap [expr {$column_uy - $MACRO_EDGE_SETBACK - $height}] 0.048] - 0.016}]
+place_locked $node_table $x $node_y R180
 
 set rule_table [dict get $by_master fakeram7_256x256]
 lassign [macro_size $rule_table] width height
