@@ -398,8 +398,11 @@ Column floorplan
 ~~~~~~~~~~~~~~~~
 
 - The node table stands at the west edge of the north half, and the rule
-  table directly below it, both mirrored so that their pins face east towards
-  the walker and the verdict logic.
+  table directly below it, both with their pins on the east side, towards the
+  walker and the verdict logic. The rule table is mirrored. The node table is
+  turned by 180 degrees, so that its address pins come to its south end,
+  nearest the walker's logic beside the key extraction. Its origin then lies
+  0.032 um above the 0.048 um grid, which keeps its pins on the M4 tracks.
 - The four packet buffers are stacked down the column's east edge from the
   north-east corner, pins facing west towards the feeders.
 - Stream and verdict pins are on the west edge in the lowest 24 um. Clocks,

@@ -7,3 +7,5 @@ place-05,sme_slice,4_place,-154.6,-42344,16.2,0.10,not routed,5125,place-04.rst
 place-06,sme_partition,4_place,-9.9,-114,-11.4,0.10,not routed,7012,place-06.rst
 place-06,sme_slice,4_place,-90.4,-12445,0.0,0.10,not routed,5175,place-06.rst
 place-07,sme_slice,4_place,-94.3,-14781,0.6,0.10,not routed,5160,place-06.rst
+place-08,sme_slice,4_place,-36.8,-160,0.0,0.10,not routed,5150,place-08.rst
+place-09,sme_slice,4_place,-15.0,-78,-6.0,0.10,not routed,5139,place-08.rst
