@@ -336,11 +336,12 @@ Level             Cells       Cell area    SRAMs      Region
 ================= =========== ============ ========== ==========================
 partition         33,921      6,468 um2    18,673 um2 core 131.76 x 303.21 um,
                                                       63% used
-column (top)      29,377      4,722 um2    7,304 um2  61.99 x 314.28 um, 62% used
+column (top)      29,406      4,709 um2    7,304 um2  61.99 x 314.28 um, 62% used
 ================= =========== ============ ========== ==========================
 
 - The cell area includes 753 um2 (partition) and 532 um2 (top) for the swap
-  of 10,323 and 7,292 flops to SDFH. A placed cell takes 0.17 um2 in the
+  of 10,323 and 7,284 flops to SDFH. The 8 flops of the top's two-flop
+  synchronisers stay plain. A placed cell takes 0.17 um2 in the
   partition and 0.14 um2 at the top, not the 0.155 um2 of the plan.
 - At five groups the partition has 40,793 cells. The top's own logic does not
   depend on the group count. Both levels stay well under the 60,000 and 30,000

@@ -9,7 +9,7 @@ Level          Groups   Cells     Registers  Area, SRAMs included
 ============== ======== ========= ========== ===========================
 sme_partition  4        33,933    10,323     23,925 um2
 sme_partition  5        40,793    12,409     29,647 um2
-sme_slice      any      29,387    7,304      11,493 um2, partitions apart
+sme_slice      any      29,416    7,296      11,481 um2, partitions apart
 ============== ======== ========= ========== ===========================
 
 The top's own logic has no group parameter: ``N_GROUPS`` is a local
@@ -19,4 +19,5 @@ parameter, so its count is the same at both sizes.
 Four groups stay, which gives the 54 SRAMs. Both counts are far under the
 plan's 60,000 cells per partition, and five groups would not reach it either.
 Counts include the SRAM instances. A full slice at four groups holds
-4 x 33,933 + 29,387 = 165,119 synthesized cells.
+4 x 33,933 + 29,416 = 165,148 synthesized cells, with the top's RTL of the
+commit that took the hit capture enable from a local flop.
