@@ -1,0 +1,2232 @@
+`timescale 1ns / 1ps
+
+module sme_tb;
+
+  import sme_model_pkg::*;
+
+  localparam realtime DRIVE = 0.1;
+  localparam int      MAX_ERRORS = 5;
+  localparam int      N_ALPHABET = 8;
+  localparam int      N_TEST_FLOWS = 4;
+
+  // RUN SETTINGS
+  string   test_name;
+  int      seed;
+  real     core_period;
+  real     fabric_period;
+  real     fabric_phase;
+  longint  watchdog_ns;
+
+  int      errors;
+  longint  cycle;
+  longint  fabric_cycle;
+
+  sme_model model;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic fabric_clk;
+  logic core_rst_n;
+  logic fabric_rst_n;
+
+  // PACKET STREAM
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic [63:0] s_axis_tdata;
+  logic [7:0]  s_axis_tkeep;
+  logic        s_axis_tlast;
+  logic [7:0]  s_axis_tuser;
+
+  // VERDICTS
+  logic        verdict_valid;
+  logic        verdict_ready;
+  logic [31:0] verdict_data;
+
+  // CONFIGURATION
+  logic        ahb_hsel;
+  logic [18:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // SCAN
+  logic        test_mode;
+  logic        scan_en;
+  logic        shift_clk0;
+  logic        shift_clk1;
+  logic        shift_clk2;
+  logic        shift_clk3;
+  logic [71:0] scan_in;
+  logic [71:0] scan_out;
+
+  sme_slice dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .verdict_valid (verdict_valid),
+    .verdict_ready (verdict_ready),
+    .verdict_data  (verdict_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .shift_clk0    (shift_clk0),
+    .shift_clk1    (shift_clk1),
+    .shift_clk2    (shift_clk2),
+    .shift_clk3    (shift_clk3),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ERRORS
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0t ps: %s", $realtime * 1000, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL stopping after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0t ps: %s", $realtime * 1000, message);
+  endfunction
+
+  // CLOCK GENERATION
+  // Fabric edges start 0.37 ns in, so they never meet a core edge.
+  initial begin
+    core_period = 0.64;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    fabric_period = 1.0;
+    fabric_phase  = 0.37;
+    fabric_clk    = 1'b0;
+    #(fabric_phase);
+    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+  always @(posedge fabric_clk) fabric_cycle <= fabric_cycle + 1;
+
+  // RANDOM HELPERS
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // Roughly the given share of ones, from sums and products of random words.
+  function automatic bit [31:0] random_word(int percent);
+    bit [31:0] a;
+    bit [31:0] b;
+    bit [31:0] c;
+    bit [31:0] d;
+    a = $urandom;
+    b = $urandom;
+    c = $urandom;
+    d = $urandom;
+    if (percent >= 75) return a | b;
+    if (percent >= 56) return (a | b) & (c | d);
+    if (percent >= 44) return a;
+    if (percent >= 31) return a & (b | c);
+    if (percent >= 19) return a & b;
+    if (percent >= 9) return a & b & c;
+    return a & b & c & d;
+  endfunction
+
+  // TRAFFIC SETTINGS
+  // The bench procedures change these between waits; they are kept in an
+  // object because plain variables written from class methods can be
+  // optimised away by the simulator when only calls separate the writes.
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+
+  class traffic_settings;
+    bit          traffic_on;
+    int          traffic_percent;
+    int          long_percent;
+    int          valid_percent;
+    ready_mode_t ready_mode;
+    int          ready_percent;
+    bit          stop_reads;
+    realtime     reset_asserted;
+
+    function new();
+      traffic_on      = 1'b0;
+      traffic_percent = 100;
+      long_percent    = 5;
+      valid_percent   = 100;
+      ready_mode      = READY_HIGH;
+      ready_percent   = 50;
+      stop_reads      = 1'b0;
+      reset_asserted  = 0;
+    endfunction
+  endclass
+
+  traffic_settings knobs = new();
+
+  // ===========================================================================
+  // PACKET STREAM DRIVER
+  // ===========================================================================
+
+  typedef struct {
+    byte_queue_t bytes;
+    bit [7:0]    packet_context;
+    int          gap;
+  } packet_t;
+
+  packet_t send_queue[$];
+  bit      driver_busy;
+  int      dropped_at_reset;
+
+  function automatic bit [7:0] garbage_byte();
+    return 8'($urandom);
+  endfunction
+
+  task automatic drive_idle_beat();
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata  = {$urandom, $urandom};
+    s_axis_tkeep  = 8'($urandom);
+    s_axis_tlast  = 1'($urandom);
+    s_axis_tuser  = 8'($urandom);
+  endtask
+
+  initial begin : stream_driver
+    packet_t current;
+    int      beat;
+    int      beats;
+    int      gap;
+    int      count;
+    bit      accepted;
+
+    driver_busy   = 1'b0;
+    beat          = 0;
+    beats         = 0;
+    gap           = 0;
+    drive_idle_beat();
+
+    forever begin
+      @(posedge core_clk);
+
+      if (!core_rst_n) begin
+        if (driver_busy) begin
+          dropped_at_reset++;
+        end
+        driver_busy = 1'b0;
+        #DRIVE;
+        drive_idle_beat();
+        continue;
+      end
+
+      accepted = s_axis_tvalid && s_axis_tready === 1'b1;
+      if (accepted) begin
+        beat++;
+        if (beat == beats) begin
+          driver_busy = 1'b0;
+        end
+      end
+
+      #DRIVE;
+
+      // AXI4-Stream: a presented beat stays until it is taken.
+      if (s_axis_tvalid && !accepted) begin
+        continue;
+      end
+
+      if (!driver_busy && send_queue.size() > 0 && core_rst_n) begin
+        current     = send_queue.pop_front();
+        driver_busy = 1'b1;
+        beat        = 0;
+        beats       = (current.bytes.size() + 7) / 8;
+        gap         = current.gap;
+      end
+
+      if (!driver_busy || !core_rst_n) begin
+        drive_idle_beat();
+        continue;
+      end
+
+      if (beat == 0 && gap > 0) begin
+        gap--;
+        drive_idle_beat();
+        continue;
+      end
+
+      if (!chance(knobs.valid_percent)) begin
+        drive_idle_beat();
+        continue;
+      end
+
+      count = current.bytes.size() - 8 * beat;
+      if (count > 8) begin
+        count = 8;
+      end
+      s_axis_tvalid = 1'b1;
+      s_axis_tlast  = (beat == beats - 1);
+      s_axis_tkeep  = 8'((16'd1 << count) - 1);
+      s_axis_tuser  = (beat == 0) ? current.packet_context : garbage_byte();
+      for (int i = 0; i < 8; i++) begin
+        s_axis_tdata[8 * i +: 8] = (i < count) ? current.bytes[8 * beat + i] : garbage_byte();
+      end
+    end
+  end
+
+  task automatic send(byte_queue_t bytes, bit [7:0] packet_context, int gap = 0);
+    packet_t p;
+    p.bytes   = bytes;
+    p.packet_context = packet_context;
+    p.gap     = gap;
+    send_queue.push_back(p);
+  endtask
+
+  // ===========================================================================
+  // STREAM MONITOR AND EXPECTED VERDICTS
+  // ===========================================================================
+
+  bit [31:0]   expected[int];
+  int          pending[N_PARTITIONS][$];
+  longint      first_cycle[int];
+  longint      last_cycle[int];
+  longint      verdict_cycle[int];
+  int          length_of[int];
+  bit [14:0]   next_sequence;
+  bit          receiving;
+  bit [7:0]    rx_context;
+  bit [14:0]   rx_sequence;
+  byte_queue_t rx_bytes;
+  bit          uncertain[N_PARTITIONS][N_FLOWS];
+  longint      accepted_bytes;
+  int          accepted_packets;
+  int          verdicts_seen;
+  int          matches_seen;
+  bit          rule_seen[N_RULES];
+  bit          tready_seen_high;
+  longint      first_tready_cycle;
+  longint      first_beat_cycle;
+  longint      release_cycle;
+
+  function automatic void lose_pending();
+    foreach (expected[s]) begin
+      bit [31:0] v;
+      v = expected[s];
+      uncertain[v[22:21]][v[20:15]] = 1'b1;
+    end
+    expected.delete();
+    foreach (pending[k]) begin
+      pending[k].delete();
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : stream_monitor
+    bit [7:0] keep;
+    int       count;
+
+    if (!core_rst_n) begin
+      if (receiving) begin
+        uncertain[rx_context[7:6]][rx_context[5:0]] = 1'b1;
+      end
+      receiving = 1'b0;
+      lose_pending();
+      next_sequence    = '0;
+      tready_seen_high = 1'b0;
+      release_cycle    = cycle + 1;
+    end else begin
+      if (s_axis_tready === 1'b1 && !tready_seen_high) begin
+        tready_seen_high   = 1'b1;
+        first_tready_cycle = cycle;
+        if (cycle - release_cycle > 24) begin
+          fail($sformatf("s_axis_tready rose %0d core cycles after the core reset, the note allows 24",
+                         cycle - release_cycle));
+        end
+      end
+      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+        if (!receiving) begin
+          receiving   = 1'b1;
+          rx_context  = s_axis_tuser;
+          rx_sequence = next_sequence;
+          next_sequence++;
+          rx_bytes.delete();
+          first_cycle[rx_sequence] = cycle;
+          first_beat_cycle = cycle;
+        end
+        keep  = s_axis_tkeep;
+        count = 0;
+        while (count < 8 && keep[count]) begin
+          count++;
+        end
+        for (int i = 0; i < count; i++) begin
+          rx_bytes.push_back(s_axis_tdata[8 * i +: 8]);
+        end
+        accepted_bytes += count;
+        if (s_axis_tlast) begin
+          verdict_t v;
+          v = model.judge(rx_bytes, rx_context, rx_sequence);
+          expected[rx_sequence] = pack_verdict(v);
+          pending[rx_context[7:6]].push_back(rx_sequence);
+          last_cycle[rx_sequence] = cycle;
+          length_of[rx_sequence]  = rx_bytes.size();
+          accepted_packets++;
+          receiving = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // VERDICT SINK AND CHECKS
+  // ===========================================================================
+
+  bit          last_verdict_valid;
+  bit          last_verdict_ready;
+  bit [31:0]   last_verdict_data;
+  bit          last_core_rst_n;
+  longint      last_verdict_progress;
+
+  initial begin : verdict_ready_driver
+    verdict_ready = 1'b1;
+    forever begin
+      @(posedge core_clk);
+      #DRIVE;
+      case (knobs.ready_mode)
+        READY_HIGH:   verdict_ready = 1'b1;
+        READY_LOW:    verdict_ready = 1'b0;
+        READY_RANDOM: verdict_ready = chance(knobs.ready_percent);
+        default:      verdict_ready = 1'b1;
+      endcase
+    end
+  end
+
+  function automatic void take_verdict(bit [31:0] data);
+    int        s;
+    int        partition;
+    bit [31:0] want;
+
+    s = data[14:0];
+    if (!expected.exists(s)) begin
+      fail($sformatf("verdict %08h has sequence %0d, which no accepted packet is waiting for", data, s));
+      return;
+    end
+    want      = expected[s];
+    partition = want[22:21];
+    if (data !== want) begin
+      fail($sformatf("verdict of packet %0d is %08h (match %0d rule %0d context %02h), expected %08h (match %0d rule %0d context %02h)",
+                     s, data, data[31], data[30:23], data[22:15], want, want[31], want[30:23], want[22:15]));
+    end
+    if (pending[partition].size() == 0 || pending[partition][0] != s) begin
+      fail($sformatf("verdict of packet %0d leaves partition %0d out of order (oldest waiting is %0d)",
+                     s, partition, pending[partition].size() ? pending[partition][0] : -1));
+      foreach (pending[partition][i]) begin
+        if (pending[partition][i] == s) begin
+          pending[partition].delete(i);
+          break;
+        end
+      end
+    end else begin
+      void'(pending[partition].pop_front());
+    end
+    expected.delete(s);
+    verdict_cycle[s] = cycle;
+    verdicts_seen++;
+    if (data[31]) begin
+      matches_seen++;
+      rule_seen[data[30:23]] = 1'b1;
+    end
+    last_verdict_progress = cycle;
+  endfunction
+
+  always @(posedge core_clk) begin : verdict_monitor
+    if (!core_rst_n) begin
+      if (!last_core_rst_n) begin
+        if (verdict_valid !== 1'b0) begin
+          fail("verdict_valid is not low during a core reset");
+        end
+        if (s_axis_tready !== 1'b0) begin
+          fail("s_axis_tready is not low during a core reset");
+        end
+      end
+      last_verdict_valid = 1'b0;
+    end else begin
+      if (last_core_rst_n && last_verdict_valid && !last_verdict_ready) begin
+        if (verdict_valid !== 1'b1) begin
+          fail($sformatf("verdict_valid fell before verdict %08h was taken", last_verdict_data));
+        end else if (verdict_data !== last_verdict_data) begin
+          fail($sformatf("verdict_data changed from %08h to %08h before it was taken", last_verdict_data, verdict_data));
+        end
+      end
+      if (verdict_valid === 1'b1 && verdict_ready) begin
+        take_verdict(verdict_data);
+      end
+      if (verdict_valid !== 1'b0 && verdict_valid !== 1'b1) begin
+        fail("verdict_valid is unknown");
+      end
+      if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1) begin
+        fail("s_axis_tready is unknown");
+      end
+      last_verdict_valid = (verdict_valid === 1'b1);
+    end
+    last_verdict_ready = verdict_ready;
+    last_verdict_data  = verdict_data;
+    last_core_rst_n    = core_rst_n;
+  end
+
+  // The driver changes its inputs DRIVE after each edge, so a change of
+  // s_axis_tready away from a core edge means a path from the inputs.
+  realtime core_edge_time;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  always @(s_axis_tready) begin
+    if (core_rst_n && $realtime > 0 && $realtime - core_edge_time > 0.001 && $realtime - core_edge_time < core_period - 0.001) begin
+      fail($sformatf("s_axis_tready changed %0.3f ns after a core edge", $realtime - core_edge_time));
+    end
+  end
+
+  // ===========================================================================
+  // AHB MASTER
+  // ===========================================================================
+
+  localparam bit [1:0] HTRANS_IDLE   = 2'b00;
+  localparam bit [1:0] HTRANS_BUSY   = 2'b01;
+  localparam bit [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam bit [1:0] HTRANS_SEQ    = 2'b11;
+  localparam bit [2:0] HSIZE_WORD    = 3'b010;
+
+  typedef struct {
+    bit        select;
+    bit [1:0]  trans;
+    bit        write;
+    bit [2:0]  size;
+    bit [18:0] address;
+    bit [31:0] wdata;
+    bit        done;
+    bit        error;
+    bit [31:0] rdata;
+    int        waits;
+    realtime   start_time;
+    realtime   end_time;
+  } ahb_t;
+
+  ahb_t    ahb_list[$];
+  bit      ahb_through_reset;
+  bit      data_phase_ours;
+  int      ahb_transfers;
+  int      ahb_min_waits;
+  int      ahb_max_waits;
+  realtime ahb_address_time;
+
+  assign ahb_hready = data_phase_ours ? ahb_hreadyout : 1'b1;
+
+  task automatic drive_ahb_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_haddr  = 19'($urandom);
+    ahb_hwrite = 1'($urandom);
+    ahb_hsize  = 3'($urandom);
+  endtask
+
+  task automatic drive_ahb_address(ahb_t t);
+    ahb_hsel   = t.select;
+    ahb_htrans = t.trans;
+    ahb_haddr  = t.address;
+    ahb_hwrite = t.write;
+    ahb_hsize  = t.size;
+    ahb_address_time = $realtime;
+  endtask
+
+  // Runs ahb_list with each address phase overlapping the previous data
+  // phase. A fabric reset ends the list, leaving the rest not done.
+  task automatic ahb_run(bit align = 1'b1);
+    int address_index;
+    int data_index;
+    int limit;
+
+    foreach (ahb_list[i]) begin
+      ahb_list[i].done  = 1'b0;
+      ahb_list[i].error = 1'b0;
+      ahb_list[i].waits = 0;
+    end
+
+    if (align) begin
+      @(posedge fabric_clk);
+      #DRIVE;
+    end
+    address_index = 0;
+    data_index    = -1;
+    if (ahb_list.size() > 0) begin
+      drive_ahb_address(ahb_list[0]);
+    end
+    limit = 0;
+
+    while (data_index >= 0 || address_index < ahb_list.size()) begin
+      @(posedge fabric_clk);
+      if (!fabric_rst_n && !ahb_through_reset) begin
+        #DRIVE;
+        drive_ahb_idle();
+        data_phase_ours = 1'b0;
+        ahb_hwdata      = $urandom;
+        break;
+      end
+      if (ahb_hready) begin
+        if (data_index >= 0) begin
+          ahb_list[data_index].done     = 1'b1;
+          ahb_list[data_index].error    = ahb_hresp;
+          ahb_list[data_index].rdata    = ahb_hrdata;
+          ahb_list[data_index].end_time = $realtime;
+          if (ahb_list[data_index].select && ahb_list[data_index].trans[1]) begin
+            ahb_transfers++;
+            if (ahb_list[data_index].waits < ahb_min_waits) ahb_min_waits = ahb_list[data_index].waits;
+            if (ahb_list[data_index].waits > ahb_max_waits) ahb_max_waits = ahb_list[data_index].waits;
+          end
+        end
+        data_index = (address_index < ahb_list.size()) ? address_index : -1;
+        if (data_index >= 0) begin
+          ahb_list[data_index].start_time = ahb_address_time;
+        end
+        address_index++;
+        limit = 0;
+        #DRIVE;
+        data_phase_ours = (data_index >= 0) && ahb_list[data_index].select;
+        ahb_hwdata      = (data_index >= 0) ? ahb_list[data_index].wdata : $urandom;
+        if (address_index < ahb_list.size()) begin
+          drive_ahb_address(ahb_list[address_index]);
+        end else begin
+          drive_ahb_idle();
+        end
+      end else begin
+        if (data_index >= 0) begin
+          ahb_list[data_index].waits++;
+        end
+        limit++;
+        if (limit > 400) begin
+          fail($sformatf("AHB transfer to %05h has waited 400 fabric cycles", ahb_list[data_index].address));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Every transfer list runs in this one process, which keeps a single
+  // copy of the master in the compiled bench.
+  bit ahb_request;
+  bit ahb_align;
+
+  initial begin : ahb_master
+    ahb_request = 1'b0;
+    forever begin
+      wait (ahb_request);
+      ahb_run(ahb_align);
+      ahb_request = 1'b0;
+    end
+  end
+
+  task automatic ahb_issue(bit align = 1'b1);
+    if (ahb_request) begin
+      fail("two bench processes drive the AHB master at once");
+    end
+    ahb_align   = align;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+  endtask
+
+  // BULK CONFIGURATION
+  bit [18:0] config_address[$];
+  bit [31:0] config_data[$];
+
+  // AHB RESPONSE CHECKS
+  bit last_error_first;
+  bit last_fabric_rst_n;
+  int fabric_reset_edges;
+  int fabric_release_edges;
+
+  always @(posedge fabric_clk) begin : ahb_monitor
+    if (!fabric_rst_n) begin
+      fabric_reset_edges++;
+      fabric_release_edges = 0;
+    end else if (fabric_reset_edges > 0) begin
+      fabric_release_edges++;
+    end
+
+    // From the edge after the reset takes effect until the slave leaves it.
+    if ((!fabric_rst_n && fabric_reset_edges >= 2) || (fabric_rst_n && fabric_reset_edges > 0 && fabric_release_edges <= 2)) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("during a fabric reset hreadyout is %b and hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+    end
+    if (fabric_rst_n && fabric_release_edges > 2) begin
+      fabric_reset_edges = 0;
+    end
+
+    if (fabric_rst_n && last_fabric_rst_n && data_phase_ours) begin
+      if (ahb_hreadyout !== 1'b0 && ahb_hreadyout !== 1'b1) begin
+        fail("ahb_hreadyout is unknown in a data phase");
+      end
+      if (last_error_first) begin
+        if (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1) begin
+          fail($sformatf("second cycle of ERROR has hresp %b hreadyout %b", ahb_hresp, ahb_hreadyout));
+        end
+      end else if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1) begin
+        fail("ERROR response without its first cycle");
+      end
+      last_error_first = (ahb_hresp === 1'b1) && (ahb_hreadyout === 1'b0);
+    end else begin
+      last_error_first = 1'b0;
+    end
+    last_fabric_rst_n = fabric_rst_n;
+  end
+
+  // ===========================================================================
+  // RESETS
+  // ===========================================================================
+
+  // ===========================================================================
+  // CONFIGURATION
+  // ===========================================================================
+
+  bit [7:0]  alphabet[N_ALPHABET];
+  bit [5:0]  class_id[N_PARTITIONS][N_ALPHABET];
+  int        class_list[N_PARTITIONS][$];
+  int        flows[N_PARTITIONS][N_TEST_FLOWS];
+  bit [7:0]  active_words[N_PARTITIONS][N_GROUPS];
+  bit [7:0]  rule_words;
+  int        leaves[$];
+  bit        node_written[N_NODES];
+  int        node_count;
+
+  // ===========================================================================
+  // TRAFFIC
+  // ===========================================================================
+
+  function automatic byte_queue_t random_bytes(int length);
+    byte_queue_t bytes;
+    for (int i = 0; i < length; i++) begin
+      bytes.push_back(alphabet[random_range(0, N_ALPHABET - 1)]);
+    end
+    return bytes;
+  endfunction
+
+  function automatic bit in_alphabet(bit [7:0] value);
+    foreach (alphabet[i]) begin
+      if (alphabet[i] == value) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit [7:0] context_of(int partition, int flow);
+    return {2'(partition), 6'(flow)};
+  endfunction
+
+  function automatic int random_flow(int partition, int avoid = -1);
+    int flow;
+    int tries;
+    tries = 0;
+    do begin
+      flow = flows[partition][random_range(0, N_TEST_FLOWS - 1)];
+      tries++;
+    end while ((flow == avoid || uncertain[partition][flow]) && tries < 100);
+    return flow;
+  endfunction
+
+  function automatic int random_length(int long_percent = 5);
+    case (random_range(0, 9))
+      0: return random_range(1, 8);
+      1: return random_range(9, 16);
+      2, 3: return random_range(17, 64);
+      4: return 64;
+      5, 6: return random_range(65, 200);
+      default: return chance(long_percent) ? random_range(600, 2000) : random_range(1, 400);
+    endcase
+  endfunction
+
+
+  initial begin : traffic_source
+    forever begin
+      @(posedge core_clk);
+      if (knobs.traffic_on && core_rst_n && send_queue.size() < 3) begin
+        int k;
+        k = random_range(0, N_PARTITIONS - 1);
+        send(random_bytes(random_length(knobs.long_percent)), context_of(k, random_flow(k)),
+             chance(knobs.traffic_percent) ? 0 : random_range(1, 20));
+      end
+    end
+  end
+
+  // ===========================================================================
+  // TESTS
+  // ===========================================================================
+
+  int transfer_cycles;
+  int telling_found;
+  int telling_wanted;
+
+  // ===========================================================================
+  // BENCH PROCEDURES
+  // ===========================================================================
+
+  // The procedures are class methods so that each is compiled once, not
+  // copied into every caller.
+  class sme_bench;
+
+    task automatic wait_sent();
+      while (send_queue.size() > 0 || driver_busy) begin
+        @(posedge core_clk);
+      end
+    endtask
+
+    function automatic ahb_t ahb_transfer(bit [18:0] address, bit write, bit [31:0] wdata = 0,
+                                          bit [2:0] size = HSIZE_WORD, bit [1:0] trans = HTRANS_NONSEQ,
+                                          bit select = 1'b1);
+      ahb_t t;
+      t.select  = select;
+      t.trans   = trans;
+      t.write   = write;
+      t.size    = size;
+      t.address = address;
+      t.wdata   = wdata;
+      t.done    = 1'b0;
+      t.error   = 1'b0;
+      t.rdata   = '0;
+      t.waits   = 0;
+      return t;
+    endfunction
+
+    function automatic string transfer_name(ahb_t t);
+      return $sformatf("%s %05h (size %0d)", t.write ? "write" : "read", t.address, t.size);
+    endfunction
+
+    // Checks one finished transfer against the expected response and read data.
+    function automatic void check_transfer(ahb_t t, bit expect_error, bit check_data = 1'b0,
+                                           bit [31:0] want = 0);
+      if (!t.done) begin
+        fail($sformatf("%s never ended", transfer_name(t)));
+      end else if (t.error !== expect_error) begin
+        fail($sformatf("%s ended with %s, expected %s", transfer_name(t), t.error ? "ERROR" : "OKAY",
+                       expect_error ? "ERROR" : "OKAY"));
+      end else if (check_data && !t.error && t.rdata !== want) begin
+        fail($sformatf("read %05h returned %08h, expected %08h", t.address, t.rdata, want));
+      end
+    endfunction
+
+    task automatic ahb_single(ahb_t t, output ahb_t result, input bit align = 1'b1);
+      ahb_list.delete();
+      ahb_list.push_back(t);
+      ahb_issue(align);
+      result = ahb_list[0];
+    endtask
+
+    task automatic write_word(bit [18:0] address, bit [31:0] data, bit expect_error = 1'b0);
+      ahb_t t;
+      ahb_single(ahb_transfer(address, 1'b1, data), t);
+      check_transfer(t, expect_error);
+      if (t.done && !t.error && !expect_error) begin
+        model.write_word(address, data);
+      end
+    endtask
+
+    task automatic read_word(bit [18:0] address, output bit [31:0] data, output bit error);
+      ahb_t t;
+      ahb_single(ahb_transfer(address, 1'b0), t);
+      data  = t.rdata;
+      error = t.error;
+      if (!t.done) begin
+        fail($sformatf("read %05h never ended", address));
+      end
+    endtask
+
+    task automatic check_word(bit [18:0] address, bit [31:0] want, bit expect_error = 1'b0);
+      ahb_t t;
+      ahb_single(ahb_transfer(address, 1'b0), t);
+      check_transfer(t, expect_error, 1'b1, want);
+    endtask
+
+    // Checks a table word against the model.
+    task automatic check_table(bit [18:0] address);
+      check_word(address, model.read_word(address));
+    endtask
+
+    task automatic queue_write(bit [18:0] address, bit [31:0] data);
+      config_address.push_back(address);
+      config_data.push_back(data);
+    endtask
+
+    task automatic flush_writes();
+      ahb_list.delete();
+      foreach (config_address[i]) begin
+        ahb_list.push_back(ahb_transfer(config_address[i], 1'b1, config_data[i]));
+      end
+      ahb_issue();
+      foreach (ahb_list[i]) begin
+        check_transfer(ahb_list[i], 1'b0);
+        if (ahb_list[i].done && !ahb_list[i].error) begin
+          model.write_word(ahb_list[i].address, ahb_list[i].wdata);
+        end
+      end
+      config_address.delete();
+      config_data.delete();
+    endtask
+
+    task automatic check_tables(bit [18:0] addresses[$]);
+      ahb_list.delete();
+      foreach (addresses[i]) begin
+        ahb_list.push_back(ahb_transfer(addresses[i], 1'b0));
+      end
+      ahb_issue();
+      foreach (ahb_list[i]) begin
+        check_transfer(ahb_list[i], 1'b0, 1'b1, model.read_word(ahb_list[i].address));
+      end
+    endtask
+
+    // Holds the resets low for at least the given numbers of rising edges of
+    // each clock and releases each as soon as its own counts are reached.
+    task automatic reset_pulse(bit core, bit fabric, int core_edges_core, int fabric_edges_core,
+                               int core_edges_fabric, int fabric_edges_fabric);
+      int     core_seen;
+      int     fabric_seen;
+      bit     core_low;
+      bit     fabric_low;
+
+      core_seen   = 0;
+      fabric_seen = 0;
+      core_low    = core;
+      fabric_low  = fabric;
+      if (core) core_rst_n = 1'b0;
+      if (fabric) fabric_rst_n = 1'b0;
+
+      while (core_low || fabric_low) begin
+        fork
+          begin
+            @(posedge core_clk);
+            core_seen++;
+          end
+          begin
+            @(posedge fabric_clk);
+            fabric_seen++;
+          end
+        join_any
+        disable fork;
+        #(DRIVE / 2);
+        if (core_low && core_seen >= core_edges_core && fabric_seen >= fabric_edges_core) begin
+          core_rst_n = 1'b1;
+          core_low   = 1'b0;
+        end
+        if (fabric_low && core_seen >= core_edges_fabric && fabric_seen >= fabric_edges_fabric) begin
+          fabric_rst_n = 1'b1;
+          fabric_low   = 1'b0;
+        end
+      end
+    endtask
+
+    task automatic core_reset(int core_edges = 16, int fabric_edges = 6);
+      @(posedge core_clk);
+      #DRIVE;
+      reset_pulse(1'b1, 1'b0, core_edges, fabric_edges, 0, 0);
+    endtask
+
+    task automatic fabric_reset(int fabric_edges = 6, int core_edges = 10);
+      reset_pulse(1'b0, 1'b1, 0, 0, core_edges, fabric_edges);
+    endtask
+
+    // Waits for the stream to open after a core reset and for the fabric half
+    // to serve transfers again; a refused transfer is repeated.
+    task automatic wait_core_ready(int max_core_cycles = 24);
+      longint released;
+      released = cycle;
+      while (s_axis_tready !== 1'b1) begin
+        @(posedge core_clk);
+        if (cycle - released > max_core_cycles + 1) begin
+          fail($sformatf("s_axis_tready still low %0d core cycles after the core reset", cycle - released));
+          break;
+        end
+      end
+    endtask
+
+    // The lowest position of an active word above an unwritten one reads an
+    // undefined neighbour, so every class mask keeps that position clear.
+    function automatic bit dead_position(int partition, int group, int word);
+      return word > 0 && !active_words[partition][group][word - 1];
+    endfunction
+
+    task automatic pause_partitions(bit [3:0] bits, bit wait_status = 1'b1);
+      bit [31:0] status;
+      bit        error;
+      int        polls;
+      write_word(ADDR_PAUSE, {28'b0, bits});
+      if (!wait_status) begin
+        return;
+      end
+      polls = 0;
+      forever begin
+        read_word(ADDR_STATUS, status, error);
+        if (error) begin
+          fail("STATUS read refused");
+          break;
+        end
+        if (status[3:0] == bits && (bits != 4'hF || status[4])) begin
+          break;
+        end
+        if (status[31:5] != 0 || (status[3:0] & ~bits) != 0) begin
+          fail($sformatf("STATUS is %08h with PAUSE %h", status, bits));
+          break;
+        end
+        polls++;
+        if (polls > 2000) begin
+          fail($sformatf("partitions %h not paused after 2000 polls (STATUS %08h)", bits, status));
+          break;
+        end
+      end
+    endtask
+
+    task automatic build_tree();
+      int address_stack[$];
+      int level_stack[$];
+      int address;
+      int level;
+      int child;
+      int leaf_percent;
+      bit wrapped;
+
+      foreach (node_written[i]) node_written[i] = 1'b0;
+      node_count = 0;
+      wrapped    = 1'b0;
+      address_stack.push_back(0);
+      level_stack.push_back(1);
+      node_written[0] = 1'b1;
+
+      while (address_stack.size() > 0) begin
+        bit [38:0] entry;
+        bit [7:0]  key_mask;
+        bit [7:0]  key_value;
+        address = address_stack.pop_front();
+        level   = level_stack.pop_front();
+        leaf_percent = (level == 1) ? 0 : (level < 4) ? 25 : (level < 8) ? 50 : 60;
+        if (node_count > 36) begin
+          leaf_percent = 100;
+        end
+        node_count++;
+
+        if (chance(leaf_percent)) begin
+          entry = make_leaf(8'(leaves[random_range(0, leaves.size() - 1)]));
+          entry[37:8] = 30'($urandom);
+          queue_write(node_address(address, 0), entry[31:0]);
+          queue_write(node_address(address, 1), {25'($urandom), entry[38:32]});
+          continue;
+        end
+
+        case (random_range(0, 4))
+          0: key_mask = 8'hFF;
+          1: key_mask = 8'hF0;
+          2: key_mask = 8'h0F;
+          3: key_mask = 8'h01 << random_range(0, 7);
+          default: key_mask = 8'($urandom);
+        endcase
+        key_value = alphabet[random_range(0, N_ALPHABET - 1)] & key_mask;
+
+        if (!wrapped && level <= 3 && !node_written[N_NODES - 1]) begin
+          child   = N_NODES - 1;
+          wrapped = 1'b1;
+        end else begin
+          do begin
+            child = random_range(1, N_NODES - 3);
+          end while (node_written[child] || node_written[child + 1]);
+        end
+
+        entry = make_test(4'($urandom), chance(40), key_mask, key_value, 11'(child));
+        entry[32]    = 1'($urandom);
+        entry[15:11] = 5'($urandom);
+        queue_write(node_address(address, 0), entry[31:0]);
+        queue_write(node_address(address, 1), {25'($urandom), entry[38:32]});
+
+        // A node at the last level ends the walk without a leaf.
+        if (level < TREE_LEVELS) begin
+          node_written[child] = 1'b1;
+          address_stack.push_back(child);
+          level_stack.push_back(level + 1);
+          if (child != N_NODES - 1) begin
+            node_written[child + 1] = 1'b1;
+            address_stack.push_back(child + 1);
+            level_stack.push_back(level + 1);
+          end
+        end
+      end
+    endtask
+
+    // Writes every table entry that the traffic can reach, with random
+    // contents, and leaves the rest undefined.
+    task automatic configure(int mask_percent = 60, int start_percent = 20, int loop_percent = 30,
+                             int final_percent = 8, int rule_percent = 6);
+      bit [5:0] classes[$];
+      int       picked[$];
+
+      pause_partitions(4'hF);
+
+      // ALPHABET AND FLOWS
+      picked.delete();
+      for (int i = 0; i < N_ALPHABET; i++) begin
+        int value;
+        do begin
+          value = (i == 0) ? 8'h00 : (i == 1) ? 8'hFF : random_range(1, 254);
+        end while (value inside {picked});
+        picked.push_back(value);
+        alphabet[i] = 8'(value);
+      end
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        picked.delete();
+        for (int i = 0; i < N_TEST_FLOWS; i++) begin
+          int flow;
+          do begin
+            flow = (k == 0 && i == 0) ? 0 : (k == 3 && i == 0) ? 63 : random_range(0, N_FLOWS - 1);
+          end while (flow inside {picked});
+          picked.push_back(flow);
+          flows[k][i] = flow;
+        end
+      end
+
+      // ACTIVE WORDS
+      rule_words = '0;
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        for (int g = 0; g < N_GROUPS; g++) begin
+          active_words[k][g] = 8'h01 << ((2 * g + k) % 8);
+          rule_words |= active_words[k][g];
+        end
+      end
+      active_words[0][0] |= 8'h02;
+      rule_words |= 8'h02;
+
+      // KEY OFFSETS
+      for (int i = 0; i < N_KEYS; i++) begin
+        int offset;
+        offset = (i < 8) ? random_range(0, 15) : (i == 15) ? 63 : random_range(0, 63);
+        queue_write(key_address(i), {$urandom} & 32'hFFFF_FFC0 | offset);
+      end
+
+      // TREE AND RULE VECTORS
+      leaves.delete();
+      leaves.push_back(255);
+      leaves.push_back(1);
+      leaves.push_back(128);
+      while (leaves.size() < 8) begin
+        int index;
+        index = random_range(2, 254);
+        if (!(index inside {leaves})) leaves.push_back(index);
+      end
+      build_tree();
+      leaves.push_back(0);
+      foreach (leaves[i]) begin
+        for (int w = 0; w < 8; w++) begin
+          bit [31:0] word;
+          if (!rule_words[w]) continue;
+          word = random_word(rule_percent);
+          if (leaves[i] == 128) word = '1;
+          if (leaves[i] == 1) word = '0;
+          queue_write(rule_address(leaves[i], w), word);
+        end
+      end
+
+      // PARTITION TABLES
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        classes.delete();
+        class_list[k].delete();
+        for (int i = 0; i < N_ALPHABET - 1; i++) begin
+          bit [5:0] id;
+          do begin
+            id = (k == 0 && i == 0) ? 6'd63 : (k == 1 && i == 0) ? 6'd0 : 6'($urandom);
+          end while (id inside {classes});
+          classes.push_back(id);
+          class_list[k].push_back(id);
+        end
+        for (int i = 0; i < N_ALPHABET; i++) begin
+          class_id[k][i] = classes[(i == N_ALPHABET - 1) ? 0 : i];
+          queue_write(class_address(k, alphabet[i]), {26'($urandom), class_id[k][i]});
+        end
+      end
+
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8; i++) begin
+        int k;
+        int g;
+        int w;
+        k = i / (N_GROUPS * 8);
+        g = (i / 8) % N_GROUPS;
+        w = i % 8;
+        if (active_words[k][g][w]) begin
+          queue_write(vector_address(k, g, AREA_START, w), random_word(start_percent));
+          queue_write(vector_address(k, g, AREA_LOOP, w), random_word(loop_percent));
+          queue_write(vector_address(k, g, AREA_FINAL, w), random_word(final_percent));
+          foreach (class_list[k][c]) begin
+            bit [31:0] word;
+            word = random_word(mask_percent);
+            if (dead_position(k, g, w)) word[0] = 1'b0;
+            queue_write(mask_address(k, g, class_list[k][c], w), word);
+          end
+          foreach (flows[k][f]) begin
+            queue_write(state_address(k, g, flows[k][f], w), random_word(30));
+          end
+        end else begin
+          queue_write(vector_address(k, g, AREA_FINAL, w), 32'h0);
+        end
+      end
+
+      flush_writes();
+      foreach (uncertain[k, f]) uncertain[k][f] = 1'b0;
+      pause_partitions(4'h0, 1'b0);
+    endtask
+
+    // Rewrites the active words of the flow-state entries that a core reset
+    // left uncertain; the caller has paused the partitions.
+    task automatic repair_flows();
+      for (int i = 0; i < N_PARTITIONS * N_FLOWS * N_GROUPS * 8; i++) begin
+        int k;
+        int f;
+        int g;
+        int w;
+        k = i / (N_FLOWS * N_GROUPS * 8);
+        f = (i / (N_GROUPS * 8)) % N_FLOWS;
+        g = (i / 8) % N_GROUPS;
+        w = i % 8;
+        if (uncertain[k][f] && active_words[k][g][w]) begin
+          queue_write(state_address(k, g, f, w), 32'h0);
+        end
+      end
+      flush_writes();
+      foreach (uncertain[k, f]) uncertain[k][f] = 1'b0;
+    endtask
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic wait_fabric_cycles(int count);
+      repeat (count) @(posedge fabric_clk);
+    endtask
+
+    // Waits until every accepted packet has its verdict.
+    task automatic drain(int limit = 40000);
+      longint start;
+      start = cycle;
+      wait_sent();
+      while (receiving || expected.size() > 0) begin
+        @(posedge core_clk);
+        if (cycle - start > limit) begin
+          string missing;
+          missing = "";
+          foreach (expected[s]) begin
+            if (missing.len() < 120) missing = {missing, $sformatf(" %0d", s)};
+          end
+          fail($sformatf("%0d verdicts missing after %0d cycles:%s", expected.size(), limit, missing));
+          expected.delete();
+          foreach (pending[k]) pending[k].delete();
+          break;
+        end
+      end
+    endtask
+
+    // Back-to-back 64-byte frames, one per partition in turn.
+    task automatic test_workload();
+      int     first;
+      int     last;
+      int     turn[N_PARTITIONS];
+      longint bytes;
+      real    gbps;
+      bit [31:0] latency;
+      bit     error;
+
+      knobs.ready_mode    = READY_HIGH;
+      knobs.valid_percent = 100;
+      foreach (turn[k]) turn[k] = 0;
+      first = next_sequence;
+      for (int i = 0; i < 480; i++) begin
+        int k;
+        k = i % N_PARTITIONS;
+        send(random_bytes(64), context_of(k, flows[k][turn[k] % N_TEST_FLOWS]));
+        turn[k]++;
+      end
+      write_word(ADDR_LAT_MAX, 32'h0);
+      wait_sent();
+      drain();
+
+      // Window from packet first + 80 to first + 400: 320 frames, 2,560 cycles.
+      bytes = 0;
+      for (int s = first + 80; s < first + 400; s++) begin
+        bytes += length_of[s];
+      end
+      gbps = real'(bytes) * 8.0 / (real'(first_cycle[first + 400] - first_cycle[first + 80]) * core_period);
+      $display("workload window %0d cycles, %0d bytes", first_cycle[first + 400] - first_cycle[first + 80], bytes);
+      $display("FIGURE gbps %0.1f", gbps);
+      if (gbps < 99.5) begin
+        fail($sformatf("64-byte frames run at %0.1f Gb/s, the interface note gives line rate (100)", gbps));
+      end
+
+      read_word(ADDR_LAT_MAX, latency, error);
+      $display("LAT_MAX after the workload %0d", latency);
+      if (error || latency[7:0] > 12 || latency[7:0] < 9 || latency[31:8] != 0) begin
+        fail($sformatf("LAT_MAX after the workload is %08h (error %0d), expected 9 to 12", latency, error));
+      end
+    endtask
+
+    // Isolated packets, one at a time, with LAT_MAX cleared before each.
+    task automatic test_latency();
+      int        lengths[$] = '{1, 2, 3, 7, 8, 9, 16, 63, 64, 65, 130};
+      bit [31:0] latency;
+      bit        error;
+      int        worst;
+      longint    worst_port;
+
+      worst      = 0;
+      worst_port = 0;
+      knobs.ready_mode = READY_HIGH;
+      check_word(ADDR_LAT_MAX, 32'h0);
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        foreach (lengths[i]) begin
+          int s;
+          write_word(ADDR_LAT_MAX, 32'h0);
+          check_word(ADDR_LAT_MAX, 32'h0);
+          s = next_sequence;
+          send(random_bytes(lengths[i]), context_of(k, random_flow(k)));
+          drain();
+          wait_cycles(4);
+          read_word(ADDR_LAT_MAX, latency, error);
+          if (error || latency !== 32'd9) begin
+            fail($sformatf("LAT_MAX after a lone %0d-byte packet in partition %0d is %0d (error %0d), expected 9",
+                           lengths[i], k, latency, error));
+          end
+          if (latency[7:0] > worst) worst = latency[7:0];
+          if (verdict_cycle[s] - last_cycle[s] > worst_port) worst_port = verdict_cycle[s] - last_cycle[s];
+          // Tree walk of about 20 cycles, the drain and the 9 of the partition.
+          if (verdict_cycle[s] - first_cycle[s] > 48 + lengths[i] / 2) begin
+            fail($sformatf("lone %0d-byte packet took %0d cycles from its first beat to its verdict",
+                           lengths[i], verdict_cycle[s] - first_cycle[s]));
+          end
+        end
+      end
+      $display("longest lone packet from last beat to verdict: %0d cycles", worst_port);
+      $display("FIGURE latency_cycles %0d", worst);
+    endtask
+
+    // Stream rate of back-to-back frames of one size sent round-robin.
+    task automatic measure_rate(int size, int frames, int skip, real want, real tolerance);
+      int     first;
+      longint bytes;
+      real    gbps;
+      first = next_sequence;
+      for (int i = 0; i < frames; i++) begin
+        int k;
+        k = i % N_PARTITIONS;
+        send(random_bytes(size), context_of(k, flows[k][(i / N_PARTITIONS) % N_TEST_FLOWS]));
+      end
+      drain();
+      bytes = 0;
+      for (int s = first + skip; s < first + frames - 4; s++) begin
+        bytes += length_of[s];
+      end
+      gbps = real'(bytes) * 8.0 / (real'(first_cycle[first + frames - 4] - first_cycle[first + skip]) * core_period);
+      $display("stream rate %0d-byte frames: %0.1f Gb/s over %0d cycles (note %0.0f, tolerance %0.0f)",
+               size, gbps, first_cycle[first + frames - 4] - first_cycle[first + skip], want, tolerance);
+      if (gbps < want - tolerance || gbps > want + tolerance) begin
+        fail($sformatf("%0d-byte frames run at %0.1f Gb/s, outside %0.0f +- %0.0f", size, gbps, want, tolerance));
+      end
+    endtask
+
+    task automatic test_long();
+      int long_sequence;
+      bit overtaken;
+
+      knobs.ready_mode    = READY_HIGH;
+      knobs.valid_percent = 100;
+
+      // Alone
+      send(random_bytes(1518), context_of(1, flows[1][0]));
+      drain();
+      send(random_bytes(9000), context_of(2, flows[2][1]));
+      drain();
+
+      // Among short frames of other partitions
+      foreach (flows[k]) begin
+        int partition;
+        partition = k;
+        long_sequence = next_sequence;
+        send(random_bytes(partition == 0 ? 9000 : 1518), context_of(partition, flows[partition][2]));
+        for (int i = 0; i < 24; i++) begin
+          int other;
+          other = (partition + 1 + i % 3) % N_PARTITIONS;
+          send(random_bytes(random_range(1, 80)), context_of(other, flows[other][i % N_TEST_FLOWS]));
+        end
+        drain();
+        overtaken = 1'b0;
+        for (int s = long_sequence + 1; s < long_sequence + 25; s++) begin
+          if (verdict_cycle[s] < verdict_cycle[long_sequence]) overtaken = 1'b1;
+        end
+        if (!overtaken) begin
+          fail($sformatf("no verdict of another partition passed the long packet %0d", long_sequence));
+        end
+      end
+
+      // Stream rate against frame size; 1,518 and 9,000 bytes as derived in the note
+      measure_rate(64, 200, 40, 100.0, 1.0);
+      measure_rate(512, 64, 16, 100.0, 2.0);
+      measure_rate(1360, 36, 12, 100.0, 3.0);
+      measure_rate(1518, 36, 12, 78.0, 4.0);
+      measure_rate(9000, 12, 4, 25.0, 5.0);
+    endtask
+
+    task automatic test_backpressure();
+      byte_queue_t a;
+      byte_queue_t b;
+      verdict_t    judged;
+      verdict_t    wrong;
+      int          tries;
+      bit [255:0]  hits_a;
+      int          leaf_a;
+      group_state_t flow_state;
+
+      // Long packet, then short ones, verdicts held back
+      knobs.ready_mode    = READY_LOW;
+      knobs.valid_percent = 100;
+      send(random_bytes(1518), context_of(0, flows[0][0]));
+      for (int i = 0; i < 60; i++) begin
+        int k;
+        k = 1 + i % 3;
+        send(random_bytes(random_range(1, 64)), context_of(k, flows[k][(i / 3) % N_TEST_FLOWS]));
+      end
+      wait_cycles(600);
+      knobs.ready_mode = READY_RANDOM;
+      knobs.ready_percent = 30;
+      drain();
+
+      // Full load with long stretches of verdict_ready low
+      knobs.traffic_on      = 1'b1;
+      knobs.traffic_percent = 100;
+      for (int i = 0; i < 4; i++) begin
+        knobs.ready_mode = READY_LOW;
+        wait_cycles(random_range(200, 500));
+        knobs.ready_mode    = READY_RANDOM;
+        knobs.ready_percent = random_range(10, 90);
+        wait_cycles(random_range(200, 400));
+      end
+      knobs.traffic_on = 1'b0;
+      drain();
+
+      // Packet A of 128 bytes whose match only its own rule vector enables,
+      // then packet B of 64 bytes that walks to another vector.
+      tries = 0;
+      do begin
+        a = random_bytes(128);
+        model.get_state(0, flows[0][1], flow_state);
+        judged = model.judge_from(a, context_of(0, flows[0][1]), flow_state);
+        hits_a = model.last_hits;
+        leaf_a = model.last_index;
+        b = random_bytes(64);
+        tries++;
+      end while (!(judged.match && model.walk(b) != leaf_a && (hits_a & model.rule[model.walk(b)]) == 0) && tries < 5000);
+      if (tries >= 5000) begin
+        fail("could not build packets A and B for partition 0");
+      end
+      knobs.ready_mode = READY_LOW;
+      send(a, context_of(0, flows[0][1]));
+      send(b, context_of(0, flows[0][2]));
+      for (int i = 0; i < 12; i++) begin
+        int k;
+        k = 1 + i % 3;
+        send(random_bytes(64), context_of(k, flows[k][i % N_TEST_FLOWS]));
+      end
+      wait_cycles(300);
+      knobs.ready_mode    = READY_RANDOM;
+      knobs.ready_percent = 20;
+      drain();
+      knobs.ready_mode = READY_HIGH;
+    endtask
+
+    // Finds a packet for a flow whose verdict from the flow's own state differs
+    // from its verdict from another state, so that the check can fail.
+    function automatic bit telling_packet(int partition, int flow, int length, group_state_t other,
+                                          bit need_match, output byte_queue_t bytes);
+      group_state_t own;
+      group_state_t copy;
+      verdict_t     right;
+      verdict_t     wrong;
+      for (int tries = 0; tries < 600; tries++) begin
+        bytes = random_bytes(length + 7 * (tries / 100));
+        model.get_state(partition, flow, own);
+        right = model.judge_from(bytes, context_of(partition, flow), own);
+        copy  = other;
+        wrong = model.judge_from(bytes, context_of(partition, flow), copy);
+        if (pack_verdict(right) != pack_verdict(wrong) && (!need_match || right.match)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function automatic void zero_state(output group_state_t flow_state);
+      foreach (flow_state[g]) flow_state[g] = '0;
+    endfunction
+
+    // Sends a flow sequence back to back in one partition. Each packet is
+    // chosen so that starting from the wrong state would change its verdict:
+    // the previous packet's state when the flow changes, the state from before
+    // the flow's last packet when it repeats.
+    task automatic flow_sequence(int partition, string pattern, int length);
+      group_state_t shadow[N_FLOWS];
+      group_state_t stale[N_FLOWS];
+      group_state_t other;
+      group_state_t own;
+      group_state_t copy;
+      byte_queue_t  bytes;
+      verdict_t     right;
+      verdict_t     wrong;
+      int           previous;
+      int           flow;
+
+      wait_sent();
+      model.get_all_states(partition, shadow);
+      stale    = shadow;
+      previous = -1;
+      for (int i = 0; i < pattern.len(); i++) begin
+        flow  = flows[partition][pattern[i] - "0"];
+        other = (previous >= 0 && previous != flow) ? shadow[previous] : stale[flow];
+        telling_wanted++;
+        for (int tries = 0; tries < 300; tries++) begin
+          bytes = random_bytes(length);
+          own   = shadow[flow];
+          copy  = other;
+          right = model.judge_from(bytes, context_of(partition, flow), own);
+          wrong = model.judge_from(bytes, context_of(partition, flow), copy);
+          if (pack_verdict(right) != pack_verdict(wrong)) begin
+            telling_found++;
+            break;
+          end
+        end
+        stale[flow]  = shadow[flow];
+        shadow[flow] = own;
+        send(bytes, context_of(partition, flow));
+        previous = flow;
+      end
+    endtask
+
+    task automatic test_flows();
+      string        sequences[$];
+      group_state_t other;
+      byte_queue_t  bytes;
+      int           flow;
+      bit [18:0]    addresses[$];
+
+      knobs.ready_mode    = READY_HIGH;
+      knobs.valid_percent = 100;
+
+      // A-A, A-B-A, A-B-C-A at 64, 2 and 1 bytes, partitions 0 and 3
+      sequences = '{"000", "01010", "0120120", "3313223"};
+      for (int i = 0; i < 2 * 3 * sequences.size(); i++) begin
+        int partition;
+        int length;
+        partition = (i < 3 * sequences.size()) ? 0 : 3;
+        length    = (i / sequences.size()) % 3 == 0 ? 64 : (i / sequences.size()) % 3 == 1 ? 2 : 1;
+        flow_sequence(partition, sequences[i % sequences.size()], length);
+      end
+      drain();
+
+      // One-pair packet of one flow directly followed by another flow
+      for (int i = 0; i < 8; i++) begin
+        int k;
+        k = i % N_PARTITIONS;
+        send(random_bytes(1 + i % 2), context_of(k, flows[k][0]));
+        send(random_bytes(random_range(1, 12)), context_of(k, flows[k][1]));
+        send(random_bytes(2), context_of(k, flows[k][0]));
+      end
+      drain();
+
+      // Flow state read back against the model
+      for (int i = 0; i < N_GROUPS * 8 * N_TEST_FLOWS; i++) begin
+        int g;
+        int w;
+        g = i / (8 * N_TEST_FLOWS);
+        w = (i / N_TEST_FLOWS) % 8;
+        if (active_words[0][g][w]) begin
+          addresses.push_back(state_address(0, g, flows[0][i % N_TEST_FLOWS], w));
+        end
+      end
+      pause_partitions(4'h1);
+      check_tables(addresses);
+      pause_partitions(4'h0, 1'b0);
+
+      $display("flow sequences: %0d of %0d packets tell a wrong starting state apart", telling_found, telling_wanted);
+      if (3 * telling_found < telling_wanted) begin
+        fail("fewer than a third of the packets of the flow sequences can tell a wrong starting state apart");
+      end
+
+      // Software clears the state of the flow that ran last
+      flow = flows[0][2];
+      send(random_bytes(40), context_of(0, flow));
+      drain();
+      zero_state(other);
+      if (!telling_packet(0, flow, 24, other, 1'b1, bytes)) begin
+        fail("no packet completes a match from the state left behind");
+      end
+      pause_partitions(4'h1);
+      for (int g = 0; g < N_GROUPS; g++) begin
+        for (int w = 0; w < 8; w++) begin
+          if (active_words[0][g][w]) queue_write(state_address(0, g, flow, w), 32'h0);
+        end
+      end
+      flush_writes();
+      pause_partitions(4'h0, 1'b0);
+      send(bytes, context_of(0, flow));
+      drain();
+
+      // State saved before a core reset carries on after it
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        flow = flows[k][3];
+        send(random_bytes(random_range(3, 30)), context_of(k, flow));
+      end
+      drain();
+      wait_cycles(20);
+      core_reset();
+      wait_core_ready();
+      check_word(ADDR_PAUSE, 32'h0);
+      check_word(ADDR_STATUS, 32'h0);
+      check_word(ADDR_LAT_MAX, 32'h0);
+      zero_state(other);
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        int found;
+        found = 0;
+        foreach (flows[k][i]) begin
+          if (telling_packet(k, flows[k][3 - i], random_range(1, 20), other, 1'b0, bytes)) begin
+            send(bytes, context_of(k, flows[k][3 - i]));
+            found++;
+          end
+        end
+        if (found == 0) begin
+          fail($sformatf("no flow state of partition %0d tells itself apart from zero", k));
+        end
+      end
+      drain();
+    endtask
+
+    // Writes PAUSE from the first fabric cycle after a core reset, repeating
+    // it on ERROR, then rewrites the flows that the reset left uncertain.
+    task automatic recover_after_core_reset(realtime released, bit [18:0] table_addresses[$]);
+      ahb_t    t;
+      ahb_t    result;
+      int      attempts;
+      realtime ready_by;
+
+      ready_by = released + 24 * core_period + 4 * fabric_period;
+      t = ahb_transfer(ADDR_PAUSE, 1'b1, 32'hF);
+      attempts = 0;
+      forever begin
+        ahb_single(t, result, 1'b0);
+        attempts++;
+        if (!result.done) begin
+          fail("PAUSE write after the core reset ended without a response");
+          break;
+        end
+        if (!result.error) begin
+          break;
+        end
+        if (result.start_time > ready_by + fabric_period) begin
+          fail($sformatf("transfer started %0.2f ns after the core reset was refused, the note allows %0.2f ns",
+                         result.start_time - released, ready_by - released));
+        end
+        if (attempts > 100) begin
+          fail("PAUSE write refused 100 times after the core reset");
+          break;
+        end
+      end
+      note($sformatf("PAUSE write after the core reset served at attempt %0d, %0.2f ns after the release",
+                     attempts, result.end_time - released));
+      check_word(ADDR_PAUSE, 32'hF);
+
+      pause_partitions(4'hF);
+      check_tables(table_addresses);
+      repair_flows();
+      pause_partitions(4'h0, 1'b0);
+    endtask
+
+    function automatic void spot_addresses(output bit [18:0] addresses[$]);
+      addresses.delete();
+      addresses.push_back(key_address(3));
+      addresses.push_back(key_address(15));
+      addresses.push_back(node_address(0, 0));
+      addresses.push_back(node_address(0, 1));
+      addresses.push_back(rule_address(leaves[0], 7));
+      addresses.push_back(rule_address(leaves[2], 0));
+      addresses.push_back(class_address(2, alphabet[3]));
+      addresses.push_back(mask_address(1, 2, class_list[1][1], 5));
+      addresses.push_back(vector_address(3, 1, AREA_START, 5));
+      addresses.push_back(vector_address(0, 3, AREA_LOOP, 6));
+      addresses.push_back(vector_address(2, 0, AREA_FINAL, 2));
+      addresses.push_back(vector_address(2, 0, AREA_FINAL, 3));
+    endfunction
+
+    // Core resets in mid-traffic at their minimum length, with reads of ID
+    // running into them and a packet for partition 3 waiting at the release.
+    task automatic test_core_reset();
+      ahb_t      result;
+      bit [18:0] addresses[$];
+      realtime   released;
+
+      knobs.ready_mode      = READY_RANDOM;
+      knobs.ready_percent   = 70;
+      knobs.traffic_on      = 1'b1;
+      knobs.traffic_percent = 80;
+      spot_addresses(addresses);
+
+      for (int round = 0; round < 3; round++) begin
+        knobs.valid_percent = 90;
+        wait_cycles(500 + 137 * round);
+        knobs.stop_reads = 1'b0;
+        knobs.reset_asserted   = 0;
+
+        fork
+          begin
+            while (!knobs.stop_reads) begin
+              ahb_single(ahb_transfer(ADDR_ID, 1'b0), result);
+              if (knobs.reset_asserted == 0 || result.start_time < knobs.reset_asserted) begin
+                if (result.done && !result.error && result.rdata !== ID_VALUE) begin
+                  fail($sformatf("ID read returned %08h", result.rdata));
+                end
+              end else if (result.start_time >= knobs.reset_asserted + 5 * fabric_period) begin
+                check_transfer(result, 1'b1);
+              end
+            end
+          end
+          begin
+            wait_cycles(8 + 5 * round);
+            knobs.traffic_on    = 1'b0;
+            knobs.valid_percent = 100;
+            fork
+              core_reset();
+              begin
+                #(DRIVE * 2);
+                knobs.reset_asserted = $realtime;
+                wait_fabric_cycles(2);
+                send_queue.delete();
+                send(random_bytes(random_range(1, 70)), context_of(3, random_flow(3)));
+                for (int i = 0; i < 6; i++) begin
+                  int k;
+                  k = i % N_PARTITIONS;
+                  send(random_bytes(random_range(1, 90)), context_of(k, random_flow(k)));
+                end
+                wait_fabric_cycles(5);
+                knobs.stop_reads = 1'b1;
+              end
+            join
+            released = $realtime;
+          end
+        join
+
+        // The reads may still hold the bus at the release; the note gives
+        // no bound on how long a transfer in progress takes to end.
+        if ($realtime > released) begin
+          note($sformatf("bus free %0.2f ns after the core reset", $realtime - released));
+        end
+        recover_after_core_reset(released, addresses);
+        if (!first_cycle.exists(0) || first_cycle[0] != first_tready_cycle) begin
+          fail($sformatf("packet 0 after the core reset did not go in at the first cycle of s_axis_tready (cycle %0d)",
+                         first_tready_cycle));
+        end
+        knobs.traffic_on = 1'b1;
+      end
+      wait_cycles(600);
+      knobs.traffic_on = 1'b0;
+      drain();
+    endtask
+
+    // Fabric resets in every cycle of a transfer, after odd and even counts.
+    task automatic test_fabric_reset();
+      ahb_t      result;
+      ahb_t      t;
+      bit        want_error;
+      bit [31:0] want;
+      int        kind;
+
+      knobs.ready_mode      = READY_RANDOM;
+      knobs.ready_percent   = 80;
+      knobs.traffic_on      = 1'b1;
+      knobs.traffic_percent = 90;
+      kind            = 0;
+      transfer_cycles = 14;
+
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int at = 0; at < transfer_cycles; at++) begin
+          for (int i = 0; i < 1 + parity; i++) begin
+            check_table(rule_address(leaves[(i + at) % leaves.size()], (at + i) % 8));
+          end
+
+          want_error = 1'b0;
+          case (kind % 4)
+            0: t = ahb_transfer(ADDR_ID, 1'b0);
+            1: t = ahb_transfer(ADDR_PAUSE, 1'b1, 32'h0);
+            2: t = ahb_transfer(node_address(0, 0), 1'b0);
+            default: begin
+              t = ahb_transfer(class_address(1, alphabet[2]), 1'b1, 32'h3F);
+              want_error = 1'b1;
+            end
+          endcase
+          want = (kind % 4 == 0) ? ID_VALUE : model.read_word(t.address);
+          kind++;
+          fork
+            ahb_single(t, result);
+            begin
+              @(posedge fabric_clk);
+              #DRIVE;
+              repeat (at) @(posedge fabric_clk);
+              #0.3;
+              fabric_reset();
+            end
+          join
+          if (result.done) begin
+            check_transfer(result, want_error, !t.write, want);
+          end
+
+          // A write during the reset is ignored
+          if (at == 3) begin
+            ahb_through_reset = 1'b1;
+            #0.3;
+            fabric_rst_n = 1'b0;
+            wait_fabric_cycles(2);
+            ahb_single(ahb_transfer(ADDR_PAUSE, 1'b1, 32'h5), result);
+            wait_fabric_cycles(3);
+            wait_cycles(10);
+            #0.3;
+            fabric_rst_n = 1'b1;
+            ahb_through_reset = 1'b0;
+          end
+
+          // The slave leaves reset at the second edge after the release and
+          // serves a transfer in the next cycle.
+          @(posedge fabric_clk);
+          #DRIVE;
+          ahb_single(ahb_transfer(ADDR_PAUSE, 1'b0), result);
+          check_transfer(result, 1'b0, 1'b1, 32'h0);
+          check_word(ADDR_ID, ID_VALUE);
+        end
+      end
+      knobs.traffic_on = 1'b0;
+      drain();
+    endtask
+
+    // Both resets together in mid-traffic, at their minimum lengths; the run
+    // itself starts with the same pulse from a random state.
+    task automatic test_both_resets();
+      bit [18:0] addresses[$];
+      realtime   released;
+
+      spot_addresses(addresses);
+      knobs.ready_mode      = READY_RANDOM;
+      knobs.ready_percent   = 75;
+      knobs.traffic_on      = 1'b1;
+      knobs.traffic_percent = 85;
+      wait_cycles(900);
+      @(posedge core_clk);
+      #DRIVE;
+      reset_pulse(1'b1, 1'b1, 16, 6, 10, 6);
+      released = $realtime;
+      recover_after_core_reset(released, addresses);
+      wait_cycles(900);
+      knobs.traffic_on = 1'b0;
+      drain();
+    endtask
+
+    task automatic expect_refused(bit [18:0] address, bit write, bit [31:0] data = 32'h0,
+                                  bit [2:0] size = HSIZE_WORD);
+      ahb_t result;
+      ahb_single(ahb_transfer(address, write, data, size), result);
+      check_transfer(result, 1'b1);
+    endtask
+
+    task automatic expect_idle_transfer(ahb_t t);
+      ahb_t result;
+      ahb_single(t, result);
+      if (!result.done || result.error || result.waits != 0) begin
+        fail($sformatf("%s with htrans %b got %s after %0d waits, expected a zero-wait OKAY",
+                       transfer_name(t), t.trans, result.error ? "ERROR" : "OKAY", result.waits));
+      end
+    endtask
+
+    // Registers, every table, every refusal rule, PAUSE and STATUS, stream
+    // handshakes and last-beat lengths.
+    task automatic test_config();
+      bit [18:0] addresses[$];
+      bit [18:0] refused[$];
+      bit [31:0] status;
+      bit        error;
+      int        free_node;
+      int        free_class;
+      int        free_flow;
+      int        free_rule;
+      int        free_byte;
+      int        s;
+
+      knobs.ready_mode = READY_HIGH;
+
+      // REGISTERS
+      check_word(ADDR_ID, ID_VALUE);
+      check_word(ADDR_PAUSE, 32'h0);
+      check_word(ADDR_STATUS, 32'h0);
+      check_word(ADDR_LAT_MAX, 32'h0);
+      expect_refused(ADDR_ID, 1'b1, 32'hFFFF_FFFF);
+      expect_refused(ADDR_STATUS, 1'b1, 32'hFFFF_FFFF);
+      check_word(ADDR_ID, ID_VALUE);
+      check_word(ADDR_STATUS, 32'h0);
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        pause_partitions(4'h1 << k);
+        check_word(ADDR_PAUSE, 32'h1 << k);
+        check_word(ADDR_STATUS, 32'h1 << k);
+      end
+      write_word(ADDR_PAUSE, 32'hFFFF_FFF0);
+      check_word(ADDR_PAUSE, 32'h0);
+      pause_partitions(4'hF);
+      write_word(ADDR_PAUSE, 32'hFFFF_FFFF);
+      check_word(ADDR_PAUSE, 32'hF);
+      check_word(ADDR_STATUS, 32'h1F);
+
+      // EVERY TABLE, WRITTEN AND READ BACK WHILE QUIET
+      do free_node = random_range(1, N_NODES - 2); while (node_written[free_node]);
+      do free_rule = random_range(2, 254); while (free_rule inside {leaves});
+      do free_class = random_range(0, 63); while (free_class inside {class_list[0]});
+      do free_flow = random_range(0, 63); while (free_flow == flows[1][0] || free_flow == flows[1][1] || free_flow == flows[1][2] || free_flow == flows[1][3]);
+      do free_byte = random_range(0, 255); while (in_alphabet(8'(free_byte)));
+      addresses.delete();
+      for (int i = 0; i < N_KEYS; i++) begin
+        queue_write(key_address(i), $urandom);
+        addresses.push_back(key_address(i));
+      end
+      for (int w = 0; w < 8; w++) begin
+        queue_write(rule_address(free_rule, w), $urandom);
+        addresses.push_back(rule_address(free_rule, w));
+      end
+      queue_write(node_address(free_node, 0), $urandom);
+      queue_write(node_address(free_node, 1), 32'hFFFF_FFFF);
+      addresses.push_back(node_address(free_node, 0));
+      addresses.push_back(node_address(free_node, 1));
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        queue_write(class_address(k, free_byte), 32'hFFFF_FFFF);
+        addresses.push_back(class_address(k, free_byte));
+      end
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8; i++) begin
+        int k;
+        int g;
+        int v;
+        k = i / (N_GROUPS * 8);
+        g = (i / 8) % N_GROUPS;
+        v = i % 8;
+        if (v == (3 * g + k) % 8) begin
+          queue_write(mask_address(k, g, free_class, v), $urandom);
+          queue_write(state_address(k, g, free_flow, v), $urandom);
+          addresses.push_back(mask_address(k, g, free_class, v));
+          addresses.push_back(state_address(k, g, free_flow, v));
+        end
+        addresses.push_back(vector_address(k, g, AREA_FINAL, v));
+        if (active_words[k][g][v]) begin
+          addresses.push_back(vector_address(k, g, AREA_START, v));
+          addresses.push_back(vector_address(k, g, AREA_LOOP, v));
+          addresses.push_back(mask_address(k, g, class_list[k][0], v));
+          addresses.push_back(state_address(k, g, flows[k][0], v));
+        end else begin
+          // Words beside the active ones; writing them must leave those alone.
+          queue_write(vector_address(k, g, AREA_START, v), $urandom);
+          queue_write(vector_address(k, g, AREA_LOOP, v), $urandom);
+          queue_write(mask_address(k, g, class_list[k][v % class_list[k].size()], v), $urandom);
+          addresses.push_back(vector_address(k, g, AREA_START, v));
+          addresses.push_back(vector_address(k, g, AREA_LOOP, v));
+          addresses.push_back(mask_address(k, g, class_list[k][v % class_list[k].size()], v));
+        end
+      end
+      for (int i = 0; i < N_ALPHABET; i++) begin
+        addresses.push_back(class_address(i % N_PARTITIONS, alphabet[i]));
+      end
+      foreach (leaves[i]) begin
+        addresses.push_back(rule_address(leaves[i], i % 8));
+      end
+      addresses.push_back(node_address(0, 0));
+      addresses.push_back(node_address(0, 1));
+      flush_writes();
+      check_tables(addresses);
+
+      // SIZE AND ALIGNMENT
+      for (int size = 0; size < 8; size++) begin
+        if (size == HSIZE_WORD) continue;
+        expect_refused(ADDR_ID, 1'b0, 0, 3'(size));
+        expect_refused(ADDR_PAUSE, 1'b1, 32'h0, 3'(size));
+        expect_refused(rule_address(free_rule, 2), 1'b1, 32'h0, 3'(size));
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        expect_refused(ADDR_ID + offset, 1'b0);
+        expect_refused(ADDR_PAUSE + offset, 1'b1, 32'h0);
+        expect_refused(rule_address(free_rule, 3) + offset, 1'b1, 32'h0);
+        expect_refused(class_address(2, free_byte) + offset, 1'b1, 32'h0);
+      end
+      check_word(ADDR_PAUSE, 32'hF);
+      check_tables('{rule_address(free_rule, 2), rule_address(free_rule, 3), class_address(2, free_byte)});
+
+      // UNMAPPED ADDRESSES, SOME OF WHICH ALIAS MAPPED ONES UNDER A SHORT DECODE
+      refused = '{'h00010, 'h0003C, 'h00080, 'h000BC, 'h03FFC, 'h06000, 'h06004, 'h07FFC, 'h0C000, 'h0C004,
+                  'h0FFFC, 'h10400, 'h11FFC, 'h13060, 'h13FFC, 'h1A000, 'h1A800, 'h1B000, 'h1FFFC,
+                  'h2A000, 'h4B040, 'h50000, 'h5A000, 'h60000, 'h7FFFC};
+      foreach (refused[i]) begin
+        expect_refused(refused[i], 1'b0);
+        expect_refused(refused[i], 1'b1, 32'hFFFF_FFFF);
+      end
+
+      // TRANSFER TYPES
+      expect_idle_transfer(ahb_transfer(ADDR_PAUSE, 1'b1, 32'h0, HSIZE_WORD, HTRANS_IDLE));
+      expect_idle_transfer(ahb_transfer(ADDR_PAUSE, 1'b1, 32'h0, HSIZE_WORD, HTRANS_BUSY));
+      expect_idle_transfer(ahb_transfer(ADDR_PAUSE, 1'b1, 32'h0, HSIZE_WORD, HTRANS_NONSEQ, 1'b0));
+      expect_idle_transfer(ahb_transfer(ADDR_ID, 1'b1, 32'h0, 3'b000, HTRANS_IDLE));
+      check_word(ADDR_PAUSE, 32'hF);
+      addresses = refused;
+      addresses.push_front(ADDR_KEY);
+      addresses.push_back(key_address(0));
+      addresses.push_back(rule_address(0, 0));
+      addresses.push_back(rule_address(0, 7));
+      addresses.push_back(node_address(0, 0));
+      addresses.push_back(node_address(0, 1));
+      addresses.push_back(class_address(0, 0));
+      addresses.push_back(mask_address(0, 0, class_list[0][0], 0));
+      addresses.push_back(vector_address(0, 0, AREA_START, 0));
+      addresses.push_back(vector_address(1, 0, AREA_FINAL, 1));
+      addresses.push_back(vector_address(2, 0, AREA_FINAL, 2));
+
+      // Back-to-back burst of reads with refusals among them
+      ahb_list.delete();
+      foreach (addresses[i]) begin
+        ahb_list.push_back(ahb_transfer(addresses[i], 1'b0, 0, HSIZE_WORD, (i % 3 == 1) ? HTRANS_SEQ : HTRANS_NONSEQ));
+      end
+      ahb_issue();
+      foreach (ahb_list[i]) begin
+        bit unmapped;
+        unmapped = decode(ahb_list[i].address).area == AREA_NONE;
+        check_transfer(ahb_list[i], unmapped, !unmapped, model.read_word(ahb_list[i].address));
+      end
+
+      // PARTITION TABLES WHILE NOT PAUSED, TOP TABLES WHILE NOT QUIET
+      pause_partitions(4'hE);
+      expect_refused(class_address(0, alphabet[1]), 1'b0);
+      expect_refused(class_address(0, alphabet[1]), 1'b1, 32'h15);
+      expect_refused(mask_address(0, 3, class_list[0][2], 6), 1'b1, 32'h0);
+      expect_refused(state_address(0, 1, flows[0][1], 2), 1'b1, 32'h0);
+      expect_refused(vector_address(0, 2, AREA_FINAL, 4), 1'b1, 32'hFFFF_FFFF);
+      expect_refused(key_address(2), 1'b1, 32'h3F);
+      expect_refused(rule_address(leaves[3], 3), 1'b1, 32'hA5A5_A5A5);
+      expect_refused(node_address(0, 1), 1'b1, 32'h0);
+      check_table(class_address(1, alphabet[1]));
+      check_table(rule_address(leaves[3], 3));
+      check_table(node_address(0, 1));
+      check_table(key_address(2));
+      write_word(class_address(1, free_byte), 32'h2A);
+      pause_partitions(4'h0, 1'b0);
+      expect_refused(class_address(3, alphabet[4]), 1'b0);
+      expect_refused(vector_address(3, 0, AREA_START, 3), 1'b1, 32'h0);
+      pause_partitions(4'hF);
+      check_tables('{class_address(0, alphabet[1]), mask_address(0, 3, class_list[0][2], 6),
+                     state_address(0, 1, flows[0][1], 2), vector_address(0, 2, AREA_FINAL, 4),
+                     key_address(2), rule_address(leaves[3], 3), node_address(0, 1),
+                     class_address(1, free_byte), vector_address(3, 0, AREA_START, 3)});
+
+      // PAUSE AND STATUS WITH TRAFFIC
+      pause_partitions(4'h0, 1'b0);
+      pause_partitions(4'h4);
+      s = next_sequence;
+      send(random_bytes(20), context_of(0, flows[0][0]));
+      send(random_bytes(9), context_of(1, flows[1][0]));
+      send(random_bytes(30), context_of(2, flows[2][0]));
+      send(random_bytes(17), context_of(0, flows[0][1]));
+      send(random_bytes(64), context_of(3, flows[3][0]));
+      wait_cycles(300);
+      if (!verdict_cycle.exists(s) || !verdict_cycle.exists(s + 1) || verdict_cycle[s] < first_cycle[s]) begin
+        fail("packets ahead of the one for the paused partition got no verdict");
+      end
+      if (next_sequence > s + 2 && !expected.exists(s + 2)) begin
+        fail("the packet for the paused partition got its verdict while paused");
+      end
+      if (s_axis_tready !== 1'b0) begin
+        fail("stream not held by the first beat for a paused partition");
+      end
+      check_word(ADDR_STATUS, 32'h4);
+      pause_partitions(4'h0, 1'b0);
+      drain();
+
+      // STATUS while a long packet runs in the partition being paused
+      s = next_sequence;
+      send(random_bytes(1600), context_of(1, flows[1][1]));
+      wait_cycles(150);
+      write_word(ADDR_PAUSE, 32'h2);
+      read_word(ADDR_STATUS, status, error);
+      if (error || status !== 32'h0) begin
+        fail($sformatf("STATUS is %08h while partition 1 still matches its packet", status));
+      end
+      pause_partitions(4'h2);
+      if (!verdict_cycle.exists(s) || verdict_cycle[s] < first_cycle[s]) begin
+        fail("partition 1 shows paused before its started packet has its verdict");
+      end
+      write_word(ADDR_LAT_MAX, 32'hFFFF_FFFF);
+      check_word(ADDR_LAT_MAX, 32'h0);
+      pause_partitions(4'h0, 1'b0);
+
+      // LAST BEATS OF EVERY LENGTH, GAPS AND VERDICT BACKPRESSURE
+      knobs.ready_mode    = READY_RANDOM;
+      knobs.ready_percent = 40;
+      knobs.valid_percent = 60;
+      for (int m = 0; m < 3; m++) begin
+        for (int r = 1; r <= 8; r++) begin
+          int k;
+          k = (m + r) % N_PARTITIONS;
+          send(random_bytes(8 * m + r), context_of(k, random_flow(k)), random_range(0, 3));
+        end
+      end
+      drain();
+      knobs.valid_percent = 100;
+      knobs.ready_mode    = READY_HIGH;
+    endtask
+
+    task automatic test_random();
+      knobs.ready_mode      = READY_RANDOM;
+      knobs.traffic_on      = 1'b1;
+      for (int phase = 0; phase < 6; phase++) begin
+        knobs.ready_percent        = random_range(20, 100);
+        knobs.valid_percent        = random_range(40, 100);
+        knobs.traffic_percent      = random_range(50, 100);
+        knobs.long_percent = random_range(0, 15);
+        wait_cycles(700);
+      end
+      knobs.traffic_on = 1'b0;
+      drain();
+    endtask
+
+  endclass
+
+  sme_bench bench;
+
+  // ===========================================================================
+  // RUN
+  // ===========================================================================
+
+  initial begin : watchdog
+    watchdog_ns = 400000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+    $finish;
+  end
+
+  initial begin : main
+    errors           = 0;
+    telling_found    = 0;
+    telling_wanted   = 0;
+    cycle            = 0;
+    fabric_cycle     = 0;
+    next_sequence    = '0;
+    receiving        = 1'b0;
+    accepted_bytes   = 0;
+    accepted_packets = 0;
+    verdicts_seen    = 0;
+    matches_seen     = 0;
+    dropped_at_reset = 0;
+    ahb_through_reset = 1'b0;
+    data_phase_ours  = 1'b0;
+    ahb_transfers    = 0;
+    ahb_min_waits    = 1000;
+    ahb_max_waits    = 0;
+    last_error_first = 1'b0;
+    last_fabric_rst_n = 1'b0;
+    fabric_reset_edges   = 0;
+    fabric_release_edges = 0;
+    last_core_rst_n  = 1'b0;
+    last_verdict_valid = 1'b0;
+    tready_seen_high = 1'b0;
+    foreach (uncertain[k, f]) uncertain[k][f] = 1'b0;
+    foreach (rule_seen[i]) rule_seen[i] = 1'b0;
+    model = new();
+    bench = new();
+
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    shift_clk0   = 1'b0;
+    shift_clk1   = 1'b0;
+    shift_clk2   = 1'b0;
+    shift_clk3   = 1'b0;
+    scan_in      = '0;
+    ahb_hwdata   = '0;
+    drive_ahb_idle();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+
+    // Both resets at their minimum lengths from time zero for the reset run,
+    // a longer start for the others.
+    if (test_name == "both_resets") begin
+      bench.reset_pulse(1'b1, 1'b1, 16, 6, 10, 6);
+    end else begin
+      bench.reset_pulse(1'b1, 1'b1, 32, 12, 32, 12);
+    end
+    bench.wait_core_ready();
+    bench.wait_fabric_cycles(8);
+
+    if (test_name == "flows") begin
+      bench.configure(60, 5, 50, 10, 15);
+    end else begin
+      bench.configure();
+    end
+
+    case (test_name)
+      "workload":          bench.test_workload();
+      "latency":           bench.test_latency();
+      "long":              bench.test_long();
+      "backpressure":      bench.test_backpressure();
+      "flows":             bench.test_flows();
+      "core_reset":        bench.test_core_reset();
+      "fabric_reset":      bench.test_fabric_reset();
+      "both_resets":       bench.test_both_resets();
+      "config":            bench.test_config();
+      "random":            bench.test_random();
+      default:             fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    bench.drain();
+    bench.wait_cycles(40);
+    if (verdict_valid === 1'b1) begin
+      fail($sformatf("verdict %08h presented with no packet waiting", verdict_data));
+    end
+
+    $display("packets %0d, verdicts %0d, matches %0d, bytes %0d, AHB transfers %0d (waits %0d to %0d)",
+             accepted_packets, verdicts_seen, matches_seen, accepted_bytes, ahb_transfers, ahb_min_waits, ahb_max_waits);
+    $display("FIGURE cycles %0d", cycle);
+    if (verdicts_seen == 0) begin
+      fail("no verdict was checked");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
