@@ -75,7 +75,6 @@ $(BUILD)/outline.tcl: $(BUILD)/outline.stamp
 
 # STAGES OF ONE LEVEL
 define level_rules
-$(1)_DIR = $(BUILD)/$(1)
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) \
   CELL_LIBS="$$(CELL_LIBS_SS)" \
   MACRO_LIBS="$$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(ABSTRACT)/sme_partition_SS.lib)" \
