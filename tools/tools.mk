@@ -19,4 +19,4 @@ PNR_HOOKS ?= tools/pnr_hooks.tcl
 # pictures and DEF reading stay with OpenROAD itself
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-SIGNOFF = signoff
+SIGNOFF_RUN = taskset -c $(CPUS_$(1)) signoff
