@@ -132,7 +132,7 @@ pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
 place-$(1): $(BUILD)/$(1)/4_place.odb
 
 early-$(1): $(BUILD)/$(1)/4_place.def
-	$$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/signoff_early/$(1)
+	$$(call SIGNOFF_RUN,$(1)) run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/signoff_early/$(1)
 
 check-floorplan-$(1): $(BUILD)/$(1)/4_place.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LEFS="$$(CELL_LEFS)" \
