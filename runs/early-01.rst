@@ -23,10 +23,12 @@ Level           Result                                      Figures
 =============== =========================================== ===============
 sme_partition   SIGNOFF PARTIAL: lock, placement, sdc,       46,126 timed
                 constrained, exceptions pass                 ends
-sme_slice       SIGNOFF PARTIAL: lock, placement, sdc,       30,387 timed
+sme_slice       SIGNOFF PARTIAL: lock, placement, sdc,       30,355 timed
                 constrained, exceptions pass                 ends, 0.64 ns
                                                              longest bound
 =============== =========================================== ===============
+
+The same verdicts came again on the layouts of place-06 and place-09.
 
 Not judged by an early run: slack, legal placement beyond the taps, clock
 latencies and what a port delay counts from. At the top, the partition is
