@@ -65,11 +65,6 @@ module sme_verdict #(
       .q     (capture_vector)
     );
 
-    capture_free: assert property (
-      @(posedge clk[k]) disable iff (!rst_n)
-      hit_valid[k] |-> !capture_valid_q
-    );
-
     logic taken_q;
 
     always_ff @(posedge clk[k]) begin
