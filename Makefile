@@ -117,7 +117,8 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.stamp
 	  || (tail -30 $(BUILD)/$(1)/logs/3_pdn.log; exit 1)
 
 $(BUILD)/$(1)/4_place.stamp: FORCE | $(BUILD)/$(1)/3_pdn.odb
-	@$$(stamp) $$@ --files $(BUILD)/$(1)/3_pdn.odb $$($(1)_LAYOUT_INPUTS) flow/4_place.tcl flow/scan_stitch.tcl
+	@$$(stamp) $$@ --files $(BUILD)/$(1)/3_pdn.odb $$($(1)_LAYOUT_INPUTS) flow/4_place.tcl flow/scan_stitch.tcl \
+	  $$(wildcard flow/$(1)/east_ties.tcl)
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp
 	@echo "4_place of $(1)"
 	@$$($(1)_ENV) $$(call PNR_RUN,$(1)) flow/4_place.tcl > $(BUILD)/$(1)/logs/4_place.log 2>&1 \

@@ -7,6 +7,9 @@ flow_hook place_start
 # Each tied pin gets a tie cell of its own, so that no shared tie net pulls
 # its loads together in placement.
 repair_tie_fanout
+if {$level eq "sme_slice"} {
+  source flow/sme_slice/east_ties.tcl
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $PLACE_DENSITY
