@@ -9,3 +9,4 @@ place-06,sme_slice,4_place,-90.4,-12445,0.0,0.10,not routed,5175,place-06.rst
 place-07,sme_slice,4_place,-94.3,-14781,0.6,0.10,not routed,5160,place-06.rst
 place-08,sme_slice,4_place,-36.8,-160,0.0,0.10,not routed,5150,place-08.rst
 place-09,sme_slice,4_place,-15.0,-78,-6.0,0.10,not routed,5139,place-08.rst
+place-10,sme_slice,4_place (trial global route clean),-7.5,-29,-6.0,0.10,not routed,4988,place-10.rst
