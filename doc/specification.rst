@@ -413,6 +413,11 @@ Column floorplan
   own scan pins.
 - Soft blockages keep logic out of the channels, where only repair and
   clock buffers may be placed.
+- The 805 tied inputs on the east edge of ``u_part3`` have no rows beside
+  them, and a wire cannot cross a partition east to west, because the top has
+  no horizontal layer above M6. They are fed by 14 shared tie nets, 64 pins
+  each, whose tie cells stand in the south channel and whose wires climb the
+  2.3 um die margin east of the partition.
 
 Power grid of the top
 ~~~~~~~~~~~~~~~~~~~~~
