@@ -323,7 +323,7 @@ SRAM            Stated power  Clock energy   Count
 Floorplan and budgets
 ---------------------
 
-We size both levels together from the measured cell areas of the first
+We size both levels together from the measured cell areas of their
 synthesis at ``N_GROUPS`` 4, with every flop counted as its scan twin. The
 outline script (``scripts/outline.py``) repeats the sums below from the
 netlists, so the outline follows the RTL until it is frozen.
@@ -449,8 +449,8 @@ Ports                Rule                                     Budget
 ==================== ======================================== =========
 west inputs          A + 3 F, so that partition 3 still has   465 ps
                      155 ps to its own registers
-west outputs         620 - (620 - 3 F - D), so that the own   435 ps
-                     hit and response registers have 185 ps
+west outputs         3 F + D, so that the own hit and         435 ps
+                     response registers have 185 ps
 east inputs          620 - F - 435                            60 ps
 east outputs         620 - 465 - F                            30 ps
 scan, shift mode     against the chain's own shift clock      2 ns
