@@ -42,6 +42,8 @@ module sme_slice (
   output logic [71:0] scan_out
 );
 
+  // The hardened partition is built with its default group count, so the
+  // registers' copy of it must follow that default.
   localparam int N_GROUPS = 4;
 
   // CLOCKS
@@ -514,9 +516,7 @@ module sme_slice (
   logic [31:0]   cfg_wdata_unused;
   logic [2:0]    cfg_sel_unused;
 
-  sme_partition #(
-    .N_GROUPS(N_GROUPS)
-  ) u_part0 (
+  sme_partition u_part0 (
     .core_clk       (core_clk),
     .shift_clk0     (shift_clk0),
     .shift_clk1     (shift_clk1),
@@ -564,9 +564,7 @@ module sme_slice (
     .hit_west_vec   (hit_vector)
   );
 
-  sme_partition #(
-    .N_GROUPS(N_GROUPS)
-  ) u_part1 (
+  sme_partition u_part1 (
     .core_clk       (core_clk),
     .shift_clk0     (shift_clk0),
     .shift_clk1     (shift_clk1),
@@ -614,9 +612,7 @@ module sme_slice (
     .hit_west_vec   ({hit_vec_unused_1, hit_vec_1})
   );
 
-  sme_partition #(
-    .N_GROUPS(N_GROUPS)
-  ) u_part2 (
+  sme_partition u_part2 (
     .core_clk       (core_clk),
     .shift_clk0     (shift_clk0),
     .shift_clk1     (shift_clk1),
@@ -664,9 +660,7 @@ module sme_slice (
     .hit_west_vec   ({hit_vec_unused_2, hit_vec_2})
   );
 
-  sme_partition #(
-    .N_GROUPS(N_GROUPS)
-  ) u_part3 (
+  sme_partition u_part3 (
     .core_clk       (core_clk),
     .shift_clk0     (shift_clk0),
     .shift_clk1     (shift_clk1),
