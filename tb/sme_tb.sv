@@ -1415,13 +1415,14 @@ module sme_tb;
       byte_queue_t a;
       byte_queue_t b;
       verdict_t    judged;
-      verdict_t    wrong;
       int          tries;
+      int          held;
       bit [255:0]  hits_a;
       int          leaf_a;
       group_state_t flow_state;
 
       // Long packet, then short ones, verdicts held back
+      write_word(ADDR_LAT_MAX, 32'h0);
       knobs.ready_mode    = READY_LOW;
       knobs.valid_percent = 100;
       send(random_bytes(1518), context_of(0, flows[0][0]));
@@ -1431,9 +1432,20 @@ module sme_tb;
         send(random_bytes(random_range(1, 64)), context_of(k, flows[k][(i / 3) % N_TEST_FLOWS]));
       end
       wait_cycles(600);
+      if (s_axis_tready !== 1'b0 || send_queue.size() == 0) begin
+        fail("the stream still takes packets after 600 cycles of verdict_ready low");
+      end
+      held = verdicts_seen;
+      wait_cycles(20);
+      if (verdicts_seen != held) begin
+        fail("a verdict was taken while verdict_ready was low");
+      end
       knobs.ready_mode = READY_RANDOM;
       knobs.ready_percent = 30;
       drain();
+
+      // Verdicts held for hundreds of cycles saturate LAT_MAX
+      check_word(ADDR_LAT_MAX, 32'd255);
 
       // Full load with long stretches of verdict_ready low
       knobs.traffic_on      = 1'b1;
