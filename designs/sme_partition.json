@@ -35,6 +35,9 @@
       "rtl/sme_ahb.sv",
       "rtl/sme_core_regs.sv",
       "rtl/sme_slice.sv",
+      "tb/sram/fakeram7_256x256.sv",
+      "tb/sram/fakeram7_2048x39.sv",
+      "tb/sram/fakeregfile_128x64.sv",
       "model/sme_model_pkg.sv",
       "tb/sme_tb.sv"
     ],
