@@ -11,7 +11,7 @@ TOP = $(BUILD)/sme_slice
 
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan pdn place abstract early check-floorplan pictures counts bumps ci FORCE
+.PHONY: all synth floorplan pdn place abstract early check-floorplan check-flow pictures counts bumps ci FORCE
 all: place
 
 # LIBRARIES
@@ -126,7 +126,7 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp
 	@cat $(BUILD)/$(1)/4_place.summary.rpt; tail -1 $(BUILD)/$(1)/4_place.chains.rpt
 $(BUILD)/$(1)/4_place.def: $(BUILD)/$(1)/4_place.odb
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) early-$(1) check-floorplan-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) early-$(1) check-floorplan-$(1) check-flow-$(1) picture-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
@@ -139,6 +139,11 @@ check-floorplan-$(1): $(BUILD)/$(1)/4_place.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LEFS="$$(CELL_LEFS)" \
 	MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
 	$$(VIEW_RUN) scripts/check_floorplan.tcl
+
+check-flow-$(1): $(BUILD)/$(1)/4_place.def
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LEFS="$$(CELL_LEFS)" \
+	MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
+	$$(VIEW_RUN) scripts/check_flow.tcl
 
 picture-$(1): $(BUILD)/$(1)/4_place.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LEFS="$$(CELL_LEFS)" \
@@ -189,6 +194,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 abstract: $(PARTITION_LEF)
 early: $(foreach level,$(LEVELS),early-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+check-flow: $(foreach level,$(LEVELS),check-flow-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
 # CELL COUNTS AT FOUR AND FIVE GROUPS

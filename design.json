@@ -43,7 +43,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sme_model_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeram7_2048x39", "fakeregfile_128x64"],
+  "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeram7_2048x39", "fakeregfile_128x64", "sme_partition"],
   "platform": "asap7",
   "flow": {"config": "flow/sme_slice/config.tcl", "sdc": ["constraints/sme_slice/func.sdc"]},
   "goal": null,

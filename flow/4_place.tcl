@@ -17,6 +17,9 @@ global_placement -timing_driven -density $PLACE_DENSITY
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# The stitch adds output buffers, which join the supply nets here.
+global_connect
+
 # REPAIR
 # scan_en is held by case analysis in the functional constraints, so it is
 # buffered explicitly to give it a tree.
