@@ -1,4 +1,3 @@
-// Reference model of the slice: configured tables, tree walk, matching and verdicts.
 package sme_model_pkg;
 
   localparam int N_PARTITIONS = 4;
