@@ -25,13 +25,13 @@ First round
      - A 1,518-byte frame fills the 128-word buffer before ``tlast``, so a feeder that waits for the end never starts and the slice locks.
      - high
      - Start record at the first beat, cut-through feeder, end record at ``tlast``.
-     - ``long_frames``: 1,518 and 9,000-byte frames alone and among short ones
+     - ``long``: 1,518 and 9,000-byte frames alone and among short ones
      - test in the bench
    * - R2
      - Frames into one partition arrive at 8 bytes a cycle and drain at 2, so 1,518-byte frames run at about 78 Gb/s.
      - medium
      - The specification states the rate against frame size; 100 Gb/s is measured on spread 64-byte frames.
-     - ``workload`` (``FIGURE gbps``) and ``long_frames`` (rate against frame size)
+     - ``workload`` (``FIGURE gbps``) and ``long`` (rate against frame size)
      - test in the bench
    * - R3
      - With one hit register per partition and in-order verdicts, a short packet's hits overwrite another's while a long packet holds the head.

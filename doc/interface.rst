@@ -297,6 +297,8 @@ ID         31:16    0x534D  design code
            3:0      4       ``N_GROUPS``
 PAUSE      3:0      0       bit k set: partition k starts no new packet, and the
                             stream holds the first beat of any packet for it
+                            (that beat may wait in the ingress's two-entry
+                            buffer, and goes no further)
 STATUS     3:0      0       bit k: partition k is paused (below)
            4        0       quiet: all four partitions are paused and every
                             accepted header has been walked
@@ -354,22 +356,22 @@ Both resets are asynchronous active-low inputs. Each takes effect at the first
 rising edge of its own domain's clock at which it is low, and each must be held
 low for at least its minimum length:
 
-=============== =========================================== ======================
-Reset           Minimum length                              Derived from
-=============== =========================================== ======================
-``core_rst_n``  16 core cycles and 6 fabric cycles          synchroniser (3),
-                                                            reset travel to
-                                                            partition 3 (5), one
-                                                            cycle there, with
-                                                            margin; the fabric
-                                                            half's synchroniser
-                                                            (3) and one cycle
-``fabric_rst_n`` 6 fabric cycles and 10 core cycles         synchroniser (3) and
-                                                            one cycle; the core
-                                                            half's synchroniser
-                                                            (3), one access in
-                                                            flight (about 5)
-=============== =========================================== ======================
+================ =========================================== ======================
+Reset            Minimum length                              Derived from
+================ =========================================== ======================
+``core_rst_n``   16 core cycles and 6 fabric cycles          synchroniser (3),
+                                                             reset travel to
+                                                             partition 3 (5), one
+                                                             cycle there, with
+                                                             margin; the fabric
+                                                             half's synchroniser
+                                                             (3) and one cycle
+``fabric_rst_n`` 6 fabric cycles and 10 core cycles          synchroniser (3) and
+                                                             one cycle; the core
+                                                             half's synchroniser
+                                                             (3), one access in
+                                                             flight (about 5)
+================ =========================================== ======================
 
 A core reset alone:
 

@@ -17,19 +17,24 @@ their derivations.
 Levels and sizes
 ----------------
 
-============ =============== =========== ============================ ========
-Level        Module          Instances   SRAMs                        Cells
-                                                                      (plan)
-============ =============== =========== ============================ ========
-top          ``sme_slice``   1           4 x 128x64 regfile, 2048x39, 30,000
-                                         256x256                      own
-partition    ``sme_partition`` ``u_part0`` 12 x 64x256 (3 per group)  60,000
-                             to ``u_part3``                           each
-============ =============== =========== ============================ ========
+============ ================= =========== ============================== =========== ===========
+Level        Module            Instances   SRAMs                          Cells, plan Cells,
+                                                                                      measured
+============ ================= =========== ============================== =========== ===========
+top          ``sme_slice``     1           4 x 128x64 regfile, 2048x39,   30,000 own  29,387 own
+                                           256x256
+partition    ``sme_partition`` 4           12 x 64x256 (3 per group)      34,000 each 33,933 each
+============ ================= =========== ============================== =========== ===========
 
 ``N_GROUPS`` (matcher groups per partition) is 4, which gives the stated 54
-SRAMs. The measured cell counts of the first synthesis are in the section
-Measured size.
+SRAMs. The requirements estimated 60,000 cells per partition. The first
+synthesis at SS gave 33,933 cells at four groups and 40,793 at five (10,323
+and 12,409 registers), so neither size comes near that estimate, and we keep
+four groups and correct the planned partition size to 34,000 cells. The
+top's own logic came out at 29,387 cells, close to its estimate of 30,000, and
+does not depend on the group count. A whole slice then holds about 165,000
+synthesized cells. The counts come from ``make counts`` and ``make synth``
+(runs/cell-counts.rst).
 
 Clocks and modes
 ----------------
@@ -311,14 +316,14 @@ Every SRAM clock therefore passes a clock gate enabled by an access, and the
 flow and sign-off read run-time copies of the SRAM Liberty whose clock-pin
 energy gives the stated full-access power at one access a cycle:
 
-=============== ============= ============== ====================
-SRAM            Stated power  Clock energy   Count
-=============== ============= ============== ====================
-64x256          3 mW          0.96 pJ        48
-128x64 regfile  2.5 mW        0.40 pJ a clock 4
-256x256         6 mW          1.92 pJ        1
-2048x39         5 mW          1.60 pJ        1
-=============== ============= ============== ====================
+=============== ============= ================= ========
+SRAM            Stated power  Clock energy      Count
+=============== ============= ================= ========
+64x256          3 mW          0.96 pJ           48
+128x64 regfile  2.5 mW        0.40 pJ a clock   4
+256x256         6 mW          1.92 pJ           1
+2048x39         5 mW          1.60 pJ           1
+=============== ============= ================= ========
 
 Floorplan and budgets
 ---------------------
