@@ -1,0 +1,115 @@
+include tools/checks.mk
+
+.PHONY: scan-sim fourstate equiv targets
+
+# NETLIST OF THE LAST LAYOUT STAGE
+# CHECK_STAGE names the DEF that the checks read; the final stage replaces the
+# placed one once it is built.
+CHECK_STAGE ?= 4_place
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_FILES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
+check_lefs = CELL_LEFS="$(CELL_LEFS)" \
+  MACRO_LEFS="$(call macro_lefs,$(1)) $(if $(filter sme_slice,$(1)),$(PARTITION_LEF))"
+check_dir = $(BUILD)/$(1)/checks
+layout_def = $(BUILD)/$(1)/$(CHECK_STAGE).def
+require = @test -s $(1) || (echo "checks: $(1) is missing"; exit 1)
+
+define check_netlist
+	$(call require,$(call layout_def,$(1)))
+	@mkdir -p $(call check_dir,$(1))
+	@$(call check_lefs,$(1)) LAYOUT_DEF=$(call layout_def,$(1)) NETLIST=$(call check_dir,$(1))/$(1).v \
+	  $(VIEW_RUN) scripts/scan_shift.tcl > $(call check_dir,$(1))/netlist.log 2>&1 \
+	  || (tail -20 $(call check_dir,$(1))/netlist.log; exit 1)
+	@grep "^netlist:" $(call check_dir,$(1))/netlist.log
+endef
+
+.PHONY: $(foreach level,$(LEVELS),netlist-$(level))
+$(foreach level,$(LEVELS),netlist-$(level)):
+	$(call check_netlist,$(@:netlist-%=%))
+
+# SCAN SHIFT
+# The top runs all 72 chains, with both levels' netlists, unless SCAN_TOP_CHAINS
+# is "top", which keeps the partitions as empty boxes. SCAN_BREAK=chain:flop
+# simulates a copy of the level's netlist in which that chain skips that flop,
+# against the expectation of the intact netlist.
+SCAN_TOP_CHAINS ?= all
+SCAN_SEED ?= 1
+SCAN_BREAK ?=
+scan_netlists = $(call check_dir,$(1))/$(1).v \
+  $(if $(filter sme_slice,$(1)),$(if $(filter all,$(SCAN_TOP_CHAINS)),$(call check_dir,sme_partition)/sme_partition.v))
+scan_kind = $(if $(filter sme_partition,$(1)),partition,$(SCAN_TOP_CHAINS))
+scan_broken = $(call check_dir,$(1))/scan/broken.v
+
+scan-sim-sme_slice: $(if $(filter all,$(SCAN_TOP_CHAINS)),netlist-sme_partition)
+
+define scan_rules
+.PHONY: scan-sim-$(1)
+scan-sim-$(1): netlist-$(1)
+	@mkdir -p $$(call check_dir,$(1))/scan
+	$$(if $$(SCAN_BREAK),python3 tests/scan/break_chain.py --netlist $$(call check_dir,$(1))/$(1).v --top $(1) \
+	  --models $$(CELL_MODELS) --chain $$(word 1,$$(subst :, ,$$(SCAN_BREAK))) \
+	  --flop $$(word 2,$$(subst :, ,$$(SCAN_BREAK))) --out $$(call scan_broken,$(1)))
+	python3 tests/scan/scan_bench.py --netlist $$(call scan_netlists,$(1)) --top $(1) --models $$(CELL_MODELS) \
+	  --chains $$(call scan_kind,$(1)) --seed $$(SCAN_SEED) --out $$(call check_dir,$(1))/scan \
+	  $$(if $$(SCAN_BREAK),--simulate $$(call scan_broken,$(1)) $$(filter-out $$(call check_dir,$(1))/$(1).v,$$(call scan_netlists,$(1))))
+	@cd $$(call check_dir,$(1))/scan && $$(SIM_RUN) $$(call sim_sources,files.f,scan_tb) > sim.log 2>&1; \
+	  status=$$$$?; grep -E "^(scan|ERROR)" sim.log | head -20; \
+	  test $$$$status -eq 0 && grep -q "^scan shift: PASS" sim.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+scan-sim: $(foreach level,$(LEVELS),scan-sim-$(level))
+
+# FOUR-STATE RESET
+# The RTL of the slice from an unknown state, both resets at their minimum
+# lengths. FOURSTATE_ARGS passes plusargs, such as a shorter reset.
+FOURSTATE_ARGS ?=
+fourstate:
+	@mkdir -p $(BUILD)/fourstate
+	@$(SIM_RUN) $(call SIM_LIBRARY,$(CELL_MODEL_FILES)) $(call sim_sources_beside,tests/fourstate/fourstate.f,fourstate_tb) \
+	  $(FOURSTATE_ARGS) > $(BUILD)/fourstate/sim.log 2>&1; status=$$?; \
+	  grep -E "^(fourstate|ERROR)" $(BUILD)/fourstate/sim.log | head -12; \
+	  test $$status -eq 0 && grep -q "^fourstate: PASS" $(BUILD)/fourstate/sim.log
+
+# EQUIVALENCE
+# The last layout netlist against the RTL, with scan_en and test_mode held at 0.
+# The scan outputs come off both sides, because the RTL ties them low. The
+# checker refuses paths through the build link and inputs in its own folder,
+# so it runs in the real folder with its inputs one folder below.
+EQUIV_BLACKBOX_sme_partition =
+EQUIV_BLACKBOX_sme_slice = sme_partition
+equiv_dir = $(realpath $(BUILD))/$(1)/equiv
+equiv_libs = $(abspath $(CELL_LIBS_SS) $(call macro_libs,$(1)))
+
+define equiv_rules
+.PHONY: equiv-$(1)
+equiv-$(1): netlist-$(1)
+	@rm -rf $$(call equiv_dir,$(1)) && mkdir -p $$(call equiv_dir,$(1))/in
+	@$$(EQUIV_REF) --top $(1) $$(call equiv_ref_options,$$(call equiv_libs,$(1)),$$(EQUIV_BLACKBOX_$(1)),scan_out) \
+	  --findings $$(call equiv_dir,$(1))/in/ref.findings -o $$(call equiv_dir,$(1))/in/ref.v $$(FILES_$(1)) \
+	  > $$(call equiv_dir,$(1))/ref.log 2>&1 || (tail -20 $$(call equiv_dir,$(1))/ref.log; exit 1)
+	@python3 scripts/equiv.py $$(call check_dir,$(1))/$(1).v --top $(1) --remove-port scan_out \
+	  --out $$(call equiv_dir,$(1))/in/net.v
+	@$$(call equiv_job,$(1),$$(call equiv_libs,$(1))) > $$(call equiv_dir,$(1))/job.yaml
+	@cd $$(call equiv_dir,$(1)) && $$(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$$$?; \
+	  $$(call equiv_summary,run.log); \
+	  echo "equivalence of $(1): exit $$$$status"; test $$$$status -eq 0
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+equiv: $(foreach level,$(LEVELS),equiv-$(level))
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+define targets_rules
+.PHONY: targets-$(1)
+targets-$(1):
+	$$(call require,$$(call layout_def,$(1)))
+	@mkdir -p $$(call check_dir,$(1))
+	@$$(call check_lefs,$(1)) LEVEL=$(1) LAYOUT_DEF=$$(call layout_def,$(1)) \
+	  TARGETS_REPORT=$$(call check_dir,$(1))/targets.rpt \
+	  $$(VIEW_RUN) scripts/targets.tcl > $$(call check_dir,$(1))/targets.log 2>&1; status=$$$$?; \
+	  grep -E "^(PASS|FAIL|targets:|Error)" $$(call check_dir,$(1))/targets.log | grep -v "chain_[0-9]" ; \
+	  grep -E "^FAIL +chain_[0-9]" $$(call check_dir,$(1))/targets.log; test $$$$status -eq 0
+endef
+$(foreach level,$(LEVELS),$(eval $(call targets_rules,$(level))))
+targets: $(foreach level,$(LEVELS),targets-$(level))
+	python3 scripts/targets.py --partition $(call check_dir,sme_partition)/targets.rpt \
+	  --top $(call check_dir,sme_slice)/targets.rpt
