@@ -224,6 +224,9 @@ package sme_model_pkg;
     bit [255:0] mask[N_PARTITIONS][N_GROUPS][N_CLASSES];
     bit [255:0] state[N_PARTITIONS][N_GROUPS][N_FLOWS];
 
+    // WRITTEN TABLE WORDS
+    bit         written[int];
+
     // LAST JUDGEMENT
     int         last_index;
     bit [255:0] last_hits;
@@ -232,8 +235,8 @@ package sme_model_pkg;
       clear();
     endfunction
 
-    // Every table starts at zero here, so that a result that depends on an
-    // entry the bench never wrote shows up as a mismatch against the slice.
+    // Tables start at zero here, but the slice's contents after power-up are
+    // undefined, so only words recorded in written can be compared.
     function void clear();
       foreach (key_offset[i]) key_offset[i] = '0;
       foreach (node[i]) node[i] = '0;
@@ -246,8 +249,18 @@ package sme_model_pkg;
       end
       foreach (mask[k, g, c]) mask[k][g][c] = '0;
       foreach (state[k, g, f]) state[k][g][f] = '0;
+      written.delete();
       last_index = 0;
       last_hits  = '0;
+    endfunction
+
+    // Registers are always defined, a table word once it has been written.
+    function bit defined(bit [18:0] address);
+      place_t p;
+      p = decode(address);
+      if (p.area inside {AREA_ID, AREA_PAUSE, AREA_STATUS, AREA_LAT_MAX}) return 1'b1;
+      if (p.area == AREA_NONE) return 1'b0;
+      return written.exists(int'(address & ~19'h3));
     endfunction
 
     // WORD ACCESS
@@ -272,6 +285,9 @@ package sme_model_pkg;
     function void write_word(bit [18:0] address, bit [31:0] data);
       place_t p;
       p = decode(address);
+      if (is_top_table(p.area) || is_partition_table(p.area)) begin
+        written[int'(address & ~19'h3)] = 1'b1;
+      end
       case (p.area)
         AREA_KEY:   key_offset[p.index] = data[5:0];
         AREA_RULE:  rule[p.index][32 * p.word +: 32] = data;

@@ -821,6 +821,8 @@ module sme_tb;
       end else if (t.error !== expect_error) begin
         fail($sformatf("%s ended with %s, expected %s", transfer_name(t), t.error ? "ERROR" : "OKAY",
                        expect_error ? "ERROR" : "OKAY"));
+      end else if (check_data && !expect_error && !model.defined(t.address)) begin
+        fail($sformatf("the bench checks %05h, which it never wrote and whose contents are undefined", t.address));
       end else if (check_data && !t.error && t.rdata !== want) begin
         fail($sformatf("read %05h returned %08h, expected %08h", t.address, t.rdata, want));
       end
@@ -963,6 +965,15 @@ module sme_tb;
         @(posedge fabric_clk);
       end
     endtask
+
+    // Word n of the written rule-vector words, counted round.
+    function automatic int rule_word(int n);
+      int words[$];
+      for (int w = 0; w < 8; w++) begin
+        if (rule_words[w]) words.push_back(w);
+      end
+      return words[n % words.size()];
+    endfunction
 
     // The lowest position of an active word above an unwritten one reads an
     // undefined neighbour, so every class mask keeps that position clear.
@@ -1798,7 +1809,7 @@ module sme_tb;
       for (int parity = 0; parity < 2; parity++) begin
         for (int at = 0; at < transfer_cycles; at++) begin
           for (int i = 0; i < 1 + parity; i++) begin
-            check_table(rule_address(leaves[(i + at) % leaves.size()], (at + i) % 8));
+            check_table(rule_address(leaves[(i + at) % leaves.size()], rule_word(at + i)));
           end
 
           want_error = 1'b0;
@@ -1932,7 +1943,7 @@ module sme_tb;
       // EVERY TABLE, WRITTEN AND READ BACK WHILE QUIET
       do free_node = random_range(1, N_NODES - 2); while (node_written[free_node]);
       do free_rule = random_range(2, 254); while (free_rule inside {leaves});
-      do free_class = random_range(0, 63); while (free_class inside {class_list[0]});
+      do free_class = random_range(0, 63); while (free_class inside {class_list[0], class_list[1], class_list[2], class_list[3]});
       do free_flow = random_range(0, 63); while (free_flow == flows[1][0] || free_flow == flows[1][1] || free_flow == flows[1][2] || free_flow == flows[1][3]);
       do free_byte = random_range(0, 255); while (in_alphabet(8'(free_byte)));
       addresses.delete();
@@ -1986,7 +1997,7 @@ module sme_tb;
         addresses.push_back(class_address(i % N_PARTITIONS, alphabet[i]));
       end
       foreach (leaves[i]) begin
-        addresses.push_back(rule_address(leaves[i], i % 8));
+        addresses.push_back(rule_address(leaves[i], rule_word(i)));
       end
       addresses.push_back(node_address(0, 0));
       addresses.push_back(node_address(0, 1));
