@@ -25,7 +25,8 @@ set ::sdc_stage synthesis
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages guide the equivalence checker and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 write_netlist -noattr $out_dir/1_synth.v
 
 # REPORTS
