@@ -83,16 +83,29 @@ equiv_libs = $(abspath $(CELL_LIBS_SS) $(call macro_libs,$(1)))
 define equiv_rules
 .PHONY: equiv-$(1)
 equiv-$(1): netlist-$(1)
-	@rm -rf $$(call equiv_dir,$(1)) && mkdir -p $$(call equiv_dir,$(1))/in
-	@$$(EQUIV_REF) --top $(1) $$(call equiv_ref_options,$$(call equiv_libs,$(1)),$$(EQUIV_BLACKBOX_$(1)),scan_out) \
-	  --findings $$(call equiv_dir,$(1))/in/ref.findings -o $$(call equiv_dir,$(1))/in/ref.v $$(FILES_$(1)) \
-	  > $$(call equiv_dir,$(1))/ref.log 2>&1 || (tail -20 $$(call equiv_dir,$(1))/ref.log; exit 1)
-	@python3 scripts/equiv.py $$(call check_dir,$(1))/$(1).v --top $(1) --remove-port scan_out \
-	  --out $$(call equiv_dir,$(1))/in/net.v
-	@$$(call equiv_job,$(1),$$(call equiv_libs,$(1))) > $$(call equiv_dir,$(1))/job.yaml
-	@cd $$(call equiv_dir,$(1)) && $$(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$$$?; \
+	@rm -rf $$(call equiv_dir,$(1)) && mkdir -p $$(call equiv_dir,$(1))/rtl/in $$(call equiv_dir,$(1))/layout/in
+
+	@# RTL against the synthesized netlist, guided by the stages of synthesis
+	@$$(EQUIV_REF) --top $(1) $$(call equiv_ref_options,$$(call equiv_libs,$(1)),$$(EQUIV_BLACKBOX_$(1)),) \
+	  --findings $$(call equiv_dir,$(1))/rtl/in/ref.findings -o $$(call equiv_dir,$(1))/rtl/in/ref.v $$(FILES_$(1)) \
+	  > $$(call equiv_dir,$(1))/rtl/ref.log 2>&1 || (tail -20 $$(call equiv_dir,$(1))/rtl/ref.log; exit 1)
+	@cp $(BUILD)/$(1)/1_synth.v $$(call equiv_dir,$(1))/rtl/in/net.v
+	@cp -r $(BUILD)/$(1)/stages $$(call equiv_dir,$(1))/rtl/in/stages
+	@$$(call equiv_job,$(1),$$(call equiv_libs,$(1))) > $$(call equiv_dir,$(1))/rtl/job.yaml
+	@cd $$(call equiv_dir,$(1))/rtl && $$(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$$$?; \
 	  $$(call equiv_summary,run.log); \
-	  echo "equivalence of $(1): exit $$$$status"; test $$$$status -eq 0
+	  echo "equivalence of $(1), RTL and synthesis: exit $$$$status"; test $$$$status -eq 0
+
+	@# Synthesized netlist against the layout's, scan outputs taken off both
+	@python3 scripts/equiv.py $(BUILD)/$(1)/1_synth.v --top $(1) --remove-port scan_out \
+	  --out $$(call equiv_dir,$(1))/layout/in/ref.v
+	@python3 scripts/equiv.py $$(call check_dir,$(1))/$(1).v --top $(1) --remove-port scan_out \
+	  --out $$(call equiv_dir,$(1))/layout/in/net.v
+	@cp $$(call equiv_dir,$(1))/rtl/in/ref.v.boxes $$(call equiv_dir,$(1))/layout/in/ref.v.boxes
+	@$$(call equiv_job,$(1).layout,$$(call equiv_libs,$(1))) > $$(call equiv_dir,$(1))/layout/job.yaml
+	@cd $$(call equiv_dir,$(1))/layout && $$(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$$$?; \
+	  $$(call equiv_summary,run.log); \
+	  echo "equivalence of $(1), synthesis and layout: exit $$$$status"; test $$$$status -eq 0
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 equiv: $(foreach level,$(LEVELS),equiv-$(level))

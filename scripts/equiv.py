@@ -16,7 +16,7 @@ def main():
         text = handle.read()
 
     # PORT LIST OF THE TOP MODULE
-    header = re.search(rf"^module {re.escape(args.top)} \((.*?)\);", text, re.S | re.M)
+    header = re.search(rf"^module {re.escape(args.top)} ?\((.*?)\);", text, re.S | re.M)
     if header is None:
         sys.exit(f"equiv: no module {args.top} in {args.netlist}")
     body_end = text.index("endmodule", header.end())
