@@ -38,6 +38,12 @@ step flow-reports make check-flow
 step early make early
 step floorplan make check-floorplan
 
+# OWN CHECKS ON THE LAST NETLIST
+step equiv make equiv
+step scan-sim make scan-sim
+step fourstate make fourstate
+step targets make targets
+
 echo
 [ -n "$failed_names" ] && echo "failed:$failed_names"
 echo "$passed passed, $failed failed"
