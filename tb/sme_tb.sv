@@ -201,6 +201,7 @@ module sme_tb;
 
   packet_t send_queue[$];
   bit      driver_busy;
+  bit      uncertain[N_PARTITIONS][N_FLOWS];   // flows whose state a core reset left open
 
   function automatic bit [7:0] garbage_byte();
     return 8'($urandom);
@@ -251,6 +252,14 @@ module sme_tb;
       // AXI4-Stream: a presented beat stays until it is taken.
       if (s_axis_tvalid && !accepted) begin
         continue;
+      end
+
+      // A packet queued before a core reset for a flow that the reset left
+      // uncertain is dropped, because its starting state is not defined and
+      // the flow is rewritten once the partitions are paused.
+      while (!driver_busy && send_queue.size() > 0 &&
+             uncertain[send_queue[0].packet_context[7:6]][send_queue[0].packet_context[5:0]]) begin
+        void'(send_queue.pop_front());
       end
 
       if (!driver_busy && send_queue.size() > 0 && core_rst_n) begin
@@ -314,7 +323,6 @@ module sme_tb;
   bit [7:0]    rx_context;
   bit [14:0]   rx_sequence;
   byte_queue_t rx_bytes;
-  bit          uncertain[N_PARTITIONS][N_FLOWS];
   longint      accepted_bytes;
   int          accepted_packets;
   int          verdicts_seen;
@@ -399,6 +407,7 @@ module sme_tb;
   bit [31:0]   last_verdict_data;
   bit          last_core_rst_n;
   int          core_reset_edges;
+  longint      port_latency_max;
 
   initial begin : verdict_ready_driver
     verdict_ready = 1'b1;
@@ -454,6 +463,7 @@ module sme_tb;
   always @(posedge core_clk) begin : verdict_monitor
     if (!core_rst_n) begin
       core_reset_edges++;
+      port_latency_max = 0;
       if (core_reset_edges >= 2) begin
         if (verdict_valid !== 1'b0) begin
           fail("verdict_valid is not low during a core reset");
@@ -470,6 +480,15 @@ module sme_tb;
           fail($sformatf("verdict_valid fell before verdict %08h was taken", last_verdict_data));
         end else if (verdict_data !== last_verdict_data) begin
           fail($sformatf("verdict_data changed from %08h to %08h before it was taken", last_verdict_data, verdict_data));
+        end
+      end
+      // A verdict presented for the first time bounds LAT_MAX from above,
+      // because its last pair entered the partition after its last beat.
+      if (verdict_valid === 1'b1 && !(last_core_rst_n && last_verdict_valid && !last_verdict_ready)) begin
+        if (last_cycle.exists(verdict_data[14:0]) && expected.exists(verdict_data[14:0])) begin
+          if (cycle - last_cycle[verdict_data[14:0]] > port_latency_max) begin
+            port_latency_max = cycle - last_cycle[verdict_data[14:0]];
+          end
         end
       end
       if (verdict_valid === 1'b1 && verdict_ready) begin
@@ -710,6 +729,7 @@ module sme_tb;
   int        leaves[$];
   bit        node_written[N_NODES];
   int        node_count;
+  int        layout;
 
   // ===========================================================================
   // TRAFFIC
@@ -837,6 +857,7 @@ module sme_tb;
 
     task automatic write_word(bit [18:0] address, bit [31:0] data, bit expect_error = 1'b0);
       ahb_t t;
+      if (address == ADDR_LAT_MAX) port_latency_max = 0;
       ahb_single(ahb_transfer(address, 1'b1, data), t);
       check_transfer(t, expect_error);
       if (t.done && !t.error && !expect_error) begin
@@ -975,6 +996,23 @@ module sme_tb;
       return words[n % words.size()];
     endfunction
 
+    // Lowest active word of a group, or -1.
+    function automatic int active_word(int partition, int group);
+      for (int w = 0; w < 8; w++) begin
+        if (active_words[partition][group][w]) return w;
+      end
+      return -1;
+    endfunction
+
+    // Group n of the groups that a partition uses.
+    function automatic int active_group(int partition, int n);
+      int groups[$];
+      for (int g = 0; g < N_GROUPS; g++) begin
+        if (active_words[partition][g] != 0) groups.push_back(g);
+      end
+      return groups[n % groups.size()];
+    endfunction
+
     // The lowest position of an active word above an unwritten one reads an
     // undefined neighbour, so every class mask keeps that position clear.
     function automatic bit dead_position(int partition, int group, int word);
@@ -1065,7 +1103,13 @@ module sme_tb;
           end while (node_written[child] || node_written[child + 1]);
         end
 
-        entry = make_test(4'($urandom), chance(40), key_mask, key_value, 11'(child));
+        // In odd layouts the root tests key byte 15 (offset 63) against zero,
+        // which a packet shorter than 64 bytes must always pass.
+        if (address == 0 && layout % 2 == 1) begin
+          entry = make_test(4'd15, 1'b0, 8'hFF, 8'h00, 11'(child));
+        end else begin
+          entry = make_test(4'($urandom), chance(40), key_mask, key_value, 11'(child));
+        end
         entry[32]    = 1'($urandom);
         entry[15:11] = 5'($urandom);
         queue_write(node_address(address, 0), entry[31:0]);
@@ -1118,15 +1162,19 @@ module sme_tb;
 
       // ACTIVE WORDS
       rule_words = '0;
+      // Partition 0 uses every group, the others two groups. Each run turns
+      // the words and groups by its layout number, so that the runs together
+      // reach every word of every partition.
       for (int k = 0; k < N_PARTITIONS; k++) begin
         for (int g = 0; g < N_GROUPS; g++) begin
-          // Partition 0 uses every group, the others groups 0 and 3.
-          active_words[k][g] = (k > 0 && (g == 1 || g == 2)) ? 8'h00 : 8'h01 << ((2 * g + k) % 8);
+          bit used;
+          used = k == 0 || g == layout % N_GROUPS || g == (layout + 3) % N_GROUPS;
+          active_words[k][g] = used ? 8'h01 << ((2 * g + k + layout) % 8) : 8'h00;
           rule_words |= active_words[k][g];
         end
       end
-      active_words[0][0] |= 8'h02;
-      rule_words |= 8'h02;
+      active_words[0][0] |= 8'h01 << ((layout + 1) % 8);
+      rule_words |= active_words[0][0];
 
       // KEY OFFSETS
       for (int i = 0; i < N_KEYS; i++) begin
@@ -1223,6 +1271,18 @@ module sme_tb;
       end
       flush_writes();
       foreach (uncertain[k, f]) uncertain[k][f] = 1'b0;
+    endtask
+
+    // LAT_MAX never exceeds the longest wait from a last beat to its verdict.
+    task automatic check_latency_bound();
+      bit [31:0] latency;
+      bit        error;
+      read_word(ADDR_LAT_MAX, latency, error);
+      note($sformatf("LAT_MAX %0d, longest last beat to verdict %0d cycles", latency, port_latency_max));
+      if (error || latency > port_latency_max) begin
+        fail($sformatf("LAT_MAX is %0d (error %0d), above the longest wait of %0d cycles from a last beat to its verdict",
+                       latency, error, port_latency_max));
+      end
     endtask
 
     task automatic wait_cycles(int count);
@@ -1609,28 +1669,38 @@ module sme_tb;
         fail("fewer than a sixth of the packets of the flow sequences can tell a wrong starting state apart");
       end
 
-      // Software clears the state of the flow that ran last
-      zero_state(other);
-      found = 1'b0;
-      for (int round = 0; round < 8 && !found; round++) begin
-        flow = flows[0][(round + 2) % N_TEST_FLOWS];
-        send(random_bytes(40), context_of(0, flow));
+      // Software rewrites the state of the flow that ran last, in every
+      // partition, with a state that the next packet can tell apart.
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        group_state_t written;
+        found = 1'b0;
+        flow  = flows[k][2];
+        send(random_bytes(40), context_of(k, flow));
         drain();
-        found = telling_packet(0, flow, 24, other, 1'b1, bytes);
-      end
-      if (!found) begin
-        fail("no packet completes a match from the state left behind");
-      end
-      pause_partitions(4'h1);
-      for (int g = 0; g < N_GROUPS; g++) begin
-        for (int w = 0; w < 8; w++) begin
-          if (active_words[0][g][w]) queue_write(state_address(0, g, flow, w), 32'h0);
+        for (int round = 0; round < 20 && !found; round++) begin
+          model.get_state(k, flow, written);
+          for (int g = 0; g < N_GROUPS; g++) begin
+            for (int w = 0; w < 8; w++) begin
+              if (active_words[k][g][w]) written[g][32 * w +: 32] = (k == 0 && round < 4) ? 32'h0 : random_word(50);
+            end
+          end
+          found = telling_packet(k, flow, 24, written, k == 0 && round < 4, bytes);
         end
+        if (!found) begin
+          fail($sformatf("no packet of partition %0d tells the rewritten flow state from the state left behind", k));
+          continue;
+        end
+        pause_partitions(4'h1 << k);
+        for (int g = 0; g < N_GROUPS; g++) begin
+          for (int w = 0; w < 8; w++) begin
+            if (active_words[k][g][w]) queue_write(state_address(k, g, flow, w), written[g][32 * w +: 32]);
+          end
+        end
+        flush_writes();
+        pause_partitions(4'h0, 1'b0);
+        send(bytes, context_of(k, flow));
+        drain();
       end
-      flush_writes();
-      pause_partitions(4'h0, 1'b0);
-      send(bytes, context_of(0, flow));
-      drain();
 
       // State saved before a core reset carries on after it
       for (int k = 0; k < N_PARTITIONS; k++) begin
@@ -1707,12 +1777,12 @@ module sme_tb;
       addresses.push_back(key_address(15));
       addresses.push_back(node_address(0, 0));
       addresses.push_back(node_address(0, 1));
-      addresses.push_back(rule_address(leaves[0], 7));
-      addresses.push_back(rule_address(leaves[2], 0));
+      addresses.push_back(rule_address(leaves[0], rule_word(7)));
+      addresses.push_back(rule_address(leaves[2], rule_word(0)));
       addresses.push_back(class_address(2, alphabet[3]));
-      addresses.push_back(mask_address(1, 3, class_list[1][1], 7));
-      addresses.push_back(vector_address(3, 0, AREA_START, 3));
-      addresses.push_back(vector_address(0, 3, AREA_LOOP, 6));
+      addresses.push_back(mask_address(1, active_group(1, 1), class_list[1][1], active_word(1, active_group(1, 1))));
+      addresses.push_back(vector_address(3, active_group(3, 0), AREA_START, active_word(3, active_group(3, 0))));
+      addresses.push_back(vector_address(0, 3, AREA_LOOP, active_word(0, 3)));
       addresses.push_back(vector_address(2, 0, AREA_FINAL, 2));
       addresses.push_back(vector_address(2, 0, AREA_FINAL, 3));
     endfunction
@@ -1916,6 +1986,7 @@ module sme_tb;
       int        free_rule;
       int        free_byte;
       int        s;
+      int        beats[$] = '{0, 1, 2, 7};
 
       knobs.ready_mode = READY_HIGH;
 
@@ -2038,13 +2109,13 @@ module sme_tb;
       addresses = refused;
       addresses.push_front(ADDR_KEY);
       addresses.push_back(key_address(0));
-      addresses.push_back(rule_address(0, 0));
-      addresses.push_back(rule_address(0, 7));
+      addresses.push_back(rule_address(0, rule_word(0)));
+      addresses.push_back(rule_address(0, rule_word(7)));
       addresses.push_back(node_address(0, 0));
       addresses.push_back(node_address(0, 1));
       addresses.push_back(class_address(0, 0));
-      addresses.push_back(mask_address(0, 0, class_list[0][0], 0));
-      addresses.push_back(vector_address(0, 0, AREA_START, 0));
+      addresses.push_back(mask_address(0, 0, class_list[0][0], active_word(0, 0)));
+      addresses.push_back(vector_address(0, 0, AREA_START, active_word(0, 0)));
       addresses.push_back(vector_address(1, 0, AREA_FINAL, 1));
       addresses.push_back(vector_address(2, 0, AREA_FINAL, 2));
 
@@ -2064,25 +2135,26 @@ module sme_tb;
       pause_partitions(4'hE);
       expect_refused(class_address(0, alphabet[1]), 1'b0);
       expect_refused(class_address(0, alphabet[1]), 1'b1, 32'h15);
-      expect_refused(mask_address(0, 3, class_list[0][2], 6), 1'b1, 32'h0);
-      expect_refused(state_address(0, 1, flows[0][1], 2), 1'b1, 32'h0);
+      expect_refused(mask_address(0, 3, class_list[0][2], active_word(0, 3)), 1'b1, 32'h0);
+      expect_refused(state_address(0, 1, flows[0][1], active_word(0, 1)), 1'b1, 32'h0);
       expect_refused(vector_address(0, 2, AREA_FINAL, 4), 1'b1, 32'hFFFF_FFFF);
       expect_refused(key_address(2), 1'b1, 32'h3F);
-      expect_refused(rule_address(leaves[3], 3), 1'b1, 32'hA5A5_A5A5);
+      expect_refused(rule_address(leaves[3], rule_word(3)), 1'b1, 32'hA5A5_A5A5);
       expect_refused(node_address(0, 1), 1'b1, 32'h0);
       check_table(class_address(1, alphabet[1]));
-      check_table(rule_address(leaves[3], 3));
+      check_table(rule_address(leaves[3], rule_word(3)));
       check_table(node_address(0, 1));
       check_table(key_address(2));
       write_word(class_address(1, free_byte), 32'h2A);
       pause_partitions(4'h0, 1'b0);
       expect_refused(class_address(3, alphabet[4]), 1'b0);
-      expect_refused(vector_address(3, 0, AREA_START, 3), 1'b1, 32'h0);
+      expect_refused(vector_address(3, active_group(3, 0), AREA_START, active_word(3, active_group(3, 0))), 1'b1, 32'h0);
       pause_partitions(4'hF);
-      check_tables('{class_address(0, alphabet[1]), mask_address(0, 3, class_list[0][2], 6),
-                     state_address(0, 1, flows[0][1], 2), vector_address(0, 2, AREA_FINAL, 4),
-                     key_address(2), rule_address(leaves[3], 3), node_address(0, 1),
-                     class_address(1, free_byte), vector_address(3, 0, AREA_START, 3)});
+      check_tables('{class_address(0, alphabet[1]), mask_address(0, 3, class_list[0][2], active_word(0, 3)),
+                     state_address(0, 1, flows[0][1], active_word(0, 1)), vector_address(0, 2, AREA_FINAL, 4),
+                     key_address(2), rule_address(leaves[3], rule_word(3)), node_address(0, 1),
+                     class_address(1, free_byte),
+                     vector_address(3, active_group(3, 0), AREA_START, active_word(3, active_group(3, 0)))});
 
       // PAUSE AND STATUS WITH TRAFFIC
       pause_partitions(4'h0, 1'b0);
@@ -2128,11 +2200,11 @@ module sme_tb;
       knobs.ready_mode    = READY_RANDOM;
       knobs.ready_percent = 40;
       knobs.valid_percent = 60;
-      for (int m = 0; m < 3; m++) begin
+      foreach (beats[m]) begin
         for (int r = 1; r <= 8; r++) begin
           int k;
           k = (m + r) % N_PARTITIONS;
-          send(random_bytes(8 * m + r), context_of(k, random_flow(k)), random_range(0, 3));
+          send(random_bytes(8 * beats[m] + r), context_of(k, random_flow(k)), random_range(0, 3));
         end
       end
       drain();
@@ -2194,6 +2266,7 @@ module sme_tb;
     fabric_release_edges = 0;
     last_core_rst_n  = 1'b0;
     core_reset_edges = 0;
+    port_latency_max = 0;
     last_verdict_valid = 1'b0;
     tready_seen_high = 1'b0;
     foreach (uncertain[k, f]) uncertain[k][f] = 1'b0;
@@ -2214,6 +2287,19 @@ module sme_tb;
     drive_ahb_idle();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    case (test_name)
+      "flows":        layout = 0;
+      "config":       layout = 1;
+      "latency":      layout = 2;
+      "workload":     layout = 2;
+      "random":       layout = 3;
+      "both_resets":  layout = 3;
+      "long":         layout = 4;
+      "core_reset":   layout = 5;
+      "backpressure": layout = 6;
+      default:        layout = 7;
+    endcase
+    void'($value$plusargs("layout=%d", layout));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2247,6 +2333,7 @@ module sme_tb;
 
     bench.drain();
     bench.wait_cycles(40);
+    bench.check_latency_bound();
     if (verdict_valid === 1'b1) begin
       fail($sformatf("verdict %08h presented with no packet waiting", verdict_data));
     end
