@@ -97,3 +97,13 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Mutation runs
+
+[[mutants.keep]]
+module = "sme_core_regs"
+reason = "Yosys writes the word merge of buffer_next as a 32-bit select with a negative base (wdata_q[-32w +: 256]), which Verilator reads as all zeros for every word but 0, so rule and node writes store zeros"
+
+[[mutants.keep]]
+module = "sme_reset_sync"
+reason = "a lost-reset mutant puts the second flop's asynchronous clear behind an OR with its select, and Verilator then clears that flop only at the next clock edge, so s_axis_tready stays high one cycle into a core reset"
