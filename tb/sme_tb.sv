@@ -1729,6 +1729,54 @@ module sme_tb;
         end
       end
       drain();
+      walk_positions();
+    endtask
+
+    // Walks one state bit through positions 1 to 255 of every group of every
+    // partition, one byte per packet. Loop vectors are 0, final vectors and
+    // the walking byte's masks all ones, and the tree ends at leaf 128, whose
+    // rule vector is all ones, so each verdict names the position reached.
+    // The flow state read back at the end shows a step that was not stored.
+    task automatic walk_positions();
+      bit [18:0] addresses[$];
+      bit [38:0] leaf;
+
+      pause_partitions(4'hF);
+      leaf = make_leaf(8'd128);
+      queue_write(node_address(0, 0), leaf[31:0]);
+      queue_write(node_address(0, 1), {25'b0, leaf[38:32]});
+      for (int w = 0; w < 8; w++) begin
+        queue_write(rule_address(128, w), 32'hFFFF_FFFF);
+      end
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8; i++) begin
+        int k;
+        int g;
+        int w;
+        k = i / (N_GROUPS * 8);
+        g = (i / 8) % N_GROUPS;
+        w = i % 8;
+        queue_write(vector_address(k, g, AREA_START, w), 32'h0);
+        queue_write(vector_address(k, g, AREA_LOOP, w), 32'h0);
+        queue_write(vector_address(k, g, AREA_FINAL, w), 32'hFFFF_FFFF);
+        queue_write(mask_address(k, g, class_id[k][0], w), 32'hFFFF_FFFF);
+        queue_write(state_address(k, g, flows[k][0], w), (w == 0) ? 32'h1 : 32'h0);
+        addresses.push_back(state_address(k, g, flows[k][0], w));
+      end
+      flush_writes();
+      pause_partitions(4'h0, 1'b0);
+
+      for (int step = 0; step < 255; step++) begin
+        for (int k = 0; k < N_PARTITIONS; k++) begin
+          byte_queue_t bytes;
+          bytes.push_back(alphabet[0]);
+          send(bytes, context_of(k, flows[k][0]));
+        end
+      end
+      drain();
+
+      pause_partitions(4'hF);
+      check_tables(addresses);
+      pause_partitions(4'h0, 1'b0);
     endtask
 
     // Writes PAUSE from the first fabric cycle after a core reset, repeating
