@@ -11,7 +11,7 @@ TOP = $(BUILD)/sme_slice
 
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan pdn place abstract early check-floorplan check-flow pictures counts bumps ci FORCE
+.PHONY: all synth floorplan pdn place cts route eco final gds views signoff abstract early check-floorplan check-flow pictures counts bumps ci FORCE
 all: place
 
 # LIBRARIES
@@ -24,6 +24,7 @@ cell_libs = $(foreach vt,$(VTS), \
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 CELL_LIBS_SS = $(call cell_libs,SS)
+CELL_LIBS_FF = $(call cell_libs,FF)
 CELL_LEFS = $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 SRAMS = fakeram7_64x256 fakeram7_256x256 fakeram7_2048x39 fakeregfile_128x64
@@ -57,6 +58,12 @@ SYNTH_VIEW_sme_slice = $(SYNTH_VIEW)
 
 stamp = python3 scripts/stamp.py
 
+# The top's tree, routing and sign-off take the views of the routed partition.
+VIEW_CORNERS = SS TT FF
+PARTITION_VIEWS = $(PARTITION)/views
+PARTITION_ROUTED_LIBS = $(PARTITION_VIEWS)/sme_partition_SS.lib $(PARTITION_VIEWS)/sme_partition_FF.lib
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # SRAM VIEWS
 $(SRAM_LIB_DIR)/sram.stamp: FORCE
 	@$(stamp) $@ --files scripts/sram_liberty.py $(foreach ram,$(SRAMS),$(KIT_LIB)/$(ram).lib)
@@ -78,6 +85,12 @@ define level_rules
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) \
   CELL_LIBS="$$(CELL_LIBS_SS)" \
   MACRO_LIBS="$$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(ABSTRACT)/sme_partition_SS.lib)" \
+  MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
+  PNR_HOOKS=$$(PNR_HOOKS)
+# From the clock tree on, the stages read both corners themselves.
+$(1)_CORNER_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LIBS= MACRO_LIBS= \
+  LIBS_SS="$$(CELL_LIBS_SS) $$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_VIEWS)/sme_partition_SS.lib)" \
+  LIBS_FF="$$(CELL_LIBS_FF) $$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_VIEWS)/sme_partition_FF.lib)" \
   MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
   PNR_HOOKS=$$(PNR_HOOKS)
 $(1)_SDC = constraints/$(1)/func.sdc constraints/$(1)/shift.sdc
@@ -126,11 +139,96 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp
 	@cat $(BUILD)/$(1)/4_place.summary.rpt; tail -1 $(BUILD)/$(1)/4_place.chains.rpt
 $(BUILD)/$(1)/4_place.def: $(BUILD)/$(1)/4_place.odb
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) early-$(1) check-floorplan-$(1) check-flow-$(1) picture-$(1)
+$(1)_LATE_INPUTS = $$($(1)_LAYOUT_INPUTS) flow/corners.tcl flow/reports.tcl \
+  $$(if $$(filter sme_slice,$(1)),$$(PARTITION_ROUTED_LIBS))
+
+$(BUILD)/$(1)/5_cts.stamp: FORCE | $(BUILD)/$(1)/4_place.odb $$(if $$(filter sme_slice,$(1)),$$(PARTITION_ROUTED_LIBS))
+	@$$(stamp) $$@ --files $(BUILD)/$(1)/4_place.odb $$($(1)_LATE_INPUTS) flow/5_cts.tcl flow/$(1)/cts.tcl \
+	  $$(wildcard flow/$(1)/cts_balance.tcl) $$(if $$(filter sme_slice,$(1)),$(PARTITION)/8_final.summary.rpt)
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp
+	@echo "5_cts of $(1)"
+	@$$($(1)_CORNER_ENV) $$(call PNR_RUN,$(1)) flow/5_cts.tcl > $(BUILD)/$(1)/logs/5_cts.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/5_cts.log; exit 1)
+	@cat $(BUILD)/$(1)/5_cts.summary.rpt
+
+$(BUILD)/$(1)/6_route.stamp: FORCE | $(BUILD)/$(1)/5_cts.odb
+	@$$(stamp) $$@ --files $(BUILD)/$(1)/5_cts.odb $$($(1)_LATE_INPUTS) flow/6_route.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
+	@echo "6_route of $(1)"
+	@$$($(1)_CORNER_ENV) $$(call PNR_RUN,$(1)) flow/6_route.tcl > $(BUILD)/$(1)/logs/6_route.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/6_route.log; exit 1)
+	@cat $(BUILD)/$(1)/6_route.summary.rpt
+$(BUILD)/$(1)/6_route.def: $(BUILD)/$(1)/6_route.odb
+
+$(BUILD)/$(1)/7_eco.stamp: FORCE | $(BUILD)/$(1)/6_route.odb
+	@$$(stamp) $$@ --files $(BUILD)/$(1)/6_route.odb $$($(1)_LATE_INPUTS) flow/7_eco.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.stamp
+	@echo "7_eco of $(1)"
+	@$$($(1)_CORNER_ENV) $$(call PNR_RUN,$(1)) flow/7_eco.tcl > $(BUILD)/$(1)/logs/7_eco.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/7_eco.log; exit 1)
+	@cat $(BUILD)/$(1)/7_eco.summary.rpt
+
+$(BUILD)/$(1)/8_final.stamp: FORCE | $(BUILD)/$(1)/7_eco.odb
+	@$$(stamp) $$@ --files $(BUILD)/$(1)/7_eco.odb $$($(1)_LATE_INPUTS) flow/8_final.tcl flow/$(1)/route.tcl
+$(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.stamp
+	@echo "8_final of $(1)"
+	@$$($(1)_CORNER_ENV) $$(call PNR_RUN,$(1)) flow/8_final.tcl > $(BUILD)/$(1)/logs/8_final.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/8_final.log; exit 1)
+	@cat $(BUILD)/$(1)/8_final.summary.rpt
+$(BUILD)/$(1)/8_final.def $(BUILD)/$(1)/8_final.v: $(BUILD)/$(1)/8_final.odb
+
+# GDS
+# The kit's cells and, at the top, the partition's own GDS fill the routed
+# DEF. The SRAMs have no layout and stay empty cells.
+$(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/8_final.def scripts/gds_merge.py \
+    $$(if $$(filter sme_slice,$(1)),$(PARTITION)/8_final.gds)
+	@echo "GDS of $(1)"
+	@python3 scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(BUILD)/$(1)/8_final.def \
+	  --lefs $(KIT_LEF)/asap7_tech_1x_201209.lef $$(CELL_LEFS) $$(call macro_lefs,$(1)) \
+	    $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF)) \
+	  --gds $$(CELL_GDS) $$(if $$(filter sme_slice,$(1)),$(PARTITION)/8_final.gds) \
+	  --allow-empty 'fake.*' --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1)
+	@tail -1 $(BUILD)/$(1)/logs/gds.log
+
+# HAND-OFF VIEWS
+# One session a corner for the timing views, and one a mode for the SDC.
+$(1)_VIEWS = $(BUILD)/$(1)/views
+$(1)_VIEW_FILES = $$($(1)_VIEWS)/$(1).gds $$($(1)_VIEWS)/$(1).lef $$($(1)_VIEWS)/$(1).v \
+  $$($(1)_VIEWS)/$(1).spef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS)/$(1)_$$(corner).lib) \
+  $$(foreach mode,func shift,$$($(1)_VIEWS)/$(1)_$$(mode).sdc)
+$(1)_view_env = $$($(1)_ENV) VIEW_DIR=$$($(1)_VIEWS) CELL_LIBS="$$(call cell_libs,$$(1))" \
+  MACRO_LIBS="$$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_VIEWS)/sme_partition_$$(1).lib)"
+
+$$(filter-out %.gds,$$($(1)_VIEW_FILES)) &: $(BUILD)/$(1)/8_final.odb flow/views.tcl $$($(1)_SDC) \
+    $$(if $$(filter sme_slice,$(1)),$$(PARTITION_ROUTED_LIBS) $(PARTITION_VIEWS)/sme_partition_TT.lib)
+	@mkdir -p $$($(1)_VIEWS)
+	@echo "hand-off views of $(1)"
+	@$$(foreach corner,$$(VIEW_CORNERS), \
+	  $$(call $(1)_view_env,$$(corner)) CORNER=$$(corner) $$(call PNR_RUN,$(1)) flow/views.tcl \
+	  > $(BUILD)/$(1)/logs/views_$$(corner).log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/views_$$(corner).log; exit 1);)
+	@$$(foreach mode,func shift, \
+	  $$(call $(1)_view_env,SS) CORNER=SS MODE=$$(mode) $$(call PNR_RUN,$(1)) flow/views.tcl \
+	  > $(BUILD)/$(1)/logs/views_$$(mode).log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/views_$$(mode).log; exit 1);)
+$$($(1)_VIEWS)/$(1).gds: $(BUILD)/$(1)/8_final.gds
+	@mkdir -p $$($(1)_VIEWS)
+	cp $$< $$@
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1) signoff-$(1) early-$(1) check-floorplan-$(1) check-flow-$(1) picture-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
 place-$(1): $(BUILD)/$(1)/4_place.odb
+cts-$(1): $(BUILD)/$(1)/5_cts.odb
+route-$(1): $(BUILD)/$(1)/6_route.odb
+eco-$(1): $(BUILD)/$(1)/7_eco.odb
+final-$(1): $(BUILD)/$(1)/8_final.odb
+gds-$(1): $(BUILD)/$(1)/8_final.gds
+views-$(1): $$($(1)_VIEW_FILES)
+
+# The whole sign-off of a level, on its final layout and views.
+signoff-$(1): $(BUILD)/$(1)/8_final.gds $$($(1)_VIEW_FILES) $$(if $$(filter sme_slice,$(1)),$(TOP)/power_sources.toml)
+	$$(call SIGNOFF_RUN,$(1)) run signoff/$(1).toml -j 4 --out $(BUILD)/signoff/$(1)
 
 early-$(1): $(BUILD)/$(1)/4_place.def
 	$$(call SIGNOFF_RUN,$(1)) run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/signoff_early/$(1)
@@ -191,6 +289,15 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 pdn: $(foreach level,$(LEVELS),pdn-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+eco: $(foreach level,$(LEVELS),eco-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
+views: $(foreach level,$(LEVELS),views-$(level))
+# The partition is signed off first, since the top's check of levels reads its run.
+signoff: signoff-sme_partition
+	$(MAKE) signoff-sme_slice
 abstract: $(PARTITION_LEF)
 early: $(foreach level,$(LEVELS),early-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
@@ -218,3 +325,6 @@ FORCE:
 
 print-%:
 	@echo $($*)
+
+# CHECKS THAT SIGN-OFF DOES NOT MAKE
+include scripts/checks.mk

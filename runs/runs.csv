@@ -10,3 +10,7 @@ place-07,sme_slice,4_place,-94.3,-14781,0.6,0.10,not routed,5160,place-06.rst
 place-08,sme_slice,4_place,-36.8,-160,0.0,0.10,not routed,5150,place-08.rst
 place-09,sme_slice,4_place,-15.0,-78,-6.0,0.10,not routed,5139,place-08.rst
 place-10,sme_slice,4_place (trial global route clean),-7.5,-29,-6.0,0.10,not routed,4988,place-10.rst
+route-01,sme_partition,8_final (GDS and views built),-52.5,-14755,-10.9,0 (355 tracks over the adjusted capacity),0,8680,route-01.rst
+route-01,sme_slice,8_final (GDS and views built),-35.5,-1857,3.1,0,0 (1425 before the regfile M5 blockage),5627,route-01.rst
+route-02,sme_partition,8_final (SLVT clock tree),-41.6,-10854,-5.8,0,0,not recorded,route-01.rst
+route-02,sme_slice,6_route stopped at global route,-97.2,not recorded,0.8,0,not routed,not recorded,route-01.rst

@@ -3,7 +3,8 @@ design = "designs/sme_partition.json"
 
 [files]
 synth = "build/sme_partition/1_synth.v"
-def = "build/sme_partition/4_place.def"
+def = "build/sme_partition/8_final.def"
+gds = "build/sme_partition/8_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,9 +1,12 @@
 include = "signoff/sme_slice.limits.toml"
 design = "design.json"
 
+patience = 2
+
 [files]
 synth = "build/sme_slice/1_synth.v"
-def = "build/sme_slice/4_place.def"
+def = "build/sme_slice/8_final.def"
+gds = "build/sme_slice/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,10 +36,19 @@ name = "fakeregfile_128x64"
 model = ["tb/sram/fakeregfile_128x64.sv"]
 lib = { slow = "build/lib/fakeregfile_128x64.lib", typical = "build/lib/fakeregfile_128x64.lib", fast = "build/lib/fakeregfile_128x64.lib" }
 
+# The partition enters as its routed GDS and the timing views of its routed
+# database. Its LEF is the abstract that the top was placed with.
 [[macro]]
 name = "sme_partition"
 lef = "build/sme_partition/abstract/sme_partition.lef"
-lib = { slow = "build/sme_partition/abstract/sme_partition_SS.lib", typical = "build/sme_partition/abstract/sme_partition_TT.lib", fast = "build/sme_partition/abstract/sme_partition_FF.lib" }
+gds = "build/sme_partition/8_final.gds"
+lib = { slow = "build/sme_partition/views/sme_partition_SS.lib", typical = "build/sme_partition/views/sme_partition_TT.lib", fast = "build/sme_partition/views/sme_partition_FF.lib" }
+
+# Feed points at the bumps, one on each M9 strap of a bump's own net under its
+# 20 um pad, as make bumps lists them.
+[power]
+sources.VDD = [["M9", 29.160, 25.000], ["M9", 19.160, 25.000], ["M9", 29.160, 125.000], ["M9", 19.160, 125.000], ["M9", 29.160, 225.000], ["M9", 19.160, 225.000], ["M9", 79.160, 75.000], ["M9", 69.160, 75.000], ["M9", 79.160, 175.000], ["M9", 69.160, 175.000], ["M9", 79.160, 275.000], ["M9", 69.160, 275.000], ["M9", 129.160, 25.000], ["M9", 119.160, 25.000], ["M9", 129.160, 125.000], ["M9", 119.160, 125.000], ["M9", 129.160, 225.000], ["M9", 119.160, 225.000], ["M9", 179.160, 75.000], ["M9", 169.160, 75.000], ["M9", 179.160, 175.000], ["M9", 169.160, 175.000], ["M9", 179.160, 275.000], ["M9", 169.160, 275.000], ["M9", 229.160, 25.000], ["M9", 219.160, 25.000], ["M9", 229.160, 125.000], ["M9", 219.160, 125.000], ["M9", 229.160, 225.000], ["M9", 219.160, 225.000], ["M9", 279.160, 75.000], ["M9", 269.160, 75.000], ["M9", 279.160, 175.000], ["M9", 269.160, 175.000], ["M9", 279.160, 275.000], ["M9", 269.160, 275.000], ["M9", 329.160, 25.000], ["M9", 319.160, 25.000], ["M9", 329.160, 125.000], ["M9", 319.160, 125.000], ["M9", 329.160, 225.000], ["M9", 319.160, 225.000], ["M9", 379.160, 75.000], ["M9", 369.160, 75.000], ["M9", 379.160, 175.000], ["M9", 369.160, 175.000], ["M9", 379.160, 275.000], ["M9", 369.160, 275.000], ["M9", 429.160, 25.000], ["M9", 419.160, 25.000], ["M9", 429.160, 125.000], ["M9", 419.160, 125.000], ["M9", 429.160, 225.000], ["M9", 419.160, 225.000], ["M9", 479.160, 75.000], ["M9", 469.160, 75.000], ["M9", 479.160, 175.000], ["M9", 469.160, 175.000], ["M9", 479.160, 275.000], ["M9", 469.160, 275.000], ["M9", 529.160, 25.000], ["M9", 519.160, 25.000], ["M9", 529.160, 125.000], ["M9", 519.160, 125.000], ["M9", 529.160, 225.000], ["M9", 519.160, 225.000], ["M9", 579.160, 75.000], ["M9", 569.160, 75.000], ["M9", 579.160, 175.000], ["M9", 569.160, 175.000], ["M9", 579.160, 275.000], ["M9", 569.160, 275.000], ["M9", 629.160, 25.000], ["M9", 619.160, 25.000], ["M9", 629.160, 125.000], ["M9", 619.160, 125.000], ["M9", 629.160, 225.000], ["M9", 619.160, 225.000]]
+sources.VSS = [["M9", 34.160, 75.000], ["M9", 24.160, 75.000], ["M9", 34.160, 175.000], ["M9", 24.160, 175.000], ["M9", 34.160, 275.000], ["M9", 24.160, 275.000], ["M9", 84.160, 25.000], ["M9", 74.160, 25.000], ["M9", 84.160, 125.000], ["M9", 74.160, 125.000], ["M9", 84.160, 225.000], ["M9", 74.160, 225.000], ["M9", 134.160, 75.000], ["M9", 124.160, 75.000], ["M9", 134.160, 175.000], ["M9", 124.160, 175.000], ["M9", 134.160, 275.000], ["M9", 124.160, 275.000], ["M9", 184.160, 25.000], ["M9", 174.160, 25.000], ["M9", 184.160, 125.000], ["M9", 174.160, 125.000], ["M9", 184.160, 225.000], ["M9", 174.160, 225.000], ["M9", 234.160, 75.000], ["M9", 224.160, 75.000], ["M9", 234.160, 175.000], ["M9", 224.160, 175.000], ["M9", 234.160, 275.000], ["M9", 224.160, 275.000], ["M9", 284.160, 25.000], ["M9", 274.160, 25.000], ["M9", 284.160, 125.000], ["M9", 274.160, 125.000], ["M9", 284.160, 225.000], ["M9", 274.160, 225.000], ["M9", 334.160, 75.000], ["M9", 324.160, 75.000], ["M9", 334.160, 175.000], ["M9", 324.160, 175.000], ["M9", 334.160, 275.000], ["M9", 324.160, 275.000], ["M9", 384.160, 25.000], ["M9", 374.160, 25.000], ["M9", 384.160, 125.000], ["M9", 374.160, 125.000], ["M9", 384.160, 225.000], ["M9", 374.160, 225.000], ["M9", 434.160, 75.000], ["M9", 424.160, 75.000], ["M9", 434.160, 175.000], ["M9", 424.160, 175.000], ["M9", 434.160, 275.000], ["M9", 424.160, 275.000], ["M9", 484.160, 25.000], ["M9", 474.160, 25.000], ["M9", 484.160, 125.000], ["M9", 474.160, 125.000], ["M9", 484.160, 225.000], ["M9", 474.160, 225.000], ["M9", 534.160, 75.000], ["M9", 524.160, 75.000], ["M9", 534.160, 175.000], ["M9", 524.160, 175.000], ["M9", 534.160, 275.000], ["M9", 524.160, 275.000], ["M9", 584.160, 25.000], ["M9", 574.160, 25.000], ["M9", 584.160, 125.000], ["M9", 574.160, 125.000], ["M9", 584.160, 225.000], ["M9", 574.160, 225.000], ["M9", 634.160, 75.000], ["M9", 624.160, 75.000], ["M9", 634.160, 175.000], ["M9", 624.160, 175.000], ["M9", 634.160, 275.000], ["M9", 624.160, 275.000]]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

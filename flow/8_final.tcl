@@ -1,0 +1,38 @@
+source flow/common.tcl
+source flow/corners.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+load_design 7_eco
+source flow/$level/route.tcl
+flow_hook final_start
+
+# FILL
+# Every row is filled, decap first, so that the wells run through for the
+# rule deck. Filler cells carry no metal but the rails.
+filler_placement $FILL_CELLS
+global_connect
+check_placement
+
+# CHECKS
+set violations [router_violations $build_dir/8_final.drc.rpt]
+puts "final: $violations router violations"
+flow_hook final
+
+# OUTPUTS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 8_final 1
+write_verilog $build_dir/8_final.v
+write_verilog -include_pwr_gnd -remove_cells $FILL_CELLS $build_dir/8_final.pg.v
+
+# REPORTS
+extract_for_timing 8_final
+stage_reports 8_final
+set summary [open $build_dir/8_final.summary.rpt a]
+puts $summary "router_violations $violations"
+if {[file exists $build_dir/8_final.wiring.rpt]} {
+  set handle [open $build_dir/8_final.wiring.rpt]
+  puts -nonewline $summary [read $handle]
+  close $handle
+}
+close $summary

@@ -1,0 +1,19 @@
+# ROUTING
+set MIN_CLOCK_LAYER M4
+set ROUTE_ADJUSTMENT 0.25
+set ROUTE_SETUP_FLOOR -70          ;# ps; the feedthrough ports lose some 50 ps to the derated reference pin
+set ROUTE_HOLD_FLOOR -10
+
+# ECO
+set ECO_HOLD_MARGIN 5
+set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
+set PORT_BUFFER_SKIP {core_clk fabric_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+
+# FILL
+# Each gap is filled in the threshold flavour of the cells beside it.
+set FILL_CELLS {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -1,0 +1,19 @@
+# ROUTING
+set MIN_CLOCK_LAYER M4
+set ROUTE_ADJUSTMENT 0.25
+set ROUTE_SETUP_FLOOR -65          ;# ps; the two halves of the scan port budget already fill the period
+set ROUTE_HOLD_FLOOR -10
+
+# ECO
+set ECO_HOLD_MARGIN 5
+set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
+set PORT_BUFFER_SKIP {core_clk fabric_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+
+# FILL
+# Each gap is filled in the threshold flavour of the cells beside it.
+set FILL_CELLS {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$flavour
+  }
+}
