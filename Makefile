@@ -80,6 +80,12 @@ $(BUILD)/outline.tcl: $(BUILD)/outline.stamp
 	  --out $@ --report $(BUILD)/outline.rpt
 	cat $(BUILD)/outline.rpt
 
+# LAST STAGE EACH LEVEL REACHES
+# The top stops at its global-route timing gate (runs/route-01), so its flow
+# check reads the placed layout.
+FLOW_STAGE_sme_partition ?= 8_final
+FLOW_STAGE_sme_slice ?= 4_place
+
 # STAGES OF ONE LEVEL
 define level_rules
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) \
@@ -238,8 +244,8 @@ check-floorplan-$(1): $(BUILD)/$(1)/4_place.def
 	MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
 	$$(VIEW_RUN) scripts/check_floorplan.tcl
 
-check-flow-$(1): $(BUILD)/$(1)/4_place.def
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LEFS="$$(CELL_LEFS)" \
+check-flow-$(1): $(BUILD)/$(1)/$$(FLOW_STAGE_$(1)).def
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$$(FLOW_STAGE_$(1)) CELL_LEFS="$$(CELL_LEFS)" \
 	MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
 	$$(VIEW_RUN) scripts/check_flow.tcl
 

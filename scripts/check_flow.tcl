@@ -1,6 +1,3 @@
-# Holds a level's placed layout to the CI rules: legal placement, every macro
-# inside the core and clear of the others, every supply pin on a supply net,
-# and no negative slack that the pending list does not name.
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
@@ -113,6 +110,19 @@ foreach {figure kind} {setup_wns_ps setup hold_wns_ps hold} {
     result $kind-slack 1 "$figure $value, listed in $pending_file as $key"
   } else {
     result $kind-slack 0 "$figure $value, and $pending_file has no row $key"
+  }
+}
+
+# ROUTER COUNTS
+# A routed stage reports its router markers and wiring faults, and both must be zero.
+if {$stage ne "4_place"} {
+  foreach figure {router_violations wiring_faults} {
+    if {![dict exists $figures $figure]} {
+      result $figure 0 "no $figure in $summary_file"
+    } else {
+      set value [dict get $figures $figure]
+      result $figure [expr {$value == 0}] "$figure $value"
+    }
   }
 }
 

@@ -3,15 +3,15 @@ include tools/checks.mk
 .PHONY: scan-sim fourstate equiv targets
 
 # NETLIST OF THE LAST LAYOUT STAGE
-# CHECK_STAGE names the DEF that the checks read; the final stage replaces the
-# placed one once it is built.
-CHECK_STAGE ?= 4_place
+# Each level's checks read the DEF of the last stage that the level reaches
+# (FLOW_STAGE_LEVEL in the Makefile), unless CHECK_STAGE names another.
+CHECK_STAGE ?=
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODEL_FILES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
 check_lefs = CELL_LEFS="$(CELL_LEFS)" \
   MACRO_LEFS="$(call macro_lefs,$(1)) $(if $(filter sme_slice,$(1)),$(PARTITION_LEF))"
 check_dir = $(BUILD)/$(1)/checks
-layout_def = $(BUILD)/$(1)/$(CHECK_STAGE).def
+layout_def = $(BUILD)/$(1)/$(or $(CHECK_STAGE),$(FLOW_STAGE_$(1))).def
 require = @test -s $(1) || (echo "checks: $(1) is missing"; exit 1)
 
 define check_netlist

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs each CI step in turn, keeps going after a failure, and ends with a count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -34,6 +33,8 @@ step bench-sme_slice signoff run signoff/sme_slice.toml --only lock,design,bench
 
 # FLOW AT FULL SIZE
 step place make place
+step route-sme_partition scripts/route_level.sh sme_partition
+step route-sme_slice scripts/route_level.sh sme_slice
 step flow-reports make check-flow
 step early make early
 step floorplan make check-floorplan
