@@ -74,13 +74,13 @@ First round
      - medium
      - SRAM clocks behind access-enabled clock gates; run-time Liberty copies with the stated per-access energy.
      - power report of the first full sign-off pass
-     - gates in the RTL; Liberty copies in the flow; power not yet run
+     - gates in the RTL and Liberty copies in the flow; the first power run stopped on a setting (route-01)
    * - R10
      - Slot shifting and 100 ps of skew between the column and partition 3 leave the hit path at -8 ps.
      - medium
      - Slot bits interleaved on the edges, LVT repeaters, capture before select, boundary registers within 40 ps.
      - flat timing across the levels at SS and FF
-     - pins interleaved in the floorplan; flat timing not yet run
+     - pins interleaved in the floorplan; on the first routed layout the boundary registers were 29.5 ps apart at SS, measured by a trial flat run (route-01), not yet a project script
 
 Second round
 ------------
