@@ -78,7 +78,3 @@ set_input_delay {*}$outside -max 320 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 320 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# A chain of phase 3 can begin at a fabric-domain flop, whose scan input is
-# held off by scan_en in this mode. Under the crossing's max delay the path
-# would count the core tree's latency at the reference pin, so it is cut.
-set_false_path -from [get_ports scan_in*] -to [get_clocks fabric_clk]
