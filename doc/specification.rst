@@ -81,6 +81,29 @@ enabled by an access and held closed in test mode, and on the configuration
 banks, enabled by their write strobes and held open in test mode so that the
 banks shift.
 
+Scan
+~~~~
+
+After the floorplan, every flop except the two stages of each synchroniser
+is swapped for its scan twin (``SDFH``), with ``SE`` on ``scan_en``. After a
+first global placement the chains are stitched by location. A level's flops
+of one phase are cut into vertical stripes of equal count, one a chain, and a
+chain climbs the west half of its stripe and comes back down the east half,
+so that both ends lie near the south edge with the scan pins.
+
+=========== ====== ========================= ============================
+Level       Chains Phase of chain j          Ports
+=========== ====== ========================= ============================
+partition   16     ``shift_clk(j / 4)``      ``scan_in[15:0]``, ``scan_out[15:0]``
+top         8      ``shift_clk(j / 2)``      ``scan_in[7:0]``, ``scan_out[7:0]``
+=========== ====== ========================= ============================
+
+The top's ports 8 to 71 carry the partitions' chains. ``SDFH`` has only an
+inverted output, so the data is inverted at every second flop, and the last
+flop drives its scan output through a buffer. No chain begins or ends on a
+``fabric_clk`` flop, because the scan ports are timed against ``core_clk``
+in functional mode and such an end would make a port path cross clocks.
+
 Resets
 ~~~~~~
 
@@ -465,9 +488,27 @@ A feedthrough path from an east input to a west output, or from a west input
 to an east output, then has exactly F. The response bus is ORed in each
 partition, so its west outputs carry both the own register (185 ps) and the
 OR of the east input (F). These budgets are the partition's
-``[[timing.port]]`` entries. In functional mode the scan ports get half a
-period, and in shift mode the functional ports get the 2 ns of the scan
-ports against ``shift_clk0``.
+``[[timing.port]]`` entries.
+
+Every budget counts from the mean clock arrival at one reference register,
+and the timer derates that register's clock path late at launch and early at
+capture without crediting the common path. A port path inside the partition
+therefore loses about 46 ps at SS and 20 ps at FF against what the same path
+gets flat at the top. We leave that loss inside the budgets above.
+
+For hold, the inputs carry a minimum delay of 15 ps. Every signal that
+crosses a partition edge leaves a register, whose clock-to-output at FF is at
+least 32 ps with the early derate, and the earliest register of a level is
+clocked up to 17 ps before the mean. Outputs keep a minimum of 0. Without
+that minimum, hold repair put up to 90 ps of buffers on the west inputs and
+the feedthroughs, which then missed setup.
+
+In functional mode the scan ports carry no data but stay timed. The
+partition's scan ports get half a period and the top's a quarter, which
+leaves a quarter for the column's wires to a partition's scan pins. In shift
+mode the functional ports are timed against ``shift_clk0`` with 500 ps, which
+leaves the 1.25 ns between two phases for a path from such a port into a
+phase 1 flop, or from a phase 3 flop to such a port.
 
 Verification
 ------------

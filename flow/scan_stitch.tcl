@@ -41,6 +41,71 @@ proc net_phase {net} {
   return $phase
 }
 
+# FUNCTIONAL CLOCK OF A FLOP
+# The clock mux's A1 input carries the functional clock, traced back through
+# buffers to its port.
+proc net_port {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return [net_port [[[$driver getInst] findITerm A] getNet]]
+  }
+  return ""
+}
+
+proc net_domain {net} {
+  global domain_of_net
+  if {[info exists domain_of_net($net)]} {
+    return $domain_of_net($net)
+  }
+  set domain ""
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set domain [net_domain [[$inst findITerm CLK] getNet]]
+    } elseif {[string match AO22* $master] && [string match *clock_mux.u_select [$inst getName]]} {
+      set domain [net_port [[$inst findITerm A1] getNet]]
+    } elseif {[string match BUF* $master]} {
+      set domain [net_domain [[$inst findITerm A] getNet]]
+    }
+  }
+  set domain_of_net($net) $domain
+  return $domain
+}
+
+proc is_fabric {inst} {
+  expr {[net_domain [[$inst findITerm CLK] getNet]] eq "fabric_clk"}
+}
+
+# In functional mode the scan ports are timed against core_clk, so a chain
+# that began or ended on a fabric_clk flop would put a port path under the
+# crossing bound between the clocks. The nearest core flop of the chain
+# takes the end instead.
+proc core_ends {flops} {
+  set core {}
+  foreach flop $flops {
+    if {![is_fabric $flop]} {
+      lappend core $flop
+    }
+  }
+  if {[llength $core] < 2} {
+    error "scan: a chain holds fewer than two core_clk flops"
+  }
+  set first [lindex $core 0]
+  set last [lindex $core end]
+  set middle {}
+  foreach flop $flops {
+    if {$flop ne $first && $flop ne $last} {
+      lappend middle $flop
+    }
+  }
+  concat [list $first] $middle [list $last]
+}
+
 # FLOPS BY PHASE
 set by_phase {}
 foreach inst [$block getInsts] {
@@ -174,7 +239,7 @@ foreach phase $phases {
   set stripe_index 0
   foreach stripe $stripes {
     set chain [expr {$phase * $SCAN_CHAINS_PER_PHASE + $stripe_index}]
-    set flops [order_chain $stripe $SCAN_BAND]
+    set flops [core_ends [order_chain $stripe $SCAN_BAND]]
     stitch $chain $flops "scan_in\[$chain\]" "scan_out\[$chain\]"
     lappend lengths [llength $flops]
     puts $report [format "chain %2d  phase %d  flops %6d  first %s  last %s" $chain $phase \
@@ -186,6 +251,15 @@ foreach phase $phases {
     incr stripe_index
   }
 }
+set fabric_flops 0
+dict for {phase flops} $by_phase {
+  foreach flop $flops {
+    if {[is_fabric [lindex $flop 0]]} {
+      incr fabric_flops
+    }
+  }
+}
+puts $report "fabric_clk flops $fabric_flops, none at a chain's end"
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {100.0 * ($longest - $shortest) / $longest}]

@@ -29,28 +29,28 @@ reason = "scan chains are stitched in the layout; functional mode holds scan_en 
 [[timing.port]]
 name = "rst_west_n"
 modes = ["func"]
-input_ns = [0.0, 0.465]
+input_ns = [0.015, 0.465]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "feed_west_*"
 modes = ["func"]
-input_ns = [0.0, 0.465]
+input_ns = [0.015, 0.465]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "pause_west*"
 modes = ["func"]
-input_ns = [0.0, 0.465]
+input_ns = [0.015, 0.465]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_west_*"
 modes = ["func"]
-input_ns = [0.0, 0.465]
+input_ns = [0.015, 0.465]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -78,21 +78,21 @@ load_ff = 5
 [[timing.port]]
 name = "done_east"
 modes = ["func"]
-input_ns = [0.0, 0.060]
+input_ns = [0.015, 0.060]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "hit_east_*"
 modes = ["func"]
-input_ns = [0.0, 0.060]
+input_ns = [0.015, 0.060]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rsp_east_*"
 modes = ["func"]
-input_ns = [0.0, 0.060]
+input_ns = [0.015, 0.060]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -157,98 +157,98 @@ load_ff = 5
 [[timing.port]]
 name = "rst_west_n"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "feed_west_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "pause_west*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_west_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "done_east"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "hit_east_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rsp_east_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "done_west"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "hit_west_*"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rsp_west_*"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_east_n"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "feed_east_*"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "pause_east*"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_east_*"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

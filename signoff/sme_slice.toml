@@ -61,52 +61,52 @@ reason = "scan chains are stitched in the layout; functional mode holds scan_en 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.320]
+input_ns = [0.0, 0.160]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.320]
+output_ns = [0.0, 0.160]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "s_axis_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "verdict_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ahb_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "fabric_rst_n"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

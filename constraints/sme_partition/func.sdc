@@ -48,12 +48,16 @@ set west_outputs [get_ports {done_west hit_west_* rsp_west_*}]
 set east_inputs [get_ports {done_east hit_east_* rsp_east_*}]
 set east_outputs [get_ports {rst_east_n feed_east_* pause_east* cfg_east_*}]
 
+# Every signal that crosses a partition edge leaves a register, whose
+# clock-to-output at FF is at least 32 ps with the early derate, and the
+# earliest register of a level is clocked up to 17 ps before the mean, so
+# an input changes no sooner than 15 ps after the mean clock arrival.
 set_input_delay {*}$outside -max 465 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+set_input_delay {*}$outside -min 15 $west_inputs
 set_output_delay {*}$outside -max 435 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 set_input_delay {*}$outside -max 60 $east_inputs
-set_input_delay {*}$outside -min 0 $east_inputs
+set_input_delay {*}$outside -min 15 $east_inputs
 set_output_delay {*}$outside -max 30 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 

@@ -54,7 +54,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 # FUNCTIONAL PORTS
 # The functional ports carry no data while the chains shift. They are timed
-# against the first shift clock with the budget of the scan ports.
+# against the first shift clock with 500 ps, which leaves the 1.25 ns between
+# two phases for a path from such a port into a phase 1 flop, or from a
+# phase 3 flop to such a port.
 set outside [at_mean_arrival shift_clk0]
 set quiet {test_mode scan_en core_clk shift_clk* scan_in* scan_out*}
 proc functional_ports {ports quiet} {
@@ -75,7 +77,7 @@ proc functional_ports {ports quiet} {
 }
 set functional_inputs [functional_ports [all_inputs] $quiet]
 set functional_outputs [functional_ports [all_outputs] $quiet]
-set_input_delay {*}$outside -max 2000 $functional_inputs
+set_input_delay {*}$outside -max 500 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
-set_output_delay {*}$outside -max 2000 $functional_outputs
+set_output_delay {*}$outside -max 500 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

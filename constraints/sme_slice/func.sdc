@@ -71,10 +71,11 @@ set_output_delay {*}$outside -max 500 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
 
 # SCAN PORTS
-# The scan ports carry no data in functional mode. Half a period keeps their
-# paths timed, since the last flop of each chain drives its scan output.
+# The scan ports carry no data in functional mode, but their paths stay
+# timed. A quarter of the period here and half in the partition leave a
+# quarter for the column's wires to a partition's scan pins.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 320 [get_ports scan_in*]
+set_input_delay {*}$outside -max 160 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 320 [get_ports scan_out*]
+set_output_delay {*}$outside -max 160 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
