@@ -112,23 +112,6 @@ module sme_tb;
     $display("%0t ps: %s", $realtime * 1000, message);
   endfunction
 
-  // CLOCK GENERATION
-  // Fabric edges start 0.37 ns in, so they never meet a core edge.
-  initial begin
-    core_period = 0.64;
-    void'($value$plusargs("period_ns=%f", core_period));
-    core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
-  end
-
-  initial begin
-    fabric_period = 1.0;
-    fabric_phase  = 0.37;
-    fabric_clk    = 1'b0;
-    #(fabric_phase);
-    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
-  end
-
   always @(posedge core_clk) cycle <= cycle + 1;
 
   // RANDOM HELPERS
@@ -174,6 +157,8 @@ module sme_tb;
     int          ready_percent;
     bit          stop_reads;
     realtime     reset_asserted;
+    bit          core_clock_on;
+    bit          fabric_clock_on;
 
     function new();
       traffic_on      = 1'b0;
@@ -184,10 +169,36 @@ module sme_tb;
       ready_percent   = 50;
       stop_reads      = 1'b0;
       reset_asserted  = 0;
+      core_clock_on   = 1'b1;
+      fabric_clock_on = 1'b1;
     endfunction
   endclass
 
   traffic_settings knobs = new();
+
+  // CLOCK GENERATION
+  // Fabric edges start 0.37 ns in, so they never meet a core edge. A stopped
+  // clock falls at its next half period and restarts on the same grid.
+  initial begin
+    core_period = 0.64;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = knobs.core_clock_on ? ~core_clk : 1'b0;
+    end
+  end
+
+  initial begin
+    fabric_period = 1.0;
+    fabric_phase  = 0.37;
+    fabric_clk    = 1'b0;
+    #(fabric_phase);
+    forever begin
+      #(fabric_period / 2.0);
+      fabric_clk = knobs.fabric_clock_on ? ~fabric_clk : 1'b0;
+    end
+  end
 
   // ===========================================================================
   // PACKET STREAM DRIVER
@@ -2274,6 +2285,91 @@ module sme_tb;
       drain();
     endtask
 
+    task automatic set_shift_clock(int phase, bit level);
+      case (phase)
+        0: shift_clk0 = level;
+        1: shift_clk1 = level;
+        2: shift_clk2 = level;
+        default: shift_clk3 = level;
+      endcase
+    endtask
+
+    // Shifts one phase group with random scan data while the functional
+    // clocks stand low, then checks that the slice works again after both
+    // resets at their minimum lengths.
+    task automatic test_shift();
+      int      phase;
+      int      shift_cycles;
+      realtime shift_start;
+
+      phase        = 0;
+      shift_cycles = 400;
+      void'($value$plusargs("phase=%d", phase));
+      if (phase < 0 || phase > 3) begin
+        fail($sformatf("+phase=%0d names no shift clock", phase));
+        return;
+      end
+
+      // STOP THE FUNCTIONAL CLOCKS
+      knobs.core_clock_on   = 1'b0;
+      knobs.fabric_clock_on = 1'b0;
+      #(2 * fabric_period);
+      if (core_clk !== 1'b0 || fabric_clk !== 1'b0) begin
+        fail("functional clocks did not stop low");
+      end
+
+      // SHIFT
+      test_mode = 1'b1;
+      scan_en   = 1'b1;
+      #1.0;
+      shift_start = $realtime;
+      $display("FIGURE shift_start_ns %0.3f", shift_start);
+      for (int i = 0; i < shift_cycles; i++) begin
+        set_shift_clock(phase, 1'b1);
+        #DRIVE;
+        scan_in = 72'({$urandom, $urandom, $urandom});
+        #(0.625 - DRIVE);
+        set_shift_clock(phase, 1'b0);
+        #0.625;
+      end
+      $display("FIGURE shift_end_ns %0.3f", $realtime);
+      note($sformatf("%0d cycles on shift_clk%0d", shift_cycles, phase));
+      if (core_clk !== 1'b0 || fabric_clk !== 1'b0) begin
+        fail("a functional clock moved during the shift");
+      end
+
+      // BACK TO FUNCTIONAL MODE
+      // The resets go low before the clocks restart, so that no output of the
+      // shifted state is judged; they are counted from the first edges.
+      #1.0;
+      scan_en   = 1'b0;
+      test_mode = 1'b0;
+      scan_in   = '0;
+      #1.0;
+      core_rst_n   = 1'b0;
+      fabric_rst_n = 1'b0;
+      knobs.core_clock_on   = 1'b1;
+      knobs.fabric_clock_on = 1'b1;
+      reset_pulse(1'b1, 1'b1, 16, 6, 10, 6);
+      wait_core_ready();
+
+      // RESET VALUES
+      check_word(ADDR_ID, ID_VALUE);
+      check_word(ADDR_PAUSE, 32'h0);
+      check_word(ADDR_STATUS, 32'h0);
+      check_word(ADDR_LAT_MAX, 32'h0);
+
+      // TRAFFIC FROM FRESH TABLES
+      configure();
+      knobs.ready_mode = READY_HIGH;
+      for (int i = 0; i < 16; i++) begin
+        int k;
+        k = i % N_PARTITIONS;
+        send(random_bytes(random_range(1, 96)), context_of(k, flows[k][(i / N_PARTITIONS) % N_TEST_FLOWS]));
+      end
+      drain();
+    endtask
+
   endclass
 
   sme_bench bench;
@@ -2363,7 +2459,10 @@ module sme_tb;
     bench.wait_core_ready();
     bench.wait_fabric_cycles(8);
 
-    bench.configure();
+    // The shift scrambles every register, so its run configures afterwards.
+    if (test_name != "shift") begin
+      bench.configure();
+    end
 
     case (test_name)
       "workload":          bench.test_workload();
@@ -2376,6 +2475,7 @@ module sme_tb;
       "both_resets":       bench.test_both_resets();
       "config":            bench.test_config();
       "random":            bench.test_random();
+      "shift":             bench.test_shift();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
