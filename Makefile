@@ -81,10 +81,8 @@ $(BUILD)/outline.tcl: $(BUILD)/outline.stamp
 	cat $(BUILD)/outline.rpt
 
 # LAST STAGE EACH LEVEL REACHES
-# The top stops at its global-route timing gate (runs/route-01), so its flow
-# check reads the placed layout.
 FLOW_STAGE_sme_partition ?= 8_final
-FLOW_STAGE_sme_slice ?= 4_place
+FLOW_STAGE_sme_slice ?= 8_final
 
 # STAGES OF ONE LEVEL
 define level_rules
@@ -233,8 +231,9 @@ gds-$(1): $(BUILD)/$(1)/8_final.gds
 views-$(1): $$($(1)_VIEW_FILES)
 
 # The whole sign-off of a level, on its final layout and views.
+# SIGNOFF_ARGS=--record renews the level's row of runs/signoff.csv.
 signoff-$(1): $(BUILD)/$(1)/8_final.gds $$($(1)_VIEW_FILES) $$(if $$(filter sme_slice,$(1)),$(TOP)/power_sources.toml)
-	$$(call SIGNOFF_RUN,$(1)) run signoff/$(1).toml -j 4 --out $(BUILD)/signoff/$(1)
+	$$(call SIGNOFF_RUN,$(1)) run signoff/$(1).toml -j 4 $$(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
 
 early-$(1): $(BUILD)/$(1)/4_place.def
 	$$(call SIGNOFF_RUN,$(1)) run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/signoff_early/$(1)

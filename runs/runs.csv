@@ -14,3 +14,5 @@ route-01,sme_partition,8_final (GDS and views built),-52.5,-14755,-10.9,0 (355 t
 route-01,sme_slice,8_final (GDS and views built),-35.5,-1857,3.1,0,0 (1425 before the regfile M5 blockage),5627,route-01.rst
 route-02,sme_partition,8_final (SLVT clock tree),-41.6,-10854,-5.8,0,0,not recorded,route-01.rst
 route-02,sme_slice,6_route stopped at global route,-97.2,not recorded,0.8,0,not routed,not recorded,route-01.rst
+route-03,sme_partition,8_final (GDS and views built),-28.6,-4028,1.0,0,0,8626,route-03.rst
+route-03,sme_slice,8_final (GDS and views built),1.7,0,7.8,0,0,5514,route-03.rst

@@ -28,8 +28,8 @@ step() {
 
 # FUNCTION
 step lock signoff lock
-step bench-sme_partition signoff run signoff/sme_partition.toml --only lock,design,bench --out build/ci/signoff_sme_partition
-step bench-sme_slice signoff run signoff/sme_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_sme_slice
+step bench-sme_partition signoff run signoff/sme_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_sme_partition
+step bench-sme_slice signoff run signoff/sme_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_sme_slice
 
 # FLOW AT FULL SIZE
 step place make place
