@@ -126,3 +126,78 @@ $(foreach level,$(LEVELS),$(eval $(call targets_rules,$(level))))
 targets: $(foreach level,$(LEVELS),targets-$(level))
 	python3 scripts/targets.py --partition $(call check_dir,sme_partition)/targets.rpt \
 	  --top $(call check_dir,sme_slice)/targets.rpt
+
+# FLAT TIMING
+# Both levels in one session for each mode and corner, with the partition's
+# netlist and parasitics in each of its copies. The four sessions run side by
+# side on one thread each. FLAT_* names other inputs, such as another SPEF.
+FLAT_DIR = $(BUILD)/flat_timing
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_TOP_NETLIST ?= $(TOP)/8_final.v
+FLAT_TOP_SPEF ?= $(TOP)/views/sme_slice.spef
+FLAT_PARTITION_NETLIST ?= $(PARTITION)/8_final.v
+FLAT_PARTITION_SPEF ?= $(PARTITION)/views/sme_partition.spef
+flat_session = MODE=$(1) CORNER=$(2) REPORT_DIR=$(FLAT_DIR)/$(1)_$(2) SDC=constraints/sme_slice/$(1).sdc \
+  LIBS="$(CELL_LIBS_$(2)) $(SRAM_LIBS)" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  $(call PNR_RUN,sme_slice) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
+  echo $$? > $(FLAT_DIR)/$(1)_$(2).status
+flat_runs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+.PHONY: flat-timing
+flat-timing: THREADS = 1
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run).status)
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),($(call flat_session,$(mode),$(corner))) &)) wait
+	@status=0; for run in $(flat_runs); do \
+	  grep -E "^(PASS|FAIL|crossing|hit path|flat timing)" $(FLAT_DIR)/$$run.log; \
+	  test "$$(cat $(FLAT_DIR)/$$run.status 2>/dev/null)" = 0 || status=1; \
+	done; exit $$status
+
+# SHIFT WINDOWS
+# Each phase shifts alone at the 1.25 ns stagger interval in a variant of the
+# level's sign-off configuration, whose power and IR checks give that window's
+# drop. Two runs share four CPUs. The top's runs read each partition's power
+# from the partition's run of the same phase, so the partition goes first.
+WINDOW_DIR = $(BUILD)/windows
+WINDOW_PHASES = 0 1 2 3
+WINDOW_RAILS = VDD VSS
+WINDOW_CPUS ?= 0-3
+window_runs = $(foreach phase,$(WINDOW_PHASES),window-$(1)-p$(phase))
+
+define window_rules
+.PHONY: window-$(1)-p$(2)
+window-$(1)-p$(2):
+	@mkdir -p $(WINDOW_DIR)
+	$(if $(filter sme_slice,$(1)),@jq -r '"[power]\nmacro_mw.sme_partition = \(.figures.power_mw)"' \
+	  $(WINDOW_DIR)/sme_partition_p$(2)/report.json > $(WINDOW_DIR)/sme_partition_p$(2).power.toml)
+	-@taskset -c $(WINDOW_CPUS) signoff run signoff/$(1)_window.toml -D phase=$(2) -j 2 --only power,ir \
+	  --out $(WINDOW_DIR)/$(1)_p$(2) > $(WINDOW_DIR)/$(1)_p$(2).log 2>&1; tail -n 1 $(WINDOW_DIR)/$(1)_p$(2).log
+endef
+$(foreach level,$(LEVELS),$(foreach phase,$(WINDOW_PHASES),$(eval $(call window_rules,$(level),$(phase)))))
+
+# A rail passes only where its report holds a passing drop item.
+window_power = jq -r '.figures.power_mw // empty | . * 1000 | round / 1000'
+window_drop = jq -r --arg rail $(1) '.checks.ir.items[]? | select(.name == "drop/" + $$rail) \
+  | "\(.text | split(" ")[0]) \(.text | capture("at most (?<limit>[0-9.]+)").limit) \(.status)"'
+
+.PHONY: windows windows-table
+windows:
+	@$(MAKE) --no-print-directory -j 2 $(call window_runs,sme_partition)
+	@$(MAKE) --no-print-directory -j 2 $(call window_runs,sme_slice)
+	@$(MAKE) --no-print-directory windows-table
+
+windows-table:
+	@printf "%-14s %-6s %9s %-5s %9s %6s  %s\n" level phase power_mW rail drop_pct limit verdict
+	@status=0; for level in $(LEVELS); do for phase in $(WINDOW_PHASES); do \
+	  report=$(WINDOW_DIR)/$${level}_p$${phase}/report.json; \
+	  power=$$($(window_power) $$report 2>/dev/null); \
+	  for rail in $(WINDOW_RAILS); do \
+	    set -- $$($(call window_drop,$$rail) $$report 2>/dev/null); \
+	    verdict=$$(test "$$3" = pass && echo PASS || echo FAIL); \
+	    test $$verdict = PASS || status=1; \
+	    printf "%-14s %-6s %9s %-5s %9s %6s  %s\n" $$level p$$phase "$${power:--}" $$rail "$${1:--}" "$${2:--}" $$verdict; \
+	  done; \
+	done; done; exit $$status
