@@ -8,43 +8,38 @@ source flow/$level/route.tcl
 flow_hook eco_start
 
 # PORT BUFFERS
-# Repair took the buffer or inverter off a few inputs, which then meet logic
-# straight from the pin. Each such input gets a buffer in front of all its
-# loads.
-set block [ord::get_db_block]
-set unbuffered {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  if {[$bterm getName] in $PORT_BUFFER_SKIP} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend unbuffered $net
-      break
+# Repair can take the buffer or inverter off a port, which then meets logic
+# straight from the pin. Such an input gets a buffer in front of all its
+# loads, and such an output one after its driver.
+proc unbuffered_ports {} {
+  global PORT_BUFFER_SKIP
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $PORT_BUFFER_SKIP} {
+      continue
+    }
+    set direction [$bterm getIoType]
+    foreach iterm [$net getITerms] {
+      set is_driver [$iterm isOutputSignal]
+      if {($direction eq "INPUT" && !$is_driver) || ($direction eq "OUTPUT" && $is_driver)} {
+        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend found [$net getName]
+          break
+        }
+      }
     }
   }
+  return $found
 }
-if {[llength $unbuffered]} {
-  global_route -start_incremental
-  foreach net $unbuffered {
-    insert_buffer -buffer_cell $PORT_BUFFER_CELL -net [get_nets [$net getName]] \
-      -buffer_name port_buffer -net_name port_buffer
-  }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/7_eco.route.rpt -verbose 1
-}
-puts "eco: [llength $unbuffered] inputs given a port buffer"
 
 # TIMING ON THE ROUTED WIRES
 extract_for_timing 7_eco
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
-puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
+set unbuffered [unbuffered_ports]
+puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps, %d ports without a buffer" \
+  $setup_wns $hold_wns [llength $unbuffered]]
 
 # REPAIR ROUND
 # One round on the extracted wires, routed incrementally. Extraction has
@@ -52,18 +47,40 @@ puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_
 # routed, and a changed one is routed once more before it is written.
 if {$setup_wns >= 0 && $hold_wns >= 0 && ![llength $unbuffered]} {
   file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
+  file copy -force $build_dir/6_route.drc.rpt $build_dir/7_eco.drc.rpt
 } else {
+  global_route -start_incremental
+
+  # Each new port buffer stands at its pin and is kept out of the repair
+  # below, which would otherwise take it off again.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net $unbuffered {
+    set bterm [lindex [[[ord::get_db_block] findNet $net] getBTerms] 0]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $PORT_BUFFER_CELL -net [get_nets $net] -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffer
+    foreach cell [get_cells port_buffer*] {
+      set_dont_touch $cell
+    }
+  }
+  puts "eco: [llength $unbuffered] ports given a port buffer"
+
   if {$setup_wns < 0 || $hold_wns < 0} {
-    global_route -start_incremental
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
-    detailed_placement
-    global_route -end_incremental
-    flow_hook eco
+    # Setup repair rebuffers nets of the scan enable tree too, which the
+    # functional constraints hold constant, so slew is repaired after it.
+    repair_design -case_ports
   }
-  detailed_route -output_drc $build_dir/7_eco.route.rpt -verbose 1
+  detailed_placement
+  global_route -end_incremental
+  flow_hook eco
+  detailed_route -output_drc $build_dir/7_eco.drc.rpt -verbose 1
   save_stage 7_eco
 }
+
 # REPORTS
 set violations [router_violations $build_dir/7_eco.drc.rpt]
 extract_for_timing 7_eco

@@ -157,49 +157,49 @@ load_ff = 5
 [[timing.port]]
 name = "rst_west_n"
 modes = ["shift"]
-input_ns = [0.0, 0.5]
+input_ns = [0.015, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "feed_west_*"
 modes = ["shift"]
-input_ns = [0.0, 0.5]
+input_ns = [0.015, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "pause_west*"
 modes = ["shift"]
-input_ns = [0.0, 0.5]
+input_ns = [0.015, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_west_*"
 modes = ["shift"]
-input_ns = [0.0, 0.5]
+input_ns = [0.015, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "done_east"
 modes = ["shift"]
-input_ns = [0.0, 0.5]
+input_ns = [0.015, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "hit_east_*"
 modes = ["shift"]
-input_ns = [0.0, 0.5]
+input_ns = [0.015, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rsp_east_*"
 modes = ["shift"]
-input_ns = [0.0, 0.5]
+input_ns = [0.015, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

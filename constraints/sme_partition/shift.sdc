@@ -78,6 +78,8 @@ proc functional_ports {ports quiet} {
 set functional_inputs [functional_ports [all_inputs] $quiet]
 set functional_outputs [functional_ports [all_outputs] $quiet]
 set_input_delay {*}$outside -max 500 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+# As in functional mode, every input leaves a register at least 15 ps
+# after the mean clock arrival.
+set_input_delay {*}$outside -min 15 $functional_inputs
 set_output_delay {*}$outside -max 500 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
