@@ -148,7 +148,7 @@ $(1)_LATE_INPUTS = $$($(1)_LAYOUT_INPUTS) flow/corners.tcl flow/reports.tcl \
 
 $(BUILD)/$(1)/5_cts.stamp: FORCE | $(BUILD)/$(1)/4_place.odb $$(if $$(filter sme_slice,$(1)),$$(PARTITION_ROUTED_LIBS))
 	@$$(stamp) $$@ --files $(BUILD)/$(1)/4_place.odb $$($(1)_LATE_INPUTS) flow/5_cts.tcl flow/$(1)/cts.tcl \
-	  $$(wildcard flow/$(1)/cts_balance.tcl) $$(if $$(filter sme_slice,$(1)),$(PARTITION)/8_final.summary.rpt)
+	  $$(wildcard flow/$(1)/cts_balance.tcl flow/$(1)/shift_balance.tcl) $$(if $$(filter sme_slice,$(1)),$(PARTITION)/8_final.summary.rpt)
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp
 	@echo "5_cts of $(1)"
 	@$$($(1)_CORNER_ENV) $$(call PNR_RUN,$(1)) flow/5_cts.tcl > $(BUILD)/$(1)/logs/5_cts.log 2>&1 \

@@ -60,6 +60,9 @@ set ::clock_tree_built 1
 if {[file exists flow/$level/cts_balance.tcl]} {
   source flow/$level/cts_balance.tcl
 }
+if {[file exists flow/$level/shift_balance.tcl]} {
+  source flow/$level/shift_balance.tcl
+}
 
 # SRAM CLOCK GATES
 # An ICGx1 a few rows off took over 200 ps to drive an SRAM clock pin, so

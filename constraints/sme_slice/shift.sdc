@@ -32,6 +32,15 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# ASYNCHRONOUS RESETS
+# The tester holds both resets inactive while the chains shift. They only
+# assert the reset synchronisers, which are not on any chain, so the inputs
+# are bounded as in functional mode and have no hold or removal check.
+set resets [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay 640 -ignore_clock_latency -from $resets
+# The reset inputs are asynchronous and released by their synchronisers.
+set_false_path -hold -from $resets
+
 # SCAN PORTS
 # Chains 0 to 7 are the top's own, on shift_clk(j / 2). Chain 8 + 16k + j is
 # chain j of partition k, on shift_clk(j / 4).

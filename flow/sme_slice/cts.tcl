@@ -10,4 +10,9 @@ set PARTITION_SUMMARY build/sme_partition/8_final.summary.rpt
 set BALANCE_BUFFER BUFx4_ASAP7_75t_L
 set BALANCE_STEP 24                ;# ps of one balance buffer at SS
 set BALANCE_MAX_STAGES 12
+set SHIFT_BALANCE_MAX_STAGES 20
+set SHIFT_TRUNK_BUFFER BUFx12f_ASAP7_75t_SL
+set SHIFT_TRUNK_Y 6.0                 ;# um, inside the south channel
+set SHIFT_TRUNK_ROOT_X 30.0
+set SHIFT_PAD_X 72.0                  ;# um, start of the column's shift padding in the south channel
 set SRAM_CLOCK_ADVANCE 1

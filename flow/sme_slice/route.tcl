@@ -6,7 +6,7 @@ set ROUTE_HOLD_FLOOR -10
 
 # ECO
 set ECO_HOLD_MARGIN 5
-set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
+set PORT_BUFFER_CELL BUFx6f_ASAP7_75t_SL
 set PORT_BUFFER_SKIP {core_clk fabric_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 
 # FILL
