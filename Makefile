@@ -300,9 +300,16 @@ eco: $(foreach level,$(LEVELS),eco-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
 views: $(foreach level,$(LEVELS),views-$(level))
-# The partition is signed off first, since the top's check of levels reads its run.
-signoff: signoff-sme_partition
-	$(MAKE) signoff-sme_slice
+# The partition is signed off first, since the top's check of levels reads
+# its run. The project's own checks follow, and every part runs even when an
+# earlier one fails.
+SIGNOFF_SCRIPTS = check-floorplan check-flow equiv scan-sim fourstate targets flat-timing
+signoff:
+	@status=0; \
+	$(MAKE) signoff-sme_partition || status=1; \
+	$(MAKE) signoff-sme_slice || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
 abstract: $(PARTITION_LEF)
 early: $(foreach level,$(LEVELS),early-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))

@@ -80,7 +80,7 @@ First round
      - medium
      - Slot bits interleaved on the edges, LVT repeaters, capture before select, boundary registers within 40 ps.
      - flat timing across the levels at SS and FF
-     - pins interleaved in the floorplan; on the first routed layout the boundary registers were 29.5 ps apart at SS, measured by a trial flat run (route-01), not yet a project script
+     - pins interleaved in the floorplan; ``make flat-timing`` on the route-04 layouts puts the boundary registers' means 4.0 ps apart at SS and 6.1 ps at FF, and gives the hit path from partition 3 102.5 ps of setup slack at SS (runs/flat-timing-02)
 
 Second round
 ------------

@@ -379,6 +379,16 @@ column (top)      29,406      4,709 um2    7,304 um2  61.99 x 314.28 um, 62% use
   the column (core edge to the column channel). Taps, repair buffers and the
   clock tree come on top.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``8da5ba9``, the last that changed ``rtl/``. The
+first full pass through routing and sign-off called for no further RTL
+change. The sizes above are those of that RTL, and with 63% in the
+partitions, 62% in the column, a 2:1 die and 10 um channels they give the
+outline below, which can now be fixed as a limit. A later RTL change needs a
+reason from a report, a review finding or a failing test.
+
 Outline
 ~~~~~~~
 

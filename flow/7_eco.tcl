@@ -70,9 +70,12 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && ![llength $unbuffered]} {
   if {$setup_wns < 0 || $hold_wns < 0} {
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
-    # Setup repair rebuffers nets of the scan enable tree too, which the
-    # functional constraints hold constant, so slew is repaired after it.
+    # Setup repair rebuffers nets of the scan enable tree too. The
+    # functional constraints hold scan_en constant, which hides its slews,
+    # so its case analysis is lifted while slew is repaired.
+    unset_case_analysis [get_ports scan_en]
     repair_design -case_ports
+    set_case_analysis 0 [get_ports scan_en]
   }
   detailed_placement
   global_route -end_incremental

@@ -96,20 +96,6 @@ output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-[[timing.port]]
-name = "core_rst_n"
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "fabric_rst_n"
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
 # Mutation runs
 
 [[mutants.keep]]

@@ -64,7 +64,7 @@ for {set chain 0} {$chain < 72} {incr chain} {
 # two phases for a path from such a port into a phase 1 flop, or from a
 # phase 3 flop to such a port.
 set outside [at_mean_arrival shift_clk0]
-set quiet {test_mode scan_en core_clk fabric_clk shift_clk* scan_in* scan_out*}
+set quiet {test_mode scan_en core_clk fabric_clk core_rst_n fabric_rst_n shift_clk* scan_in* scan_out*}
 proc functional_ports {ports quiet} {
   set kept {}
   foreach port $ports {
