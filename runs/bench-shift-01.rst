@@ -24,7 +24,9 @@ The run works as follows:
 - ``ID``, ``PAUSE``, ``STATUS`` and ``LAT_MAX`` must read their reset values.
   Every table that the traffic reaches is then written again, because the
   shift changes the registers that hold configuration, and 16 packets over
-  the four partitions must give the verdicts of the reference model.
+  the four partitions must give the verdicts of the reference model. In
+  bench-mutants-04 this check became a write of every class-table entry,
+  checked by traffic.
 
 The clock generators now stop at their next half period when told to, and
 restart on the same grid, so fabric edges still never meet core edges.
@@ -32,13 +34,13 @@ restart on the same grid, so fabric edges still never meet core edges.
 Results
 -------
 
-============================ ========================= =========================
-Item                         Before                    After
-============================ ========================= =========================
-bench runs per level         10                        11
-sign-off bench, ``sme_slice`` pass, 30.7 s             pass, 37.0 s
-sign-off bench, partition    not run                   pass, 40.4 s
-============================ ========================= =========================
+============================== ========================= =========================
+Item                           Before                    After
+============================== ========================= =========================
+bench runs per level           10                        11
+sign-off bench, ``sme_slice``  pass, 30.7 s              pass, 37.0 s
+sign-off bench, partition      not run                   pass, 40.4 s
+============================== ========================= =========================
 
 The sign-off reports for both levels::
 

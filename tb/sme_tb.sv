@@ -1748,16 +1748,46 @@ module sme_tb;
     // the walking byte's masks all ones, and the tree ends at leaf 128, whose
     // rule vector is all ones, so each verdict names the position reached.
     // The flow state read back at the end shows a step that was not stored.
+    // The first eight steps also send each partition a packet of another
+    // byte, whose leaf has a rule vector of zeros and whose flow starts with
+    // all ones in group 3. A rule-register bit that keeps a one, or takes the
+    // vector of another partition, then gives that packet a match.
     task automatic walk_positions();
       bit [18:0] addresses[$];
-      bit [38:0] leaf;
+      bit [38:0] node;
+      bit [7:0]  zero_byte;
+      int        zero_flow[N_PARTITIONS];
+      int        zero_leaf;
+      int        child;
 
       pause_partitions(4'hF);
-      leaf = make_leaf(8'd128);
-      queue_write(node_address(0, 0), leaf[31:0]);
-      queue_write(node_address(0, 1), {25'b0, leaf[38:32]});
+
+      // TREE
+      do zero_byte = 8'($urandom); while (zero_byte == alphabet[0]);
+      zero_leaf = random_range(0, 127);
+      child     = random_range(1, N_NODES - 3);
+      queue_write(key_address(0), 32'h0);
+      node = make_test(4'd0, 1'b0, 8'hFF, zero_byte, 11'(child));
+      queue_write(node_address(0, 0), node[31:0]);
+      queue_write(node_address(0, 1), {25'b0, node[38:32]});
+      node = make_leaf(8'd128);
+      queue_write(node_address(child, 0), node[31:0]);
+      queue_write(node_address(child, 1), {25'b0, node[38:32]});
+      node = make_leaf(8'(zero_leaf));
+      queue_write(node_address(child + 1, 0), node[31:0]);
+      queue_write(node_address(child + 1, 1), {25'b0, node[38:32]});
       for (int w = 0; w < 8; w++) begin
         queue_write(rule_address(128, w), 32'hFFFF_FFFF);
+        queue_write(rule_address(zero_leaf, w), 32'h0);
+      end
+
+      // PARTITIONS
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        do zero_flow[k] = random_range(0, N_FLOWS - 1); while (zero_flow[k] == flows[k][0]);
+        queue_write(class_address(k, zero_byte), {26'b0, class_id[k][0]});
+        for (int w = 0; w < 8; w++) begin
+          queue_write(state_address(k, 3, zero_flow[k], w), 32'hFFFF_FFFF);
+        end
       end
       for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8; i++) begin
         int k;
@@ -1776,11 +1806,16 @@ module sme_tb;
       flush_writes();
       pause_partitions(4'h0, 1'b0);
 
+      // WALK
       for (int step = 0; step < 255; step++) begin
         for (int k = 0; k < N_PARTITIONS; k++) begin
           byte_queue_t bytes;
           bytes.push_back(alphabet[0]);
           send(bytes, context_of(k, flows[k][0]));
+          if (step < 8) begin
+            bytes[0] = zero_byte;
+            send(bytes, context_of(k, zero_flow[k]));
+          end
         end
       end
       drain();
@@ -2359,15 +2394,137 @@ module sme_tb;
       check_word(ADDR_STATUS, 32'h0);
       check_word(ADDR_LAT_MAX, 32'h0);
 
-      // TRAFFIC FROM FRESH TABLES
-      configure();
+      check_class_tables();
+    endtask
+
+    // Writes every class-table entry and checks them with traffic. Bytes of
+    // even and odd bit count get the complementary classes A and B, and
+    // positions 0 to 63 of one group form a chain that only the class sequence
+    // A B B A A B B A ... climbs, so a 64-byte packet matches rule 63 only if
+    // every byte decodes right. Each packet has a zeroed flow of its own,
+    // because a chain left by an earlier packet would reach position 63 within
+    // a few bytes.
+    task automatic check_class_tables();
+      bit [5:0]    class_a[N_PARTITIONS];
+      bit [5:0]    class_b[N_PARTITIONS];
+      int          last_entry[N_PARTITIONS];
+      int          flow[N_PARTITIONS][4];
+      byte_queue_t packets[N_PARTITIONS][4];
+      bit [7:0]    even_bytes[$];
+      bit [7:0]    odd_bytes[$];
+      bit [18:0]   addresses[$];
+      bit [38:0]   leaf;
+      int          picked[$];
+      int          index;
+      int          matched;
+
+      // TABLES THAT THE CHAIN NEEDS
+      pause_partitions(4'hF);
+      index = random_range(1, 255);
+      leaf  = make_leaf(8'(index));
+      queue_write(node_address(0, 0), leaf[31:0]);
+      queue_write(node_address(0, 1), {25'b0, leaf[38:32]});
+      for (int w = 0; w < 8; w++) begin
+        queue_write(rule_address(index, w), (w == 1) ? 32'h8000_0000 : 32'h0);
+      end
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        do class_a[k] = 6'($urandom); while (!($countones(class_a[k]) inside {[2:4]}));
+        class_b[k]    = ~class_a[k];
+        last_entry[k] = random_range(0, 255);
+        picked.delete();
+        for (int j = 0; j < 4; j++) begin
+          do flow[k][j] = random_range(0, N_FLOWS - 1); while (flow[k][j] inside {picked});
+          picked.push_back(flow[k][j]);
+        end
+        for (int w = 0; w < 2; w++) begin
+          // Classes one bit away from A or B, and the all-zero and all-one
+          // contents of an entry never written, must break the chain.
+          queue_write(mask_address(k, k, 0, w), 32'h0);
+          queue_write(mask_address(k, k, 63, w), 32'h0);
+          for (int j = 0; j < 6; j++) begin
+            queue_write(mask_address(k, k, class_a[k] ^ (6'd1 << j), w), 32'h0);
+            queue_write(mask_address(k, k, class_b[k] ^ (6'd1 << j), w), 32'h0);
+          end
+          // Word 7 of mask A is written first and read back at the end,
+          // to show a write of words 0 and 1 that spills into it.
+          if (w == 0) begin
+            queue_write(mask_address(k, k, class_a[k], 7), $urandom);
+            addresses.push_back(mask_address(k, k, class_a[k], 7));
+          end
+          queue_write(mask_address(k, k, class_a[k], w), 32'h9999_9999);
+          queue_write(mask_address(k, k, class_b[k], w), 32'h6666_6666);
+          queue_write(vector_address(k, k, AREA_START, w), (w == 0) ? 32'h1 : 32'h0);
+          queue_write(vector_address(k, k, AREA_LOOP, w), 32'h0);
+          queue_write(vector_address(k, k, AREA_FINAL, w), (w == 1) ? 32'h8000_0000 : 32'h0);
+          for (int j = 0; j < 4; j++) begin
+            queue_write(state_address(k, k, flow[k][j], w), 32'h0);
+          end
+        end
+      end
+
+      // EVERY ENTRY
+      // The entry written last gets class 0, which no other entry holds, so
+      // that an entry taking every class write shows. It is read back instead
+      // of being sent.
+      for (int b = 0; b < 256; b++) begin
+        for (int k = 0; k < N_PARTITIONS; k++) begin
+          if (b != last_entry[k]) begin
+            queue_write(class_address(k, b), {26'($urandom), $countones(b) % 2 ? class_b[k] : class_a[k]});
+          end
+        end
+      end
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        queue_write(class_address(k, last_entry[k]), {26'($urandom), 6'd0});
+        addresses.push_back(class_address(k, last_entry[k]));
+      end
+
+      // The last access of each partition carries class 0 as well, so an
+      // entry that loads in every cycle shows.
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        for (int g = 0; g < N_GROUPS; g++) begin
+          if (g != k) queue_write(vector_address(k, g, AREA_FINAL, 1), 32'h0);
+        end
+      end
+      flush_writes();
+      pause_partitions(4'h0, 1'b0);
+
+      // PACKETS
+      // Chain position i takes class A when i % 4 is 0 or 3. Each byte value
+      // but the last-written one goes to one position of one of the four
+      // packets, at random; the spare position takes a byte value twice.
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        even_bytes.delete();
+        odd_bytes.delete();
+        for (int b = 0; b < 256; b++) begin
+          if (b == last_entry[k]) continue;
+          if ($countones(b) % 2) odd_bytes.push_back(8'(b));
+          else even_bytes.push_back(8'(b));
+        end
+        even_bytes.shuffle();
+        odd_bytes.shuffle();
+        even_bytes.push_back(even_bytes[0]);
+        odd_bytes.push_back(odd_bytes[0]);
+        for (int j = 0; j < 4; j++) begin
+          for (int i = 0; i < 64; i++) begin
+            packets[k][j].push_back((i % 4 == 0 || i % 4 == 3) ? even_bytes.pop_front() : odd_bytes.pop_front());
+          end
+        end
+      end
+
+      matched = matches_seen;
       knobs.ready_mode = READY_HIGH;
-      for (int i = 0; i < 16; i++) begin
-        int k;
-        k = i % N_PARTITIONS;
-        send(random_bytes(random_range(1, 96)), context_of(k, flows[k][(i / N_PARTITIONS) % N_TEST_FLOWS]));
+      for (int j = 0; j < 4; j++) begin
+        for (int k = 0; k < N_PARTITIONS; k++) begin
+          send(packets[k][j], context_of(k, flow[k][j]));
+        end
       end
       drain();
+      if (matches_seen - matched != 4 * N_PARTITIONS) begin
+        fail($sformatf("%0d of %0d class-table packets matched rule 63", matches_seen - matched, 4 * N_PARTITIONS));
+      end
+      pause_partitions(4'hF);
+      check_tables(addresses);
+      pause_partitions(4'h0, 1'b0);
     endtask
 
   endclass
