@@ -105,3 +105,40 @@ reason = "Yosys writes the word merge of buffer_next as a 32-bit select with a n
 [[mutants.keep]]
 module = "sme_reset_sync"
 reason = "a lost-reset mutant puts the second flop's asynchronous clear behind an OR with its select, and Verilator then clears that flop only at the next clock edge, so s_axis_tready stays high one cycle into a core reset"
+
+# Clock crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_core_regs.acknowledge_q", "u_core_regs.core_ready"]
+reason = "the AHB request and acknowledge toggles and the core's ready level each pass a two-flop synchroniser in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.sync"]
+modes = ["func"]
+reason = "the core reset input only clears its synchroniser, which releases it on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.meta", "u_fabric_reset_sync.sync"]
+modes = ["func"]
+reason = "the fabric reset input only clears its synchroniser, which releases it on fabric_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fabric_reset_sync.sync"]
+modes = ["func"]
+reason = "the core half of the handshake sees the fabric reset only through its own synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write", "u_ahb.request_wdata", "u_ahb.request_address"]
+reason = "held by the AHB slave from the request toggle until the acknowledge returns, and taken in the core domain only after the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_error", "u_core_regs.response_rdata"]
+reason = "held by the core registers until the next request, and taken by the AHB slave only after the synchronised acknowledge"
