@@ -16,3 +16,5 @@ route-02,sme_partition,8_final (SLVT clock tree),-41.6,-10854,-5.8,0,0,not recor
 route-02,sme_slice,6_route stopped at global route,-97.2,not recorded,0.8,0,not routed,not recorded,route-01.rst
 route-03,sme_partition,8_final (GDS and views built),-28.6,-4028,1.0,0,0,8626,route-03.rst
 route-03,sme_slice,8_final (GDS and views built),1.7,0,7.8,0,0,5514,route-03.rst
+route-04,sme_partition,8_final (signed off whole: signoff-01),-28.6,-4006,1.0,0,0,8698,route-04.rst
+route-04,sme_slice,8_final (signed off whole: signoff-01),-3.3,-3.4,6.0,0,0,5556,route-04.rst

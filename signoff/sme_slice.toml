@@ -142,3 +142,10 @@ reason = "held by the AHB slave from the request toggle until the acknowledge re
 scheme = "qualified"
 from = ["u_core_regs.response_error", "u_core_regs.response_rdata"]
 reason = "held by the core registers until the next request, and taken by the AHB slave only after the synchronised acknowledge"
+
+# Inputs that the design does not read
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE; the slave starts a transfer on HTRANS[1] alone and serves bursts as single transfers, as the interface note states"

@@ -1,0 +1,36 @@
+name,figure,value
+sme_partition,bench_cycles,9373
+sme_partition,bench_gbps,100
+sme_partition,bench_latency_cycles,9
+sme_partition,bench_shift_end_ns,552.87
+sme_partition,bench_shift_start_ns,52.87
+sme_partition,cell_area_um2,8698.19
+sme_partition,core_area_um2,16635.3
+sme_partition,die_area_um2,40421.9
+sme_partition,excepted_endpoints,0
+sme_partition,exceptions,5
+sme_partition,hold_slack_ns,-0.002712
+sme_partition,period_ns,0.64
+sme_partition,power_mw,30.3595
+sme_partition,setup_slack_ns,-0.026948
+sme_partition,synth_cells,33921
+sme_partition,timed_endpoints,46126
+sme_partition,wire_length_um,817606
+sme_slice,bench_cycles,9373
+sme_slice,bench_gbps,100
+sme_slice,bench_latency_cycles,9
+sme_slice,bench_shift_end_ns,552.87
+sme_slice,bench_shift_start_ns,52.87
+sme_slice,cell_area_um2,5555.74
+sme_slice,core_area_um2,198902
+sme_slice,die_area_um2,203012
+sme_slice,excepted_endpoints,208
+sme_slice,exceptions,13
+sme_slice,hold_slack_ns,-0.074959
+sme_slice,max_delays_ns,0.64
+sme_slice,period_ns,0.64
+sme_slice,power_mw,147.585
+sme_slice,setup_slack_ns,-0.005775
+sme_slice,synth_cells,29406
+sme_slice,timed_endpoints,30355
+sme_slice,wire_length_um,355630
