@@ -155,3 +155,60 @@ flat-timing:
 	  grep -E "^(PASS|FAIL|crossing|hit path|flat timing)" $(FLAT_DIR)/$$run.log; \
 	  test "$$(cat $(FLAT_DIR)/$$run.status 2>/dev/null)" = 0 || status=1; \
 	done; exit $$status
+
+# SHIFT WINDOWS
+# Each phase shifts alone at the 1.25 ns stagger interval in a variant of the
+# level's sign-off configuration, whose power and IR checks give that window's
+# drop. Two runs share four CPUs. The top's runs read each partition's power
+# from the partition's run of the same phase, so the partition goes first.
+WINDOW_DIR = $(BUILD)/windows
+WINDOW_PHASES = 0 1 2 3
+WINDOW_RAILS = VDD VSS
+WINDOW_CPUS ?= 0-3
+window_runs = $(foreach phase,$(WINDOW_PHASES),window-$(1)-p$(phase))
+
+define window_rules
+.PHONY: window-$(1)-p$(2)
+window-$(1)-p$(2):
+	@mkdir -p $(WINDOW_DIR)
+	$(if $(filter sme_slice,$(1)),@jq -r '"[power]\nmacro_mw.sme_partition = \(.figures.power_mw)"' \
+	  $(WINDOW_DIR)/sme_partition_p$(2)/report.json > $(WINDOW_DIR)/sme_partition_p$(2).power.toml)
+	-@taskset -c $(WINDOW_CPUS) signoff run signoff/$(1)_window.toml -D phase=$(2) -j 2 --only power,ir \
+	  --out $(WINDOW_DIR)/$(1)_p$(2) > $(WINDOW_DIR)/$(1)_p$(2).log 2>&1; tail -n 1 $(WINDOW_DIR)/$(1)_p$(2).log
+endef
+$(foreach level,$(LEVELS),$(foreach phase,$(WINDOW_PHASES),$(eval $(call window_rules,$(level),$(phase)))))
+
+# A rail passes only where its report holds a passing drop item. The phase
+# groups are equal within 5%, so a window whose registers draw less than half
+# of the level's busiest window did not shift, and fails whatever its drop.
+window_figure = jq -r '.figures.$(1) // empty | . * 1000 | round / 1000'
+window_drop = jq -r --arg rail $(1) '.checks.ir.items[]? | select(.name == "drop/" + $$rail) \
+  | "\(.text | split(" ")[0]) \(.text | capture("at most (?<limit>[0-9.]+)").limit) \(.status)"'
+
+.PHONY: windows windows-table
+windows:
+	@$(MAKE) --no-print-directory -j 2 $(call window_runs,sme_partition)
+	@$(MAKE) --no-print-directory -j 2 $(call window_runs,sme_slice)
+	@$(MAKE) --no-print-directory windows-table
+
+windows-table:
+	@printf "%-14s %-6s %9s %9s %-5s %9s %6s  %s\n" level phase power_mW flops_mW rail drop_pct limit verdict
+	@status=0; for level in $(LEVELS); do \
+	  busiest=$$(for phase in $(WINDOW_PHASES); do \
+	    $(call window_figure,sequential_power_mw) $(WINDOW_DIR)/$${level}_p$${phase}/report.json 2>/dev/null; \
+	  done | sort -g | tail -n 1); \
+	  for phase in $(WINDOW_PHASES); do \
+	    report=$(WINDOW_DIR)/$${level}_p$${phase}/report.json; \
+	    power=$$($(call window_figure,power_mw) $$report 2>/dev/null); \
+	    flops=$$($(call window_figure,sequential_power_mw) $$report 2>/dev/null); \
+	    shifted=$$(awk -v flops="$${flops:-0}" -v busiest="$${busiest:-0}" 'BEGIN { print (flops > 0 && 2 * flops >= busiest) }'); \
+	    for rail in $(WINDOW_RAILS); do \
+	      set -- $$($(call window_drop,$$rail) $$report 2>/dev/null); \
+	      verdict=$$(test "$$3" = pass && echo PASS || echo FAIL); \
+	      test $$shifted = 1 || verdict="FAIL (no shift)"; \
+	      test "$$verdict" = PASS || status=1; \
+	      printf "%-14s %-6s %9s %9s %-5s %9s %6s  %s\n" $$level p$$phase "$${power:--}" "$${flops:--}" $$rail \
+	        "$${1:--}" "$${2:--}" "$$verdict"; \
+	    done; \
+	  done; \
+	done; exit $$status
