@@ -303,7 +303,7 @@ views: $(foreach level,$(LEVELS),views-$(level))
 # The partition is signed off first, since the top's check of levels reads
 # its run. The project's own checks follow, and every part runs even when an
 # earlier one fails.
-SIGNOFF_SCRIPTS = check-floorplan check-flow equiv scan-sim fourstate targets flat-timing
+SIGNOFF_SCRIPTS = check-floorplan check-flow equiv scan-sim fourstate targets flat-timing windows
 signoff:
 	@status=0; \
 	$(MAKE) signoff-sme_partition || status=1; \

@@ -1,5 +1,5 @@
 bench-mutants-01: the unmutated build fails the bench
-====================================================
+=====================================================
 
 The mutation check reads the RTL with Yosys (``read_slang``), writes the
 netlist with every mutant behind a select, and runs the ten bench runs on it

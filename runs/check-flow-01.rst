@@ -1,5 +1,5 @@
 check-flow-01: the flow check on the placed levels
-=================================================
+==================================================
 
 ``make check-flow`` reads each level's placed DEF and holds it to the CI
 rules: legal placement, every macro placed inside the die and clear of the

@@ -1,5 +1,5 @@
 flat-timing-02: flat timing of the route-04 layouts
-==================================================
+===================================================
 
 ``make flat-timing`` on the partition of commit 1182503 and the top of
 commit fd0f8a1, with the shift constraints of commit ac05fd1, run at about

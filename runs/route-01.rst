@@ -1,5 +1,5 @@
 route-01: clock tree, routing and the first whole sign-off
-=========================================================
+==========================================================
 
 Both levels went through the clock tree, routing, ECO and fill. The
 partition was signed off whole (run ``sme_partition_01``, 43 minutes), the

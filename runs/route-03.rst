@@ -1,5 +1,5 @@
 route-03: the top routes, and the partition's port paths lose less to hold repair
-================================================================================
+=================================================================================
 
 Both levels were rebuilt from the floorplan at commit 0e238f4 and went
 through to GDS and views.

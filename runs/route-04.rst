@@ -1,5 +1,5 @@
 route-04: buffered ports, slew repair on the scan enable, and shift clock trunks at the top
-==========================================================================================
+===========================================================================================
 
 Both levels were rebuilt at commits 1182503 (partition) and fd0f8a1 (top),
 and the partition was signed off whole on that layout (runs/signoff-01).
