@@ -457,6 +457,21 @@ Column floorplan
   each, whose tie cells stand in the south channel and whose wires climb the
   2.3 um die margin east of the partition.
 
+Clock distribution of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder builds ``core_clk`` and ``fabric_clk``, with each
+partition's ``core_clk`` pin as a sink, and the column's phase muxes then get
+balance buffers on their functional input until the column's register mean
+meets the partitions'. The shift clocks are no clocks of the functional
+constraints, so the flow builds them by hand. Each ``shift_clkn`` runs on a
+trunk of BUFx12f cells along the south channel, one under each partition's
+pin, and each sink (a partition pin or a column mux) gets delay buffers until
+it lags the functional clock at the same place by as much as the latest
+sink. The fabric mux is matched to the core registers of phase 3, since the
+fabric tree below it is shorter. Trunk and balance buffers are kept out of
+repair.
+
 Power grid of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
