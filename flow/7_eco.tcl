@@ -71,11 +71,12 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && ![llength $unbuffered]} {
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
     # Setup repair rebuffers nets of the scan enable tree too. The
-    # functional constraints hold scan_en constant, which hides its slews,
-    # so its case analysis is lifted while slew is repaired.
-    unset_case_analysis [get_ports scan_en]
+    # functional constraints hold scan_en and test_mode constant, which
+    # hides the slews of their nets, so their case analysis is lifted while
+    # slew is repaired.
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -case_ports
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
   }
   detailed_placement
   global_route -end_incremental

@@ -32,8 +32,13 @@ parasitics, clocks, SDC, constraints and exceptions passed. Power is
 - The SE slews come from setup repair, which rebuffered scan enable nets
   while scan_en was held by case analysis, so the flow's slew repair never
   saw them. The ECO now lifts that case analysis for its slew repair
-  (commit ac05fd1); a trial build showed no SE pin over the limit by the
-  flow's own estimate. Not yet signed off.
+  (commit ac05fd1). On a partition rebuilt by that flow, ``--only
+  electrical`` left 4 pins over, the clock muxes' ``A2`` inputs at 0.39 ns,
+  on the inverted ``test_mode``, which the functional constraints hold
+  constant as well. With both case analyses lifted for the slew repair,
+  ``--only electrical`` passed (14 of 14, its pending row then covering
+  nothing). The rest of the partition's sign-off has not been rerun on that
+  layout.
 - Setup misses are paths under the port budgets: the west inputs into the
   edge registers and the port-to-port paths, which lose some 46 ps at SS to
   the derated reference register (runs/route-03). The same paths have 18 ps
