@@ -36,8 +36,8 @@ parasitics, clocks, SDC, constraints and exceptions passed. Power is
   electrical`` left 4 pins over, the clock muxes' ``A2`` inputs at 0.39 ns,
   on the inverted ``test_mode``, which the functional constraints hold
   constant as well. With both case analyses lifted for the slew repair,
-  ``--only electrical`` passed (14 of 14, its pending row then covering
-  nothing). The rest of the partition's sign-off has not been rerun on that
+  ``--only electrical`` passed every item but its pending row, which then covered
+  nothing. The rest of the partition's sign-off has not been rerun on that
   layout.
 - Setup misses are paths under the port budgets: the west inputs into the
   edge registers and the port-to-port paths, which lose some 46 ps at SS to
