@@ -19,3 +19,8 @@ name = "shift_clk*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+min = 40000.0
+max = 41800.0

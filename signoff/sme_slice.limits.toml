@@ -75,6 +75,15 @@ min = 100.0
 figure = "bench_latency_cycles"
 max = 12
 
+[[goal]]
+figure = "bench_gbps_max_frame"
+min = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 201000.0
+max = 210000.0
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
