@@ -116,7 +116,11 @@ packet's context, returned in its verdict. ``tuser`` of later beats is ignored.
 rises only once every partition has left reset. It can fall between any two
 beats, for these reasons:
 
-- the target partition's packet buffer (1 KB) or its record queues are full;
+- a first beat's partition has a full packet buffer (1 KB) or full record
+  queues;
+- a later beat's partition has a full packet buffer and the overflow store
+  cannot take the beat (the store holds 24 words of one started packet at a
+  time, and a packet's first beat never goes into it);
 - the header path cannot take another header;
 - the first beat of a packet is waiting because its partition is paused.
 
@@ -220,15 +224,22 @@ frames of one size, sent to the partitions in turn:
 Frame (bytes)   Stream rate (Gb/s)      Limit
 =============== ======================= =====================================
 64              100                     line rate; headers, one per 8 cycles
-65 to 1,360     100                     line rate; the 1 KB buffers absorb
-                                        each frame's excess
-1,518           about 78                each partition drains 2 bytes a cycle
-9,000           about 25                one partition at a time
+65 to 1,600     100                     line rate; each partition's 1 KB
+                                        buffer and the shared overflow store
+                                        absorb each frame's excess
+9,000           about 29                each partition drains 2 bytes a cycle,
+                                        one frame at a time
 =============== ======================= =====================================
 
 A frame into one partition arrives four times faster than the partition drains
-it. The partition's 1 KB buffer absorbs ``1,024 + 2 n / 8`` bytes of an
-``n``-byte frame's arrival, about 1,360 bytes, before the stream is held.
+it, so ``0.75 n`` bytes of an ``n``-byte frame are still in the partition when
+its last beat is accepted (1,140 bytes at 1,520). The buffer, the overflow
+store and the partition's feeder hold about 1,220 bytes, so above about 1,600
+bytes the stream is held, and a frame of ``n`` bytes then runs at about
+``25 n / (n - 1,220)`` Gb/s.
+
+Words of one partition reach its buffer, and are matched, in stream order. The
+overflow store changes no verdict and no verdict order.
 
 Configuration
 -------------
@@ -347,6 +358,13 @@ Software and the walker on the node table   Software reads wait for a cycle the 
                                             leaves free; the order is free.
 Two transfers in a row                      Served in order; the second waits in its
                                             address phase until the first has ended.
+Two partitions on the overflow store        The store serves one started packet at a
+                                            time, in stream order. A later beat of another
+                                            partition whose buffer is full waits, and the
+                                            stream with it, until the store is empty.
+Pause and the overflow store                A packet that is not started never enters the
+                                            store, so pausing any partitions never holds
+                                            the store, and every started packet finishes.
 =========================================== ===============================================
 
 Resets
@@ -376,7 +394,8 @@ Reset            Minimum length                              Derived from
 A core reset alone:
 
 - drops every packet in flight, beats accepted at the edge where the reset takes
-  effect included, and empties the packet buffers, queues and partitions;
+  effect included, and empties the packet buffers, the overflow store, queues
+  and partitions;
 - restarts sequence numbers at 0 and clears ``PAUSE``, ``STATUS`` and ``LAT_MAX``;
 - keeps the tables and key offsets; a flow-state entry of a flow whose packet
   was in flight holds its state from before or after that packet;

@@ -149,7 +149,70 @@ At the first beat a start record (flow, context, 15-bit sequence number) is
 queued for the partition. At ``tlast`` an end record (the last word's buffer
 pointer and the number of valid bytes in it, 1 to 8) is queued. Every beat is
 written into the partition's packet buffer, a 128-word ``fakeregfile_128x64``
-(``sme_ram_128x64``). Record queues hold 8 entries each.
+(``sme_ram_128x64``), or into the overflow store below. Record queues hold 8
+entries each.
+
+Overflow store
+~~~~~~~~~~~~~~
+
+A partition drains its buffer at two bytes a cycle while the stream fills it at
+eight, so a frame of ``n`` bytes, sent while its partition is idle, leaves
+``0.75 n`` bytes in the partition when its last beat is accepted. At 1,520
+bytes (190 beats) that is 1,140 bytes, or 143 words, against a buffer of 128
+words. Round-robin frames of that size drain in exactly 760 cycles, the time
+the stream takes to deliver one frame to each partition, so no beat may wait.
+
+The stream delivers one frame at a time, so the excess always belongs to the
+frame that is arriving. One overflow store of 24 words of 64 bits, shared by
+the four partitions, takes it. Since the store holds one packet at a time,
+only its newest word can be the packet's last, so one register beside it
+holds the last flag and the index of the last valid byte. The feeder starts about 4 cycles after
+the first beat, so 143.5 words are in the partition at the last beat. Less the
+128 in the buffer and the word that the feeder holds, 14.5 words are in the
+store, and the depth of 24 leaves 9 words. At 1,600 bytes about one word is
+left, which sets the limit below.
+
+The store keeps these rules, so that a partition's words reach its buffer in
+stream order:
+
+- It holds words of one packet at a time, its owner.
+- A beat of the owner goes into the store, never past it into the buffer.
+- A beat that is not a first beat goes into the store when its partition's
+  buffer is full, the store is empty and its packet has been started (its
+  first pair has left the feeder), and the packet becomes the owner. A started
+  packet never stops before its last pair, by which time all of its words
+  have left the store, so the store drains without any software action. An
+  unstarted packet, for example one held by ``PAUSE``, waits at its full
+  buffer, and can never hold the store while another partition waits for it.
+  The feeder reports each first pair to the ingress, which counts the
+  partition's accepted packets that have not been started.
+- A first beat goes only into its partition's buffer, and waits while the
+  buffer is full or the store holds any word of that partition. A new packet
+  therefore never owns the store, and its start and end records are counted
+  exactly by the admission rules above.
+- A beat of another partition whose buffer is full waits until the store is
+  empty.
+- In every cycle in which the owner's buffer has room, the store's oldest word
+  is written into that buffer. The buffer's write port is free for it, since
+  the owner's beats go into the store. The store can take a beat and give a
+  word in the same cycle.
+- The end record is queued when the last word is written into the buffer,
+  from the stream or from the store, so that its buffer pointer is the word's
+  own.
+
+Each buffer's write port selects between the stream and the store, since two
+buffers can be written in one cycle. The feeder sees a word once it is in the
+buffer, as before. The store is emptied by a core reset, like the buffers.
+
+A first beat of the owner's partition waits until the owner's words have left
+the store, up to about 58 cycles after a 1,520-byte frame. Round-robin traffic
+never meets this wait, since a partition's next frame comes at least three
+frames later.
+
+With the store, a partition holds 128 + 24 words and the one in its feeder,
+about 1,220 bytes. Round-robin frames of one size run at line rate while
+``0.75 n`` stays below that, up to about 1,600 bytes, which covers the 1,518
+and 1,522-byte Ethernet maxima.
 
 Key extraction
 ~~~~~~~~~~~~~~
@@ -326,9 +389,18 @@ Four partitions at two bytes a cycle give exactly the 100 Gb/s line rate, with
 no margin, when traffic is spread over them: one 64-byte frame per 32 cycles
 per partition, and one header per 8 cycles from the tree. Nothing in the path
 of such traffic may stall for a cycle. A frame into one partition arrives four
-times faster than the partition drains it, so its 1 KB buffer fills after about
-1,360 bytes. Frames up to about 1,360 bytes sent round-robin run at line rate,
-1,518-byte frames at about 78 Gb/s.
+times faster than the partition drains it, so the overflow store above is
+needed from about 1,360 bytes, and frames up to about 1,600 bytes sent
+round-robin run at line rate.
+
+A jumbo frame fills its partition's buffer, the store and the feeder (about
+``C = 1,220`` bytes) after ``C / 6`` cycles and is then held to the
+partition's two bytes a cycle. The next frame can start only after its last
+beat, so a frame of ``n`` bytes takes ``(n - C) / 2`` cycles and the stream runs
+at ``25 n / (n - C)`` Gb/s: about 29 Gb/s for 9,000-byte frames. Jumbo frames
+at line rate would need a buffer of three quarters of a frame per partition
+(6,750 bytes at 9,000), which is beyond the 1 KB buffers that the requirements
+give, so we state the lower rate.
 
 SRAM power
 ----------
@@ -347,6 +419,36 @@ SRAM            Stated power  Clock energy      Count
 256x256         6 mW          1.92 pJ           1
 2048x39         5 mW          1.60 pJ           1
 =============== ============= ================= ========
+
+Functional load
+---------------
+
+The requirements set the IR limit at 1.25 times the power of back-to-back
+minimum frames with dense partial matches. We take minimum frames as 64-byte
+frames sent round-robin to the four partitions with ``s_axis_tvalid`` and
+``verdict_ready`` always high, which keeps every partition matching two bytes
+in every cycle. The workload fails if ``s_axis_tready`` falls inside that
+window. Partial matches are dense when, in every one of the 16 groups of the
+slice, on average after each byte pair over the window:
+
+- at least a quarter of the group's 256 positions hold a partial match (a set
+  bit of ``S``), and
+- at least an eighth of them change.
+
+The payload draws bytes from all 64 classes, and mask entries differ between
+classes, so that the mask reads, ``S`` and the hit logic all switch. The
+decision tree of the workload has its leaves at the eighth level, so that the
+node table is read in every cycle by the two interleaved walks. The workload
+prints the lowest share over the groups as ``FIGURE partial_match_pct`` and
+``FIGURE partial_change_pct``, and the window of back-to-back traffic as
+``FIGURE load_start_ns`` and ``FIGURE load_end_ns``. Power is taken over that
+window only, so reset and configuration are left out, and every instance's
+power in the window is scaled by 1.25 for the IR limit. Each partition's IR
+run takes the activity of partition 0, and the bench sends the same traffic
+share and pattern density to each partition.
+
+At that load every mask SRAM of a matching group is read in every cycle, 24
+mW of SRAM power per partition.
 
 Floorplan and budgets
 ---------------------
