@@ -127,7 +127,7 @@ half must see the core reset (3 fabric cycles of synchroniser and one cycle to
 act), so at least 6 fabric cycles. For the fabric reset: the fabric
 synchroniser and one cycle (4 fabric cycles, stated 6), and the core half must
 see it and finish an access in flight (3 core cycles of synchroniser and up to
-5 for a partition access), so at least 10 core cycles.
+6 for a partition access), so at least 10 core cycles.
 
 Data flow at the top
 --------------------

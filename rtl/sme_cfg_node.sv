@@ -31,6 +31,7 @@ module sme_cfg_node #(
   output logic [N_GROUPS-1:0]       flow_write,
   output logic [N_GROUPS-1:0][2:0]  vector_write,
   output logic [N_GROUPS-1:0][4:0]  read_select,
+  output logic                      read_sample,
   input  logic [N_GROUPS-1:0][31:0] group_rdata,
 
   // RESPONSE
@@ -47,6 +48,7 @@ module sme_cfg_node #(
   logic        step1;
   logic        step2;
   logic        step3;
+  logic        step4;
   logic        write_q;
   logic [13:0] addr_q;
   logic [13:0] addr_d;
@@ -54,6 +56,7 @@ module sme_cfg_node #(
   logic [31:0] wdata_d;
   logic [31:0] read_word;
   logic [31:0] rsp_rdata_d;
+  logic [5:0]  class_word_q;
   logic        class_hit;
   logic        mask_hit;
   logic        flow_hit;
@@ -104,19 +107,23 @@ module sme_cfg_node #(
   end
 
   // ACCESS STEPS
-  // Step 1 issues the SRAM read, step 3 writes the merged word and samples the
-  // read data, so every access is acknowledged five cycles after its request.
+  // Step 1 issues the SRAM read and step 3 writes the merged word. Each group
+  // registers its read word at the end of step 3, beside its own data, and
+  // step 4 merges them, so every access is acknowledged six cycles after its
+  // request.
   always_ff @(posedge clk[CONTROL_PHASE]) begin
     if (!rst_n) begin
       step1   <= 1'b0;
       step2   <= 1'b0;
       step3   <= 1'b0;
+      step4   <= 1'b0;
       rsp_ack <= 1'b0;
     end else begin
       step1   <= take;
       step2   <= step1;
       step3   <= step2;
-      rsp_ack <= step3;
+      step4   <= step3;
+      rsp_ack <= step4;
     end
   end
 
@@ -146,18 +153,23 @@ module sme_cfg_node #(
   end
 
   assign class_write = step3 & write_q & class_hit;
+  assign read_sample = step3 & ~write_q;
 
   // RESPONSE
   // The response is OR'ed with the partitions further east, so its data is
   // held at zero outside the acknowledge cycle.
+  always_ff @(posedge clk[CONTROL_PHASE]) begin
+    class_word_q <= {6{read_sample & class_hit}} & class_rdata;
+  end
+
   always_comb begin
-    read_word = {26'd0, {6{class_hit}} & class_rdata};
+    read_word = {26'd0, class_word_q};
     for (int g = 0; g < N_GROUPS; g++) begin
       read_word = read_word | group_rdata[g];
     end
   end
 
-  assign rsp_rdata_d = {32{rst_n & step3 & ~write_q}} & read_word;
+  assign rsp_rdata_d = {32{rst_n & step4 & ~write_q}} & read_word;
 
   sme_phase_reg #(
     .WIDTH(32)

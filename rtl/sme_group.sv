@@ -27,6 +27,7 @@ module sme_group #(
   input  logic              cfg_flow_write,
   input  logic [2:0]        cfg_vector_write, // final, loop, start
   input  logic [4:0]        cfg_read_select,  // final, loop, start, flow, mask
+  input  logic              cfg_read_sample,
   output logic [31:0]       cfg_rdata,
 
   // HITS IN P4
@@ -52,6 +53,7 @@ module sme_group #(
   logic [7:0]        word_select;
   logic [7:0]        word_select_q;     // one-hot cfg_word
   logic [4:0]        read_select_q;
+  logic [31:0]       read_word;
 
   // FLOW STATE
   logic [255:0]      load_q;
@@ -339,11 +341,21 @@ module sme_group #(
                     | ({256{read_select_q[3]}} & vector_q[LOOP])
                     | ({256{read_select_q[4]}} & vector_q[FINAL]);
 
+  // The read word is registered here, next to the group's data, and is zero
+  // outside the sampling step, since the partition ORs every group's word.
   always_comb begin
-    cfg_rdata = '0;
+    read_word = '0;
     for (int w = 0; w < 8; w++) begin
-      cfg_rdata = cfg_rdata | ({32{word_select_q[w]}} & read_entry[32 * w +: 32]);
+      read_word = read_word | ({32{word_select_q[w]}} & read_entry[32 * w +: 32]);
     end
   end
+
+  sme_phase_reg #(
+    .WIDTH(32)
+  ) u_read_reg (
+    .clk(clk),
+    .d  ({32{cfg_read_sample}} & read_word),
+    .q  (cfg_rdata)
+  );
 
 endmodule

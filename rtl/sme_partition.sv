@@ -109,6 +109,7 @@ module sme_partition #(
   logic [N_GROUPS-1:0][2:0]  cfg_vector_write;
   logic [N_GROUPS-1:0][4:0]  cfg_read_select;
   logic [N_GROUPS-1:0][31:0] cfg_group_rdata;
+  logic                      cfg_read_sample;
   logic                      rsp_ack;
   logic [31:0]               rsp_rdata;
 
@@ -255,6 +256,7 @@ module sme_partition #(
       .cfg_flow_write  (cfg_flow_write[g]),
       .cfg_vector_write(cfg_vector_write[g]),
       .cfg_read_select (cfg_read_select[g]),
+      .cfg_read_sample (cfg_read_sample),
       .cfg_rdata       (cfg_group_rdata[g]),
       .hits            (group_hits[g])
     );
@@ -320,6 +322,7 @@ module sme_partition #(
     .flow_write  (cfg_flow_write),
     .vector_write(cfg_vector_write),
     .read_select (cfg_read_select),
+    .read_sample (cfg_read_sample),
     .group_rdata (cfg_group_rdata),
     .rsp_ack     (rsp_ack),
     .rsp_rdata   (rsp_rdata)
