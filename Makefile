@@ -200,11 +200,11 @@ $(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/8_final.def scripts/gds_merge.py \
 $(1)_VIEWS = $(BUILD)/$(1)/views
 $(1)_VIEW_FILES = $$($(1)_VIEWS)/$(1).gds $$($(1)_VIEWS)/$(1).lef $$($(1)_VIEWS)/$(1).v \
   $$($(1)_VIEWS)/$(1).spef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS)/$(1)_$$(corner).lib) \
-  $$(foreach mode,func shift,$$($(1)_VIEWS)/$(1)_$$(mode).sdc)
+  $$(foreach mode,func shift,$$($(1)_VIEWS)/$(1)_$$(mode).sdc) $$($(1)_VIEWS)/$(1)_chains.txt
 $(1)_view_env = $$($(1)_ENV) VIEW_DIR=$$($(1)_VIEWS) CELL_LIBS="$$(call cell_libs,$$(1))" \
   MACRO_LIBS="$$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_VIEWS)/sme_partition_$$(1).lib)"
 
-$$(filter-out %.gds,$$($(1)_VIEW_FILES)) &: $(BUILD)/$(1)/8_final.odb flow/views.tcl $$($(1)_SDC) \
+$$(filter-out %.gds %_chains.txt,$$($(1)_VIEW_FILES)) &: $(BUILD)/$(1)/8_final.odb flow/views.tcl $$($(1)_SDC) \
     $$(if $$(filter sme_slice,$(1)),$$(PARTITION_ROUTED_LIBS) $(PARTITION_VIEWS)/sme_partition_TT.lib)
 	@mkdir -p $$($(1)_VIEWS)
 	@echo "hand-off views of $(1)"
@@ -217,6 +217,17 @@ $$(filter-out %.gds,$$($(1)_VIEW_FILES)) &: $(BUILD)/$(1)/8_final.odb flow/views
 $$($(1)_VIEWS)/$(1).gds: $(BUILD)/$(1)/8_final.gds
 	@mkdir -p $$($(1)_VIEWS)
 	cp $$< $$@
+
+# Scan chains as the nets of the final layout run, the partitions' chains
+# included at the top.
+$$($(1)_VIEWS)/$(1)_chains.txt: $(BUILD)/$(1)/8_final.odb scripts/scan_chains.tcl \
+    $$(if $$(filter sme_slice,$(1)),$(PARTITION_VIEWS)/sme_partition_chains.txt)
+	@mkdir -p $$($(1)_VIEWS) $(BUILD)/$(1)/logs
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CHAIN_FILE=$$@ \
+	  PARTITION_CHAINS=$$(if $$(filter sme_slice,$(1)),$(PARTITION_VIEWS)/sme_partition_chains.txt) \
+	  $$(call PNR_RUN,$(1)) scripts/scan_chains.tcl > $(BUILD)/$(1)/logs/chains.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/logs/chains.log; exit 1)
+	@grep "^chains:" $(BUILD)/$(1)/logs/chains.log
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1) signoff-$(1) early-$(1) check-floorplan-$(1) check-flow-$(1) picture-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
