@@ -28,31 +28,35 @@ $(foreach level,$(LEVELS),netlist-$(level)):
 	$(call check_netlist,$(@:netlist-%=%))
 
 # SCAN SHIFT
-# The top runs all 72 chains, with both levels' netlists, unless SCAN_TOP_CHAINS
-# is "top", which keeps the partitions as empty boxes. SCAN_BREAK=chain:flop
-# simulates a copy of the level's netlist in which that chain skips that flop,
-# against the expectation of the intact netlist.
-SCAN_TOP_CHAINS ?= all
+# The bench takes the chains, their ports and phases from the level's chain
+# file and simulates the level's netlist, at the top with the partitions'
+# netlists inside. SCAN_BREAK=chain:flop simulates a copy of the netlist in
+# which that chain skips that flop, and SCAN_SWAP=chain:flop a copy of the
+# chain file in which that flop and the next change places.
 SCAN_SEED ?= 1
 SCAN_BREAK ?=
-scan_netlists = $(call check_dir,$(1))/$(1).v \
-  $(if $(filter sme_slice,$(1)),$(if $(filter all,$(SCAN_TOP_CHAINS)),$(call check_dir,sme_partition)/sme_partition.v))
-scan_kind = $(if $(filter sme_partition,$(1)),partition,$(SCAN_TOP_CHAINS))
-scan_broken = $(call check_dir,$(1))/scan/broken.v
+SCAN_SWAP ?=
+scan_dir = $(call check_dir,$(1))/scan
+scan_chain_file = $(BUILD)/$(1)/views/$(1)_chains.txt
+scan_chains = $(if $(SCAN_SWAP),$(call scan_dir,$(1))/chains_swapped.txt,$(call scan_chain_file,$(1)))
+scan_level_netlist = $(if $(SCAN_BREAK),$(call scan_dir,$(1))/broken.v,$(call check_dir,$(1))/$(1).v)
+scan_netlists = $(call scan_level_netlist,$(1)) \
+  $(if $(filter sme_slice,$(1)),$(call check_dir,sme_partition)/sme_partition.v)
+scan_position = --chain $(word 1,$(subst :, ,$(1))) --flop $(word 2,$(subst :, ,$(1)))
 
-scan-sim-sme_slice: $(if $(filter all,$(SCAN_TOP_CHAINS)),netlist-sme_partition)
+scan-sim-sme_slice: netlist-sme_partition
 
 define scan_rules
 .PHONY: scan-sim-$(1)
-scan-sim-$(1): netlist-$(1)
-	@mkdir -p $$(call check_dir,$(1))/scan
-	$$(if $$(SCAN_BREAK),python3 tests/scan/break_chain.py --netlist $$(call check_dir,$(1))/$(1).v --top $(1) \
-	  --models $$(CELL_MODELS) --chain $$(word 1,$$(subst :, ,$$(SCAN_BREAK))) \
-	  --flop $$(word 2,$$(subst :, ,$$(SCAN_BREAK))) --out $$(call scan_broken,$(1)))
-	python3 tests/scan/scan_bench.py --netlist $$(call scan_netlists,$(1)) --top $(1) --models $$(CELL_MODELS) \
-	  --chains $$(call scan_kind,$(1)) --seed $$(SCAN_SEED) --out $$(call check_dir,$(1))/scan \
-	  $$(if $$(SCAN_BREAK),--simulate $$(call scan_broken,$(1)) $$(filter-out $$(call check_dir,$(1))/$(1).v,$$(call scan_netlists,$(1))))
-	@cd $$(call check_dir,$(1))/scan && $$(SIM_RUN) $$(call sim_sources,files.f,scan_tb) > sim.log 2>&1; \
+scan-sim-$(1): netlist-$(1) $$(call scan_chain_file,$(1))
+	@mkdir -p $$(call scan_dir,$(1))
+	$$(if $$(SCAN_BREAK),python3 tests/scan/break_chain.py netlist --chain-file $$(call scan_chain_file,$(1)) \
+	  --netlist $$(call check_dir,$(1))/$(1).v $$(call scan_position,$$(SCAN_BREAK)) --out $$(call scan_dir,$(1))/broken.v)
+	$$(if $$(SCAN_SWAP),python3 tests/scan/break_chain.py order --chain-file $$(call scan_chain_file,$(1)) \
+	  $$(call scan_position,$$(SCAN_SWAP)) --out $$(call scan_dir,$(1))/chains_swapped.txt)
+	python3 tests/scan/scan_bench.py --chains $$(call scan_chains,$(1)) --netlist $$(call scan_netlists,$(1)) \
+	  --top $(1) --models $$(CELL_MODELS) --seed $$(SCAN_SEED) --out $$(call scan_dir,$(1))
+	@cd $$(call scan_dir,$(1)) && $$(SIM_RUN) $$(call sim_sources,files.f,scan_tb) > sim.log 2>&1; \
 	  status=$$$$?; grep -E "^(scan|ERROR)" sim.log | head -20; \
 	  test $$$$status -eq 0 && grep -q "^scan shift: PASS" sim.log
 endef
@@ -212,3 +216,4 @@ windows-table:
 	    done; \
 	  done; \
 	done; exit $$status
+

@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import glob
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import Flat, base_name, read_cell_pins, read_modules  # noqa: E402
-from scan_bench import Tracer, trace_chain  # noqa: E402
+from scan_bench import read_chains  # noqa: E402
 
 
 def escaped(name):
@@ -26,28 +24,23 @@ def si_argument(text, instance):
     return start + match.start(1), start + match.end(1)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--models", required=True)
-    parser.add_argument("--chain", type=int, required=True)
-    parser.add_argument("--flop", type=int, required=True, help="position of the flop that is skipped")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
+def find_chain(chains, index, position):
+    for chain in chains:
+        if chain["index"] == index:
+            if not 1 < position < chain["length"]:
+                raise SystemExit(f"break: chain {index} has no inner flop {position}")
+            return chain
+    raise SystemExit(f"break: no chain {index}")
 
-    cells = {base_name(name): pins for name, pins in
-             read_cell_pins(sorted(glob.glob(os.path.join(args.models, "asap7sc7p5t_*.v")))).items()}
-    flat = Flat(read_modules([args.netlist]), args.top)
-    flat.index(cells)
-    flops, inversions, end, problem = trace_chain(Tracer(flat, cells), f"scan_in[{args.chain}]")
-    if problem or not 0 < args.flop < len(flops) - 1:
-        raise SystemExit(f"break: chain {args.chain} cannot be shortened at {args.flop}: {problem}")
-    skipped = flat.cells[flops[args.flop]][1]
-    following = flat.cells[flops[args.flop + 1]][1]
 
-    # The flop after the skipped one takes the skipped one's SI net, so the
-    # chain is one flop shorter and the skipped flop hangs off it.
+# NETLIST
+# The flop after the skipped one takes the skipped one's SI net, so the chain
+# is one flop shorter and the skipped flop hangs off it.
+def break_netlist(args, chain):
+    skipped = chain["flops"][args.flop - 1]
+    following = chain["flops"][args.flop]
+    if "/" in skipped or "/" in following:
+        raise SystemExit(f"break: flop {args.flop} of chain {args.chain} lies inside a partition")
     with open(args.netlist) as handle:
         text = handle.read()
     source_start, source_end = si_argument(text, skipped)
@@ -56,8 +49,53 @@ def main():
     text = text[:target_start] + source + text[target_end:]
     with open(args.out, "w") as handle:
         handle.write(text)
-    print(f"break: chain {args.chain} of {len(flops)} flops, {following} now takes SI from {source.strip()}, "
-          f"skipping {skipped}")
+    print(f"break: chain {args.chain} of {chain['length']} flops, {following} now takes SI from "
+          f"{source.strip()}, skipping {skipped}")
+
+
+# CHAIN FILE
+# Flops at the given position and the next change places in a copy of the
+# chain file, and nothing else changes.
+def break_order(args):
+    with open(args.chain_file) as handle:
+        lines = handle.readlines()
+    inside = None
+    first = None
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "chain":
+            inside = int(fields[1]) == args.chain
+        elif inside and fields[0] == "flop" and int(fields[1]) == args.flop:
+            first = number
+            break
+    if first is None:
+        raise SystemExit(f"break: chain {args.chain} has no flop {args.flop}")
+    earlier, later = lines[first].split(), lines[first + 1].split()
+    lines[first] = f"flop {earlier[1]} {earlier[2]} {later[3]}\n"
+    lines[first + 1] = f"flop {later[1]} {later[2]} {earlier[3]}\n"
+    with open(args.out, "w") as handle:
+        handle.writelines(lines)
+    print(f"break: chain {args.chain} lists {later[3]} at {earlier[1]} and {earlier[3]} at {later[1]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("what", choices=["netlist", "order"])
+    parser.add_argument("--chain-file", required=True)
+    parser.add_argument("--netlist", help="level netlist, for a netlist break")
+    parser.add_argument("--chain", type=int, required=True)
+    parser.add_argument("--flop", type=int, required=True, help="position in the chain file, from 1")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    _, chains = read_chains(args.chain_file)
+    chain = find_chain(chains, args.chain, args.flop)
+    if args.what == "netlist":
+        if not args.netlist:
+            raise SystemExit("break: a netlist break needs --netlist")
+        break_netlist(args, chain)
+    else:
+        break_order(args)
 
 
 if __name__ == "__main__":

@@ -9,8 +9,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Flat, base_name, read_cell_pins, read_modules  # noqa: E402
 
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
-INVERTING = re.compile(r"^(INV|CKINV)")
 SEQUENTIAL = re.compile(r"^(SDFH|DFF|ICG|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 FLOP_OUTPUT_DELAY_PS = 10
@@ -18,123 +16,79 @@ FLOP_OUTPUT_DELAY_PS = 10
 
 def arguments():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", nargs="+", required=True, help="netlist files, the level's first")
-    parser.add_argument("--simulate", nargs="+", help="netlist files to simulate, if not those traced")
+    parser.add_argument("--chains", required=True, help="chain file of the level's views")
+    parser.add_argument("--netlist", nargs="+", required=True, help="netlist files to simulate, the level's first")
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--chains", choices=["partition", "top", "all"], required=True)
     parser.add_argument("--extra-cycles", type=int, default=256)
+    parser.add_argument("--samples", type=int, default=16, help="last cycles in which every flop is compared")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
 
-def phase_rule(kind, chain):
-    if kind == "partition":
-        return chain // 4
-    if chain < 8:
-        return chain // 2
-    return ((chain - 8) % 16) // 4
-
-
-class Tracer:
-    def __init__(self, flat, cells):
-        self.flat = flat
-        self.cells = cells
-        self.memo = {}
-        top = flat.top
-        self.input_ports = {}
-        self.output_ports = {}
-        for port in top.ports:
-            for bit in top.port_bits(port):
-                root = flat.find(bit)
-                if top.direction[port] == "input":
-                    self.input_ports[root] = bit
-                else:
-                    self.output_ports[root] = bit
-
-    def pin_direction(self, master, pin):
-        return self.cells.get(base_name(master), {}).get(pin)
-
-    def forward(self, root):
-        """Scan inputs and scan outputs reached from a net through buffers and inverters."""
-        found = []
-        stack = [(root, 0)]
-        seen = set()
-        while stack:
-            net, inversions = stack.pop()
-            if net in seen:
+# CHAIN FILE
+def read_chains(path):
+    level = None
+    chains = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
                 continue
-            seen.add(net)
-            if net in self.output_ports and self.output_ports[net].startswith("scan_out["):
-                found.append(("port", self.output_ports[net], inversions))
-            for position, pin in self.flat.loads.get(net, []):
-                master, name, pins = self.flat.cells[position]
-                base = base_name(master)
-                if SCAN_FLOP.match(base) and pin == "SI":
-                    found.append(("flop", position, inversions))
-                elif PASS_THROUGH.match(base) and pin == "A":
-                    step = 1 if INVERTING.match(base) else 0
-                    stack.append((self.flat.find(pins["Y"][0]), inversions + step))
-        return found
-
-    def clock_sources(self, root, depth=0):
-        """Top-level inputs that reach a clock net through the clock muxes, gates and buffers."""
-        if root in self.memo:
-            return self.memo[root]
-        if depth > 200:
-            raise RuntimeError(f"scan: clock net {root} is too deep")
-        sources = set()
-        if root in self.input_ports:
-            sources.add(self.input_ports[root])
-        for position, pin in self.flat.drivers.get(root, []):
-            master, name, pins = self.flat.cells[position]
-            base = base_name(master)
-            if base.startswith("ICG"):
-                followed = ["CLK"]
-            elif SEQUENTIAL.match(base) or base_name(master) not in self.cells:
-                followed = []
+            if fields[0] == "level":
+                level = {"name": fields[1], "chains": int(fields[3]), "scan_flops": int(fields[5])}
+            elif fields[0] == "chain":
+                values = dict(zip(fields[2::2], fields[3::2]))
+                chains.append({"index": int(fields[1]), "in": values["in"], "out": values["out"],
+                               "clock": values["clock"], "phase": int(values["phase"]),
+                               "length": int(values["length"]), "inverted": int(values["inverted"]),
+                               "flops": [], "wires": [], "end": None})
+            elif fields[0] == "flop":
+                chain = chains[-1]
+                if int(fields[1]) != len(chain["flops"]) + 1:
+                    sys.exit(f"scan: {path}:{number}: flop {fields[1]} out of order")
+                chain["wires"].append(int(fields[2]))
+                chain["flops"].append(fields[3])
+            elif fields[0] == "end":
+                chains[-1]["end"] = int(fields[1])
             else:
-                followed = [p for p in pins if self.pin_direction(master, p) == "input"]
-            for input_pin in followed:
-                for bit in pins[input_pin]:
-                    sources |= self.clock_sources(self.flat.find(bit), depth + 1)
-        self.memo[root] = sources
-        return sources
+                sys.exit(f"scan: {path}:{number}: unknown line {fields[0]!r}")
+    if level is None or len(chains) != level["chains"]:
+        sys.exit(f"scan: {path} lists {len(chains)} chains against its level line")
+    for chain in chains:
+        if chain["end"] is None or len(chain["flops"]) != chain["length"]:
+            sys.exit(f"scan: chain {chain['index']} of {path} has {len(chain['flops'])} flops, length {chain['length']}")
+        if chain["clock"] != f"shift_clk{chain['phase']}":
+            sys.exit(f"scan: chain {chain['index']} is on {chain['clock']} but phase {chain['phase']}")
 
-    def phase(self, position):
-        master, name, pins = self.flat.cells[position]
-        clocks = sorted(s for s in self.clock_sources(self.flat.find(pins["CLK"][0])) if s.startswith("shift_clk"))
-        if len(clocks) != 1:
-            return None, clocks
-        return int(clocks[0][len("shift_clk"):]), clocks
+        # Q of flop k after edge e is scan_in before edge e - k, XOR its parity.
+        parity = []
+        for position, wire in enumerate(chain["wires"]):
+            parity.append(wire % 2 if position == 0 else (parity[-1] + 1 + wire) % 2)
+        chain["parity"] = parity
+        if (parity[-1] + 1 + chain["end"]) % 2 != chain["inverted"]:
+            sys.exit(f"scan: chain {chain['index']} is marked inverted {chain['inverted']} against its wires")
+    return level, chains
 
 
-def trace_chain(tracer, port_bit):
-    flat = tracer.flat
-    flops = []
-    inversions = 0
-    net = flat.find(port_bit)
-    while True:
-        found = tracer.forward(net)
-        if len(found) != 1:
-            where = flat.cells[flops[-1]][1] if flops else port_bit
-            names = [item[1] if item[0] == "port" else flat.cells[item[1]][1] for item in found]
-            return flops, inversions, None, f"after {where}: {len(found)} scan loads {names[:4]}"
-        kind, target, steps = found[0]
-        inversions += steps
-        if kind == "port":
-            return flops, inversions, target, None
-        if target in flops:
-            return flops, inversions, None, f"loop at {flat.cells[target][1]}"
-        flops.append(target)
-        inversions += 1
-        master, name, pins = flat.cells[target]
-        net = flat.find(pins["QN"][0])
+def port_index(name, port):
+    match = re.match(rf"^{port}\[(\d+)\]$", name)
+    if match is None:
+        sys.exit(f"scan: {name} is no bit of {port}")
+    return int(match.group(1))
+
+
+def reference(name):
+    """Hierarchical path to a flop's QN from its name in the chain file."""
+    parts = []
+    for part in name.split("/"):
+        parts.append(part if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", part) else f"\\{part} ")
+    return "dut." + ".".join(parts) + ".QN"
 
 
 # BENCH
-def bench_text(top, chains, cycles, seed):
+def bench_text(top, chains, cycles, samples, seed):
     rng = random.Random(seed)
     lines = ["`timescale 1ps/1ps", "module scan_tb;"]
     drive = {"scan_en": "1'b1", "test_mode": "1'b1"}
@@ -159,18 +113,45 @@ def bench_text(top, chains, cycles, seed):
     lines.append("")
 
     count = len(chains)
+    widest = max(chain["length"] for chain in chains)
     lines.append(f"  localparam int CHAINS = {count};")
     lines.append(f"  localparam int CYCLES = {cycles};")
-    for field in ("port", "length", "invert", "phase"):
-        values = ", ".join(str(chain[field]) for chain in chains)
-        lines.append(f"  localparam int {field.upper()} [CHAINS] = '{{{values}}};")
-    patterns = []
-    for chain in chains:
-        value = rng.getrandbits(cycles)
-        patterns.append(f"{cycles}'h{value:x}")
-    lines.append(f"  localparam bit [CYCLES-1:0] PATTERN [CHAINS] = '{{")
+    lines.append(f"  localparam int SAMPLES = {samples};")
+    lines.append(f"  localparam int WIDEST = {widest};")
+    columns = {
+        "PORT_IN": [port_index(chain["in"], "scan_in") for chain in chains],
+        "PORT_OUT": [port_index(chain["out"], "scan_out") for chain in chains],
+        "LENGTH": [chain["length"] for chain in chains],
+        "INVERT": [chain["inverted"] for chain in chains],
+        "PHASE": [chain["phase"] for chain in chains],
+        "CHAIN": [chain["index"] for chain in chains],
+    }
+    for name, values in columns.items():
+        lines.append(f"  localparam int {name} [CHAINS] = '{{{', '.join(str(value) for value in values)}}};")
+    patterns = [f"{cycles}'h{rng.getrandbits(cycles):x}" for chain in chains]
+    lines.append("  localparam bit [CYCLES-1:0] PATTERN [CHAINS] = '{")
     lines.append(",\n".join(f"    {pattern}" for pattern in patterns))
     lines.append("  };")
+    parities = []
+    for chain in chains:
+        value = sum(bit << position for position, bit in enumerate(chain["parity"]))
+        parities.append(f"{widest}'h{value:x}")
+    lines.append("  localparam bit [WIDEST-1:0] PARITY [CHAINS] = '{")
+    lines.append(",\n".join(f"    {parity}" for parity in parities))
+    lines.append("  };")
+    lines.append("")
+
+    # Bit k of a chain's state is the QN of its flop k + 1, in the file's order.
+    lines.append("  // STATE OF ONE CHAIN")
+    lines.append("  task automatic sample(int chain, output logic [WIDEST-1:0] state);")
+    lines.append("    state = '0;")
+    lines.append("    case (chain)")
+    for position, chain in enumerate(chains):
+        bits = ",\n        ".join(reference(name) for name in reversed(chain["flops"]))
+        lines.append(f"      {position}: state[{chain['length'] - 1}:0] = {{\n        {bits}}};")
+    lines.append("      default: state = 'x;")
+    lines.append("    endcase")
+    lines.append("  endtask")
     lines.append("")
     lines.append(BENCH_BODY)
     lines.append("endmodule")
@@ -178,15 +159,16 @@ def bench_text(top, chains, cycles, seed):
 
 
 BENCH_BODY = """  int failures [CHAINS];
-  int first_failure [CHAINS];
   int compared [CHAINS];
+  int state_failures [CHAINS];
+  int state_samples [CHAINS];
   bit finished [4];
 
   // DRIVE AND CHECK ONE PHASE
   task automatic drive(int phase, int cycle);
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (PHASE[chain] == phase) begin
-        scan_in[PORT[chain]] = PATTERN[chain][cycle];
+        scan_in[PORT_IN[chain]] = PATTERN[chain][cycle];
       end
     end
   endtask
@@ -198,7 +180,7 @@ BENCH_BODY = """  int failures [CHAINS];
     logic expected;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (PHASE[chain] == phase) begin
-        seen = scan_out[PORT[chain]];
+        seen = scan_out[PORT_OUT[chain]];
         if (cycle < LENGTH[chain] - 1) begin
           expected = 1'bx;
         end else begin
@@ -207,9 +189,8 @@ BENCH_BODY = """  int failures [CHAINS];
         end
         if (seen !== expected) begin
           if (failures[chain] == 0) begin
-            first_failure[chain] = cycle;
             $display("scan: chain %0d cycle %0d: scan_out[%0d] is %b, expected %b",
-                     chain, cycle, PORT[chain], seen, expected);
+                     CHAIN[chain], cycle, PORT_OUT[chain], seen, expected);
           end
           failures[chain]++;
         end
@@ -217,15 +198,49 @@ BENCH_BODY = """  int failures [CHAINS];
     end
   endtask
 
+  // Every flop of the phase's chains against the state after the given edge.
+  // A flop on another clock, or out of the listed order, shows another bit.
+  task automatic check_state(int phase, int edge_index, string moment);
+    logic [WIDEST-1:0] state;
+    logic expected;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (PHASE[chain] == phase) begin
+        sample(chain, state);
+        state_samples[chain]++;
+        for (int position = 0; position < LENGTH[chain]; position++) begin
+          expected = ~(PATTERN[chain][edge_index - position] ^ PARITY[chain][position]);
+          if (state[position] !== expected) begin
+            if (state_failures[chain] == 0) begin
+              $display("scan: chain %0d %s edge %0d: flop %0d QN is %b, expected %b",
+                       CHAIN[chain], moment, edge_index + 1, position + 1, state[position], expected);
+            end
+            state_failures[chain]++;
+          end
+        end
+      end
+    end
+  endtask
+
   // SHIFT CLOCKS
-  // Each clock is 200 MHz and rises 1.25 ns after the one before it.
+  // Each clock is 200 MHz and rises 1.25 ns after the one before it. In the
+  // last cycles the chains' state is read just before and 600 ps after their
+  // own edge, when no other phase has an edge.
   for (genvar phase = 0; phase < 4; phase++) begin : g_phase
     initial begin
       #(10000 + phase * 1250);
       drive(phase, 0);
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        if (cycle >= CYCLES - SAMPLES) begin
+          check_state(phase, cycle - 1, "before");
+        end
         shift_clk[phase] = 1'b1;
-        #2500;
+        if (cycle >= CYCLES - SAMPLES) begin
+          #600;
+          check_state(phase, cycle, "after");
+          #1900;
+        end else begin
+          #2500;
+        end
         shift_clk[phase] = 1'b0;
         check(phase, cycle);
         if (cycle + 1 < CYCLES) begin
@@ -243,9 +258,11 @@ BENCH_BODY = """  int failures [CHAINS];
     wait (finished[0] && finished[1] && finished[2] && finished[3]);
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d  port %0d  phase %0d  length %0d  inverted %0d  compared %0d  failures %0d",
-               chain, PORT[chain], PHASE[chain], LENGTH[chain], INVERT[chain], compared[chain], failures[chain]);
-      if (failures[chain] != 0 || compared[chain] != CYCLES - LENGTH[chain] + 1) begin
+      $display("chain %0d  in %0d  out %0d  phase %0d  length %0d  inverted %0d  compared %0d  failures %0d  state failures %0d",
+               CHAIN[chain], PORT_IN[chain], PORT_OUT[chain], PHASE[chain], LENGTH[chain], INVERT[chain],
+               compared[chain], failures[chain], state_failures[chain]);
+      if (failures[chain] != 0 || compared[chain] != CYCLES - LENGTH[chain] + 1
+          || state_failures[chain] != 0 || state_samples[chain] != 2 * SAMPLES) begin
         failed++;
       end
     end
@@ -312,57 +329,32 @@ def main():
     if not model_files:
         sys.exit(f"scan: no cell models in {args.models}")
     cells = {base_name(name): pins for name, pins in read_cell_pins(model_files).items()}
+    level, chains = read_chains(args.chains)
+    if level["name"] != args.top:
+        sys.exit(f"scan: {args.chains} is the chain file of {level['name']}, not {args.top}")
     modules = read_modules(args.netlist)
     if args.top not in modules:
         sys.exit(f"scan: no module {args.top} in {args.netlist}")
     flat = Flat(modules, args.top)
-    flat.index(cells)
-    tracer = Tracer(flat, cells)
     top = modules[args.top]
 
-    # TRACE EVERY CHAIN
-    scan_inputs = top.port_bits("scan_in")
-    count = len(scan_inputs)
-    if args.chains == "partition":
-        wanted = list(range(count))
-    elif args.chains == "top":
-        wanted = list(range(8))
-    else:
-        wanted = list(range(count))
-    chains = []
+    # THE FILE'S FLOPS AGAINST THE NETLIST
+    scan_flops = {name for master, name, pins in flat.cells if SCAN_FLOP.match(base_name(master))}
+    listed = [name for chain in chains for name in chain["flops"]]
     errors = []
-    on_chains = set()
-    for chain in wanted:
-        flops, inversions, end, problem = trace_chain(tracer, f"scan_in[{chain}]")
-        on_chains.update(flops)
-        if problem:
-            errors.append(f"chain {chain}: {problem}")
-            continue
-        if end != f"scan_out[{chain}]":
-            errors.append(f"chain {chain}: ends at {end}")
-        rule = phase_rule(args.chains, chain)
-        wrong = []
-        for position in flops:
-            phase, clocks = tracer.phase(position)
-            if phase != rule:
-                wrong.append((flat.cells[position][1], clocks))
-        if wrong:
-            errors.append(f"chain {chain}: {len(wrong)} flops off phase {rule}, first {wrong[0][0]} on {wrong[0][1]}")
-        chains.append({"port": chain, "length": len(flops), "invert": inversions % 2, "phase": rule})
-
-    # EVERY SCAN FLOP ON A CHAIN
-    scan_flops = [position for position, (master, name, pins) in enumerate(flat.cells) if SCAN_FLOP.match(base_name(master))]
-    missing = [flat.cells[position][1] for position in scan_flops if position not in on_chains]
+    if len(set(listed)) != len(listed):
+        errors.append(f"{len(listed) - len(set(listed))} flops are listed twice")
+    unknown = sorted(set(listed) - scan_flops)
+    if unknown:
+        errors.append(f"{len(unknown)} listed flops are no scan flop of the netlist, first {unknown[0]}")
+    missing = sorted(scan_flops - set(listed))
     if missing:
-        errors.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
-
-    os.makedirs(args.out, exist_ok=True)
-    with open(os.path.join(args.out, "chains.txt"), "w") as handle:
-        for chain in chains:
-            handle.write("chain {port} phase {phase} length {length} inverted {invert}\n".format(**chain))
-        handle.write(f"scan flops {len(scan_flops)} on chains {len(on_chains)}\n")
-        for error in errors:
-            handle.write(f"error: {error}\n")
+        errors.append(f"{len(missing)} scan flops of the netlist are on no listed chain, first {missing[0]}")
+    if level["scan_flops"] != len(scan_flops):
+        errors.append(f"the file counts {level['scan_flops']} scan flops, the netlist has {len(scan_flops)}")
+    for bit in top.port_bits("scan_in"):
+        if bit not in {chain["in"] for chain in chains}:
+            errors.append(f"{bit} starts no listed chain")
     for error in errors:
         print(f"scan: {error}")
     if errors:
@@ -373,15 +365,16 @@ def main():
     cycles = max(lengths) + args.extra_cycles
     used = {master for master, name, pins in flat.cells if base_name(master) in cells}
     stubs, stubbed = stub_modules(flat, cells, modules)
+    os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "scan_tb.sv"), "w") as handle:
-        handle.write(bench_text(top, chains, cycles, args.seed))
+        handle.write(bench_text(top, chains, cycles, args.samples, args.seed))
     with open(os.path.join(args.out, "cells.v"), "w") as handle:
         handle.write(cell_wrappers(used, cells))
     with open(os.path.join(args.out, "stubs.v"), "w") as handle:
         handle.write(stubs)
     timed = re.compile(r"^(\s*)((?:SDFH|DFF)\w*_ASAP7_75t_(?:R|L|SL)) ", re.M)
     with open(os.path.join(args.out, "files.f"), "w") as listing:
-        for index, path in enumerate(args.simulate or args.netlist):
+        for index, path in enumerate(args.netlist):
             copy = os.path.join(args.out, f"netlist_{index}.v")
             with open(path) as source, open(copy, "w") as handle:
                 handle.write(timed.sub(r"\1\2_timed ", source.read()))
@@ -390,7 +383,7 @@ def main():
             listing.write(f"{os.path.abspath(os.path.join(args.out, name))}\n")
         for path in model_files:
             listing.write(f"{os.path.abspath(path)}\n")
-    print(f"scan: {len(chains)} chains traced, {min(lengths)} to {max(lengths)} flops, "
+    print(f"scan: {len(chains)} chains from {args.chains}, {min(lengths)} to {max(lengths)} flops, "
           f"{len(scan_flops)} scan flops, {cycles} cycles, stubs for {', '.join(stubbed)}")
 
 
