@@ -314,7 +314,7 @@ views: $(foreach level,$(LEVELS),views-$(level))
 # The partition is signed off first, since the top's check of levels reads
 # its run. The project's own checks follow, and every part runs even when an
 # earlier one fails.
-SIGNOFF_SCRIPTS = check-floorplan check-flow equiv scan-sim fourstate targets flat-timing windows
+SIGNOFF_SCRIPTS = check-floorplan check-flow equiv scan-sim fourstate targets flat-timing windows ir-table
 signoff:
 	@status=0; \
 	$(MAKE) signoff-sme_partition || status=1; \

@@ -482,6 +482,24 @@ M9 straps (1.6 um) are in pairs at a pitch of 10 um. The bumps lie on a 50 um
 grid, VDD and VSS alternating, and each is modelled as a 20 um pad, which
 covers two M9 straps of its own net.
 
+Static IR drop
+~~~~~~~~~~~~~~
+
+The requirements allow 3% per rail at 1.25 times the power, at the functional
+load and in each shift window. The two levels' drops add, and a static drop
+scales with the load, so we give the partition 0.8% and the top 1.6% at the
+measured power, which is 3.0% for the slice at 1.25 times that power. Each
+share is the ``ir_drop_pct`` limit of its level's sign-off configuration. The
+top is fed at its bumps, so the drop from the package to the bumps is not in
+these shares.
+
+A shift window is measured with one phase shifting alone at the 1.25 ns
+stagger interval (runs/ir-windows-01). ``make ir-table`` writes the table
+below from the sign-off reports of the functional run and the four window
+runs of each level.
+
+.. include:: ir_drop.rst
+
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -217,3 +217,15 @@ windows-table:
 	  done; \
 	done; exit $$status
 
+# IR TABLE
+# The functional run and the four window runs of each level, with the slice
+# summed at the requirements' 1.25 times the power against their 3%.
+IR_TABLE = doc/ir_drop.rst
+IR_SCALE = 1.25
+IR_SLICE_LIMIT_PCT = 3
+ir_runs = $(BUILD)/signoff/$(1) $(foreach phase,$(WINDOW_PHASES),$(WINDOW_DIR)/$(1)_p$(phase))
+
+.PHONY: ir-table
+ir-table:
+	python3 scripts/ir_table.py --level partition $(call ir_runs,sme_partition) --level top $(call ir_runs,sme_slice) \
+	  --scale $(IR_SCALE) --slice-limit $(IR_SLICE_LIMIT_PCT) --out $(IR_TABLE)
