@@ -1,0 +1,288 @@
+Eidsvoll-SME integration notes
+==============================
+
+The slice (``sme_slice``) is a hard block of 637.20 x 318.60 um in ASAP7, and
+the SmartNIC places eight of them, one per port. Each contains a west column
+with the top's logic and six SRAMs, and four copies of the matcher partition
+(``u_part0`` to ``u_part3``) in a row east of it. Every signal pin is on the
+west or the south edge, every clock enters at the south-west corner, and the
+supplies come in through bumps over the whole block.
+
+What the ports and registers do is given in *Eidsvoll-SME interface*, and the
+floorplan, clocking and budgets are derived in *Eidsvoll-SME specification*.
+These notes give what the chip needs to place, connect, time and feed a
+slice. A figure names the run in ``runs/`` that measured it. The block is
+not signed off yet (see Open items).
+
+Outline and pins
+----------------
+
+The outline is fixed at RTL freeze. Pins are 0.024 um wide and reach 0.084
+um into the block from its edge. The north and east edges have no pins.
+
+=================================== ====== ===== ====================================
+Pins                                Edge   Layer Position (um)
+=================================== ====== ===== ====================================
+``s_axis_*``                        west   M4    y = 4.188 to 23.868, pitch 0.240
+``verdict_*``                       west   M4    y = 24.108 to 32.028, pitch 0.240
+clocks, resets, ``test_mode``,      south  M5    x = 4.188 to 11.100, pitch 0.768
+``scan_en``
+``ahb_*``                           south  M5    x = 13.404 to 39.900, pitch 0.288
+``scan_in[7:0]``, ``scan_out[7:0]`` south  M5    x = 41.724 to 47.484, pitch 0.384
+scan pins of partition k            south  M5    under the partition: x = 130.6 to
+(``8 + 16k`` to ``23 + 16k``)                    150.2 for k = 0, then 142.66 um
+                                                 further east for each k
+``VDD``, ``VSS``                    top    M9    straps over the whole block
+=================================== ====== ===== ====================================
+
+Positions are those of the current abstract (runs/handoff-01), and the LEF
+of the views is the reference. Within the west group the order is
+``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``tkeep``, ``tuser``,
+``tdata``, then ``verdict_valid``, ``verdict_ready`` and ``verdict_data``,
+each bus from bit 0 upwards.
+
+Keep-outs:
+
+- The abstract obstructs M1 to M9 over the whole outline, because the slice
+  routes its signals up to M7 and carries its supply mesh on M7 to M9. The
+  chip must route no wire across a slice.
+- Wires reach the west pins on M4 and the south pins on M5 from outside the
+  outline, so the chip needs free tracks on those layers along the lowest
+  33 um of the west edge and along the south edge under the column and under
+  each partition's scan pins.
+- The slice sets no halo. Spacing between slices follows the chip's rules.
+
+Clocks
+------
+
+All six clocks enter at the south-west corner, beside the MAC and the test
+controller. The core clock tree is balanced over both levels, so the chip
+sees one insertion delay at ``core_clk``. Flat over both levels, on the
+route-04 layouts (runs/flat-timing-02):
+
+================================ ========= ========= =======
+Figure                           SS        FF        Limit
+================================ ========= ========= =======
+core clock insertion             569.6 ps  372.6 ps  650 ps
+core clock skew over the flops   33.5 ps   30.8 ps   120 ps
+================================ ========= ========= =======
+
+The port budgets below count from the mean clock arrival at the slice's own
+registers. The chip should therefore clock the registers that face a slice
+as if the slice were a sink with that insertion delay.
+
+``fabric_clk`` (1 GHz, AHB) is asynchronous to ``core_clk``. In shift mode
+the tester drives the four shift clocks and holds both functional clocks low.
+
+Port budgets
+------------
+
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
+with a 5 fF load. An input delay is the time that the chip may take outside
+the slice, and an output delay the time that it needs after the pin, both
+against the clock named. Minimum delays are 0 throughout.
+
+Functional mode (``test_mode`` and ``scan_en`` at 0):
+
+=================================================== ============== ========== ==========
+Ports                                               Clock          Input      Output
+=================================================== ============== ========== ==========
+``s_axis_tvalid``, ``tdata``, ``tkeep``, ``tlast``, ``core_clk``   290 ps
+``tuser``, ``verdict_ready``
+``s_axis_tready``, ``verdict_valid``,               ``core_clk``              256 ps
+``verdict_data``
+``ahb_hsel``, ``haddr``, ``htrans``, ``hwrite``,    ``fabric_clk`` 500 ps
+``hsize``, ``hwdata``, ``hready``
+``ahb_hreadyout``, ``hresp``, ``hrdata``            ``fabric_clk``            500 ps
+``scan_in``, ``scan_out`` (no data)                 ``core_clk``   160 ps     160 ps
+``core_rst_n``, ``fabric_rst_n``                    none           640 ps
+=================================================== ============== ========== ==========
+
+Shift mode (``test_mode`` and ``scan_en`` at 1, ``core_clk`` and
+``fabric_clk`` at 0):
+
+=================================================== ============== ========== ==========
+Ports                                               Clock          Input      Output
+=================================================== ============== ========== ==========
+``scan_in[j]``, ``scan_out[j]``                     the chain's    2 ns       2 ns
+                                                    shift clock
+every functional port                               ``shift_clk0`` 500 ps     500 ps
+``core_rst_n``, ``fabric_rst_n`` (held high)        none           640 ps
+=================================================== ============== ========== ==========
+
+The resets belong to no clock. Their paths are bounded by 640 ps from the
+pin and have no hold check, since only the synchronisers take them.
+
+The functional ports carry no data in shift mode. Their 500 ps leave the
+1.25 ns between two phases for a path from such a port into a phase 1 flop,
+or from a phase 3 flop to such a port.
+
+Resets
+------
+
+Both resets are active low and asynchronous to both clocks. Each is
+synchronised inside the slice and takes effect at the first rising edge of
+its own clock at which it is low. No order is required between them, and
+either can be asserted alone in the middle of traffic.
+
+================ =============================== ==========================================
+Reset            Minimum length                  Alone, it
+================ =============================== ==========================================
+``core_rst_n``   16 core and 6 fabric cycles     drops every packet in flight, empties the
+                                                 buffers, queues and partitions, restarts
+                                                 sequence numbers and clears ``PAUSE``,
+                                                 ``STATUS`` and ``LAT_MAX``. Tables and key
+                                                 offsets are kept.
+``fabric_rst_n`` 6 fabric and 10 core cycles     returns the AHB slave to idle. Traffic and
+                                                 tables are unaffected.
+================ =============================== ==========================================
+
+After a core reset ``s_axis_tready`` rises within 24 core cycles of
+``core_rst_n`` rising, once every partition has left reset, and AHB transfers
+get ERROR, without effect, for at most 24 core cycles and 4 fabric cycles.
+The AHB slave serves a transfer from the second rising edge of ``fabric_clk``
+after ``fabric_rst_n`` rises, or the third where the rise falls in the
+synchroniser's setup window. The full rules, including a transfer in progress
+at a reset, are in the Resets section of *Eidsvoll-SME interface*.
+
+Both resets must stay high while the chains shift, as the shift constraints
+assume. The flops of the two-flop synchronisers are the only ones on no chain.
+
+Scan
+----
+
+The slice has 72 chains, each on one of four shift clocks. Chains 0 to 7 are
+the top's own, and chain ``8 + 16k + j`` is chain j of partition k. Lengths are
+those of runs/handoff-01.
+
+============================ ======================= ======== ==============
+Chains                       Shift clock             Count    Length (flops)
+============================ ======================= ======== ==============
+0 to 7                       ``shift_clk(j / 2)``    8        896 to 921
+``8 + 16k + j``, k = 0 to 3  ``shift_clk(j / 4)``    64       643 to 647
+============================ ======================= ======== ==============
+
+Each phase holds 18 chains (two of the top and four of each partition). The
+tester holds ``test_mode`` and ``scan_en`` at 1 throughout the shift. Each
+shift clock runs at 200 MHz with a 5 ns period and a 50% duty cycle, rising
+1.25 ns after the one before it:
+
+============== ========== ==========
+Clock          Rises at   Falls at
+============== ========== ==========
+``shift_clk0`` 0 ns       2.50 ns
+``shift_clk1`` 1.25 ns    3.75 ns
+``shift_clk2`` 2.50 ns    5.00 ns
+``shift_clk3`` 3.75 ns    6.25 ns
+============== ========== ==========
+
+The scan input of a chain should change, and its scan output be sampled,
+against the chain's shift clock. After an edge, a chain's output shows the bit
+that its input held before the edge ``L - 1`` edges earlier, for a chain of
+length L, inverted where the chain file marks the chain as inverted. Only shifting is constrained. A capture cycle is
+no mode of the slice's constraints.
+
+Chain file
+~~~~~~~~~~
+
+``sme_slice_chains.txt`` lists the chains as the nets of the final layout
+run, and the project's scan simulation reads it, so the file and the test
+agree. It is plain text, one record a line, with fields separated by spaces:
+
+============================================= ===============================================
+Line                                          Meaning
+============================================= ===============================================
+``level NAME chains N scan_flops F``          first line: the level and its totals
+``chain J in PORT out PORT``                  a chain, with its ports, shift clock, phase,
+``clock CLOCK phase P length L inverted I``   length, and I = 1 where the output is the
+                                              inverse of the input
+``flop K W NAME``                             the flop in position K from the scan input,
+                                              with W inverters on the wire into its SI pin
+``end W``                                     W inverters from the last flop to the output
+============================================= ===============================================
+
+A flop inside a partition is named ``u_partK/NAME``. Every flop's QN drives
+the next hop, so a chain is inverted where its length and all its W add up to
+an odd number.
+
+Power
+-----
+
+The bumps stand on a 50 um grid over the whole slice, VDD and VSS in a
+checkerboard, with a VDD bump at (25, 25) um from the south-west corner: 13
+columns and 6 rows, 39 bumps for each rail. Each bump's pad is taken as 20 um
+square, covering two M9 straps of its own net. The M9 straps are 1.6 um wide,
+in pairs 10 um apart, and run the full height of the block.
+
+The rails are VDD and VSS, at 0.70 V in the power and IR analysis (TT). The
+requirements allow 3% of static drop per rail at 1.25 times the power. We
+share it between the levels at the measured power: 0.8% inside a partition
+and 1.6% at the top, which add to 3.0% at 1.25 times the power. The
+analysis feeds the slice at its bumps from ideal sources, so none of the 3% is
+left to the chip, and the drop from the package to the bumps must come out of
+the chip's budget.
+
+================================ ========= ============== ================ ===================
+Load                             Power     Current a rail Current a rail   Run
+                                 (mW)      (mA)           at 1.25 x (mA)
+================================ ========= ============== ================ ===================
+functional workload              147.6     211            264              signoff-01
+worst shift window (phase 1)     100.3     143            179              ir-windows-01
+one partition, workload          30.4      43             54               signoff-01
+================================ ========= ============== ================ ===================
+
+The slice's figures include its four partitions. Per bump that is about
+5.4 mA at the workload, or 6.8 mA at 1.25 times the power. The figures come
+from the route-04 layouts, and every SRAM figure rests on typical-only views,
+so they are estimates. Phase 3's window has not been measured (see Open
+items). ``make ir-table`` writes the drop of every load into the
+specification once the sign-off runs of the current layouts exist.
+
+Views
+-----
+
+``make views`` builds the hand-off views of both levels into
+``build/LEVEL/views/`` from the final layouts, after ``make final`` and
+``make gds``. The chip needs those of ``sme_slice``:
+
+========================= ====================================================================
+File                      Content
+========================= ====================================================================
+``sme_slice.gds``         layout, with the partitions' own layout merged in
+``sme_slice.lef``         abstract: outline, pins, obstruction of M1 to M9
+``sme_slice.v``           final netlist, which instantiates ``sme_partition`` as a block
+``sme_slice.spef``        the top's parasitics, extracted with the kit's rules
+``sme_slice_SS.lib``      timing model at SS (0.63 V, 100 C)
+``sme_slice_TT.lib``      timing model at TT (0.70 V, 25 C)
+``sme_slice_FF.lib``      timing model at FF (0.77 V, 0 C)
+``sme_slice_func.sdc``    functional constraints
+``sme_slice_shift.sdc``   shift constraints
+``sme_slice_chains.txt``  scan chains, as described above
+========================= ====================================================================
+
+Note that the SRAMs of the kit have no layout, so they are empty cells in
+the GDS, and the chip must bring their layout. The timing models are written
+from the functional constraints. Flat timing across the slice also needs the
+partition's netlist and parasitics (``build/sme_partition/views``), read into
+each of the four instances, as ``make flat-timing`` does.
+
+Open items
+----------
+
+Every miss stands in ``signoff/pending`` with its figure. The ones that
+concern the chip are:
+
+- Timing. Setup at SS misses by up to 26.9 ps in the partition and 5.8 ps at
+  the top on port paths (runs/signoff-01). Shift hold misses by up to
+  75.0 ps at SS at the top, on chain hops from core registers into the AHB
+  read data registers on ``shift_clk3``, which the flow does not repair.
+- Slew. At the top, 804 pins at partition 3's tied east inputs are over the
+  slew limit (signoff-01).
+- IR drop. The top drops 2.05% on VDD at the workload against its 1.6%, so
+  the slice reaches 3.31% at 1.25 times the power, against 3% (ir-windows-01).
+  Phase 3's window has no figure, because the sign-off simulation does not
+  shift that phase.
+- The IR table of the specification is not written yet, since no sign-off run
+  of the current layouts exists.
+- These figures come from the route-04 layouts. The layouts of the current
+  views have not been signed off.
