@@ -4,8 +4,8 @@ Eidsvoll-SME integration notes
 The slice (``sme_slice``) is a hard block of 637.20 x 318.60 um in ASAP7, and
 the SmartNIC places eight of them, one per port. Each contains a west column
 with the top's logic and six SRAMs, and four copies of the matcher partition
-(``u_part0`` to ``u_part3``) in a row east of it. Every signal pin is on the
-west or the south edge, every clock enters at the south-west corner, and the
+(``u_part0`` to ``u_part3``) in a row east of it. The signal pins are on the
+west and south edges, the clocks enter at the south-west corner, and the
 supplies come in through bumps over the whole block.
 
 What the ports and registers do is given in *Eidsvoll-SME interface*, and the
@@ -32,7 +32,7 @@ clocks, resets, ``test_mode``,      south  M5    x = 4.188 to 11.100, pitch 0.76
 scan pins of partition k            south  M5    under the partition: x = 130.6 to
 (``8 + 16k`` to ``23 + 16k``)                    150.2 for k = 0, then 142.66 um
                                                  further east for each k
-``VDD``, ``VSS``                    top    M9    straps over the whole block
+``VDD``, ``VSS``                    face   M9    straps over the whole block
 =================================== ====== ===== ====================================
 
 Positions are those of the current abstract (runs/handoff-01), and the LEF
@@ -67,7 +67,7 @@ core clock insertion             569.6 ps  372.6 ps  650 ps
 core clock skew over the flops   33.5 ps   30.8 ps   120 ps
 ================================ ========= ========= =======
 
-The port budgets below count from the mean clock arrival at the slice's own
+The port budgets below count from the mean clock arrival at the slice's
 registers. The chip should therefore clock the registers that face a slice
 as if the slice were a sink with that insertion delay.
 
@@ -77,7 +77,7 @@ the tester drives the four shift clocks and holds both functional clocks low.
 Port budgets
 ------------
 
-Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
+The inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and the outputs
 with a 5 fF load. An input delay is the time that the chip may take outside
 the slice, and an output delay the time that it needs after the pin, both
 against the clock named. Minimum delays are 0 throughout.
@@ -122,7 +122,7 @@ Resets
 
 Both resets are active low and asynchronous to both clocks. Each is
 synchronised inside the slice and takes effect at the first rising edge of
-its own clock at which it is low. No order is required between them, and
+its clock at which it is low. No order is required between them, and
 either can be asserted alone in the middle of traffic.
 
 ================ =============================== ==========================================
@@ -152,7 +152,7 @@ Scan
 ----
 
 The slice has 72 chains, each on one of four shift clocks. Chains 0 to 7 are
-the top's own, and chain ``8 + 16k + j`` is chain j of partition k. Lengths are
+the top's, and chain ``8 + 16k + j`` is chain j of partition k. Lengths are
 those of runs/handoff-01.
 
 ============================ ======================= ======== ==============
@@ -211,7 +211,7 @@ Power
 The bumps stand on a 50 um grid over the whole slice, VDD and VSS in a
 checkerboard, with a VDD bump at (25, 25) um from the south-west corner: 13
 columns and 6 rows, 39 bumps for each rail. Each bump's pad is taken as 20 um
-square, covering two M9 straps of its own net. The M9 straps are 1.6 um wide,
+square, covering two M9 straps of its net. The M9 straps are 1.6 um wide,
 in pairs 10 um apart, and run the full height of the block.
 
 The rails are VDD and VSS, at 0.70 V in the power and IR analysis (TT). The
@@ -233,10 +233,11 @@ one partition, workload          30.4      43             54               signo
 
 The slice's figures include its four partitions. Per bump that is about
 5.4 mA at the workload, or 6.8 mA at 1.25 times the power. The figures come
-from the route-04 layouts, and every SRAM figure rests on typical-only views,
-so they are estimates. Phase 3's window has not been measured (see Open
-items). ``make ir-table`` writes the drop of every load into the
-specification once the sign-off runs of the current layouts exist.
+from the route-04 layouts under the workload of that time, and the SRAM
+figures rest on typical-only views, so they are estimates. Phase 3's window
+has not been measured (see Open items). ``make ir-table`` writes the drop of
+each load into the specification once the sign-off runs of the current
+layouts exist.
 
 Views
 -----
@@ -248,7 +249,7 @@ Views
 ========================= ====================================================================
 File                      Content
 ========================= ====================================================================
-``sme_slice.gds``         layout, with the partitions' own layout merged in
+``sme_slice.gds``         layout, with the partitions' layout merged in
 ``sme_slice.lef``         abstract: outline, pins, obstruction of M1 to M9
 ``sme_slice.v``           final netlist, which instantiates ``sme_partition`` as a block
 ``sme_slice.spef``        the top's parasitics, extracted with the kit's rules
@@ -269,7 +270,7 @@ each of the four instances, as ``make flat-timing`` does.
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure. The ones that
+Each miss stands in ``signoff/pending`` with its figure. The ones that
 concern the chip are:
 
 - Timing. Setup at SS misses by up to 26.9 ps in the partition and 5.8 ps at

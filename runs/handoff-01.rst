@@ -6,6 +6,8 @@ December from commit 11ec3a6 with flow changes not yet committed
 (``8_final.def`` sha256 3eecef9e5e21... for the partition, 925d9d4817bb...
 for the top), and ran the scan simulation from them. These layouts are not
 the route-04 ones of runs/signoff-01. No sign-off run was made on them here.
+The pin positions in the integration notes are read from the abstract of
+this top (``views/sme_slice.lef``).
 
 Chain files
 -----------
