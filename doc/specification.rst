@@ -99,10 +99,15 @@ top         8      ``shift_clk(j / 2)``      ``scan_in[7:0]``, ``scan_out[7:0]``
 =========== ====== ========================= ============================
 
 The top's ports 8 to 71 carry the partitions' chains. ``SDFH`` has only an
-inverted output, so the data is inverted at every second flop, and the last
+inverted output, so every hop of a chain inverts the data, and the last
 flop drives its scan output through a buffer. No chain begins or ends on a
 ``fabric_clk`` flop, because the scan ports are timed against ``core_clk``
 in functional mode and such an end would make a port path cross clocks.
+
+``make views`` writes each level's chains, as the nets of its final layout
+run them, into the level's chain file (``LEVEL_chains.txt``), whose format
+is given in the integration notes. The scan simulation takes its chains from
+that file, so the hand-off and the test cannot disagree.
 
 Resets
 ~~~~~~
