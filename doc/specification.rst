@@ -99,10 +99,15 @@ top         8      ``shift_clk(j / 2)``      ``scan_in[7:0]``, ``scan_out[7:0]``
 =========== ====== ========================= ============================
 
 The top's ports 8 to 71 carry the partitions' chains. ``SDFH`` has only an
-inverted output, so the data is inverted at every second flop, and the last
+inverted output, so every hop of a chain inverts the data, and the last
 flop drives its scan output through a buffer. No chain begins or ends on a
 ``fabric_clk`` flop, because the scan ports are timed against ``core_clk``
 in functional mode and such an end would make a port path cross clocks.
+
+``make views`` writes each level's chains, as the nets of its final layout
+run them, into the level's chain file (``LEVEL_chains.txt``), whose format
+is given in the integration notes. The scan simulation takes its chains from
+that file, so the hand-off and the test cannot disagree.
 
 Resets
 ~~~~~~
@@ -583,6 +588,24 @@ partitions' M6 supply pins through vias with a cut pitch of 0.078 um. M8 and
 M9 straps (1.6 um) are in pairs at a pitch of 10 um. The bumps lie on a 50 um
 grid, VDD and VSS alternating, and each is modelled as a 20 um pad, which
 covers two M9 straps of its own net.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The requirements allow 3% per rail at 1.25 times the power, at the functional
+load and in each shift window. The two levels' drops add, and a static drop
+scales with the load, so we give the partition 0.8% and the top 1.6% at the
+measured power, which is 3.0% for the slice at 1.25 times that power. Each
+share is the ``ir_drop_pct`` limit of its level's sign-off configuration. The
+top is fed at its bumps, so the drop from the package to the bumps is not in
+these shares.
+
+A shift window is measured with one phase shifting alone at the 1.25 ns
+stagger interval (runs/ir-windows-01). ``make ir-table`` writes the table
+below from the sign-off reports of the functional run and the four window
+runs of each level.
+
+.. include:: ir_drop.rst
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
