@@ -47,40 +47,52 @@ module sme_ingress #(
 );
 
   // SKID BUFFER
+  // The entry under the write pointer is free whenever s_axis_tready is high,
+  // and it loads in every such cycle. s_axis_tvalid then drives only the
+  // pointers, the count and the ready register.
   logic        skid_push;
   logic        skid_pop;
+  logic [80:0] skid_beat;
   logic [80:0] skid_head;
-  logic        skid_valid;
-  logic        skid_full_unused;
-  logic [1:0]  skid_count;
+  logic        skid_write_q;
+  logic        skid_read_q;
+  logic [1:0]  skid_count_q;
   logic [1:0]  skid_count_next;
+  logic        skid_valid;
   logic        ready_q;
 
+  assign skid_beat = {s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
   assign skid_push = s_axis_tvalid & ready_q;
+  assign skid_valid = skid_count_q != 2'd0;
+  assign skid_count_next = skid_count_q + 2'(skid_push) - 2'(skid_pop);
 
-  sme_queue #(
-    .WIDTH        (81),
-    .DEPTH        (2),
-    .CONTROL_PHASE(CONTROL_PHASE)
-  ) u_skid (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .push     (skid_push),
-    .push_data({s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata}),
-    .pop      (skid_pop),
-    .head     (skid_head),
-    .valid    (skid_valid),
-    .full     (skid_full_unused),
-    .count    (skid_count)
-  );
+  for (genvar i = 0; i < 81; i++) begin : g_skid_bit
+    logic [1:0] entry_q;
+
+    always_ff @(posedge clk[i % 4]) begin
+      if (ready_q) begin
+        entry_q[skid_write_q] <= skid_beat[i];
+      end
+    end
+
+    assign skid_head[i] = entry_q[skid_read_q];
+  end
 
   // The ready register looks only at the buffer's own occupancy, never at this cycle's beat.
-  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
-
   always_ff @(posedge clk[CONTROL_PHASE]) begin
     if (!rst_n) begin
+      skid_write_q <= 1'b0;
+      skid_read_q <= 1'b0;
+      skid_count_q <= 2'd0;
       ready_q <= 1'b0;
     end else begin
+      if (skid_push) begin
+        skid_write_q <= ~skid_write_q;
+      end
+      if (skid_pop) begin
+        skid_read_q <= ~skid_read_q;
+      end
+      skid_count_q <= skid_count_next;
       ready_q <= partitions_ready & (skid_count_next != 2'd2);
     end
   end
