@@ -30,6 +30,7 @@ module sme_feeder #(
   input  logic        hits_taken,
   output logic        inside_packet,
   output logic        holds_packet,
+  output logic        first_pair_sent,
 
   // SLOT
   output logic        slot_valid,
@@ -214,5 +215,6 @@ module sme_feeder #(
 
   assign inside_packet = inside_q;
   assign holds_packet = (started_q != 2'd0) | (send & pair_first);
+  assign first_pair_sent = slot_valid & slot_first;
 
 endmodule

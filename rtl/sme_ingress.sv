@@ -1,4 +1,4 @@
-// Stream ingress: skid buffer, record queues and the four packet buffers.
+// Stream ingress: skid buffer, record queues, the four packet buffers and their overflow store.
 module sme_ingress #(
   parameter int CONTROL_PHASE = 0
 ) (
@@ -38,6 +38,9 @@ module sme_ingress #(
   output logic        [3:0][6:0] end_pointer,
   output logic        [3:0][2:0] end_last_byte,
   input  logic             [3:0] end_pop,
+
+  // FEEDERS
+  input  logic             [3:0] first_pair_sent,
 
   // PACKET BUFFERS
   output logic        [3:0][7:0] write_pointer,
@@ -116,21 +119,131 @@ module sme_ingress #(
   assign head_first = ~inside_packet_q;
   assign head_partition = head_first ? head_user[7:6] : packet_partition_q;
 
-  // ADMISSION
-  logic [3:0] buffer_full;
-  logic [3:0] start_full;
-  logic [3:0] end_full;
-  logic [3:0] partition_open;
+  // LAST BYTE OF THE LAST WORD
+  logic [2:0] last_byte;
 
-  for (genvar k = 0; k < 4; k++) begin : g_open
+  always_comb begin
+    last_byte = 3'd0;
+    for (int b = 1; b < 8; b++) begin
+      if (head_keep[b]) begin
+        last_byte = 3'(b);
+      end
+    end
+  end
+
+  // BUFFER LEVELS
+  logic [3:0] buffer_full;
+
+  for (genvar k = 0; k < 4; k++) begin : g_level
     logic [7:0] used;
 
     assign used = write_pointer[k] - read_pointer[k];
     assign buffer_full[k] = used == 8'd128;
-    assign partition_open[k] = ~buffer_full[k] & (~head_first | (~start_full[k] & ~end_full[k] & header_room & ~pause[k]));
+  end
+
+  // OVERFLOW STORE
+  // The owner is kept one-hot and reads zero while the store is empty.
+  localparam int STORE_DEPTH = 24;
+
+  logic        store_push;
+  logic        store_pop;
+  logic        store_load;
+  logic        store_empty;
+  logic        store_final;
+  logic [3:0]  store_drain;
+  logic [4:0]  store_write_q;
+  logic [4:0]  store_read_q;
+  logic [4:0]  store_count_q;
+  logic        store_full_q;
+  logic [3:0]  owner_q;
+  logic        owner_last_q;
+  logic [2:0]  owner_last_byte_q;
+  logic [63:0] store_head;
+
+  assign store_empty = owner_q == 4'd0;
+  assign store_drain = owner_q & ~buffer_full;
+  assign store_pop = store_drain != 4'd0;
+  assign store_final = owner_last_q & (store_count_q == 5'd1);
+
+  // The push comes late in the cycle, so the flags are computed from the old
+  // count and the push only selects between them.
+  always_ff @(posedge clk[CONTROL_PHASE]) begin
+    if (!rst_n) begin
+      store_write_q <= '0;
+      store_read_q <= '0;
+      store_count_q <= '0;
+      store_full_q <= 1'b0;
+      owner_q <= '0;
+    end else begin
+      if (store_push) begin
+        store_write_q <= (store_write_q == 5'(STORE_DEPTH - 1)) ? 5'd0 : store_write_q + 1'b1;
+      end
+      if (store_pop) begin
+        store_read_q <= (store_read_q == 5'(STORE_DEPTH - 1)) ? 5'd0 : store_read_q + 1'b1;
+      end
+      if (store_push && !store_pop) begin
+        store_count_q <= store_count_q + 1'b1;
+      end else if (store_pop && !store_push) begin
+        store_count_q <= store_count_q - 1'b1;
+      end
+      if (store_push) begin
+        store_full_q <= ~store_pop & (store_count_q == 5'(STORE_DEPTH - 1));
+        owner_q <= 4'b0001 << head_partition;
+      end else if (store_pop) begin
+        store_full_q <= 1'b0;
+        if (store_count_q == 5'd1) begin
+          owner_q <= 4'd0;
+        end
+      end
+    end
+  end
+
+  // Newest word of the owner
+  always_ff @(posedge clk[CONTROL_PHASE]) begin
+    if (store_push) begin
+      owner_last_q <= head_last;
+      owner_last_byte_q <= last_byte;
+    end
+  end
+
+  // The entry under the write pointer is free while the store has room, and it
+  // takes the head beat in every such cycle. The push moves only the pointers,
+  // which keeps skid_pop and the buffer levels off the 1,536 entry enables.
+  assign store_load = ~store_full_q;
+
+  for (genvar i = 0; i < 64; i++) begin : g_store_bit
+    logic [STORE_DEPTH-1:0] entry_q;
+
+    always_ff @(posedge clk[i % 4]) begin
+      if (store_load) begin
+        entry_q[store_write_q] <= head_data[i];
+      end
+    end
+
+    assign store_head[i] = entry_q[store_read_q];
+  end
+
+  // ADMISSION
+  // Only registers feed the terms of each partition, because the select by
+  // the head beat's partition ends the longest path of the top.
+  logic [3:0] start_full;
+  logic [3:0] end_full;
+  logic [3:0] packet_started;
+  logic [3:0] direct;
+  logic [3:0] partition_open;
+
+  for (genvar k = 0; k < 4; k++) begin : g_open
+    logic first_open;
+    logic later_open;
+
+    assign direct[k] = ~buffer_full[k] & ~owner_q[k];
+    assign first_open = direct[k] & ~start_full[k] & ~end_full[k] & header_room & ~pause[k];
+    assign later_open = direct[k] | (owner_q[k] & ~store_full_q) | (store_empty & packet_started[k]);
+    assign partition_open[k] = head_first ? first_open : later_open;
   end
 
   assign skid_pop = skid_valid & partition_open[head_partition];
+  assign store_push = skid_pop & ~direct[head_partition];
 
   always_ff @(posedge clk[CONTROL_PHASE]) begin
     if (!rst_n) begin
@@ -160,29 +273,28 @@ module sme_ingress #(
     end
   end
 
-  // LAST BYTE OF THE LAST WORD
-  logic [2:0] last_byte;
-
-  always_comb begin
-    last_byte = 3'd0;
-    for (int b = 1; b < 8; b++) begin
-      if (head_keep[b]) begin
-        last_byte = 3'(b);
-      end
-    end
-  end
-
   // PER PARTITION
   for (genvar k = 0; k < 4; k++) begin : g_partition
-    logic       selected;
-    logic       write;
-    logic [7:0] pointer_q;
-    logic [9:0] end_head;
-    logic [3:0] start_count_unused;
-    logic [3:0] end_count_unused;
+    logic        selected;
+    logic        start_push;
+    logic        from_stream;
+    logic        write;
+    logic [63:0] write_data;
+    logic        end_push;
+    logic [2:0]  end_byte;
+    logic [7:0]  pointer_q;
+    logic [3:0]  waiting_q;
+    logic [9:0]  end_head;
+    logic [3:0]  start_count_unused;
+    logic [3:0]  end_count_unused;
 
     assign selected = skid_pop & (head_partition == 2'(k));
-    assign write = selected;
+    assign start_push = selected & head_first;
+    assign from_stream = selected & direct[k];
+    assign write = from_stream | store_drain[k];
+    assign write_data = owner_q[k] ? store_head : head_data;
+    assign end_push = (from_stream & head_last) | (store_drain[k] & store_final);
+    assign end_byte = owner_q[k] ? owner_last_byte_q : last_byte;
 
     always_ff @(posedge clk[k]) begin
       if (!rst_n) begin
@@ -194,6 +306,19 @@ module sme_ingress #(
 
     assign write_pointer[k] = pointer_q;
 
+    // Packets accepted and not yet started
+    always_ff @(posedge clk[k]) begin
+      if (!rst_n) begin
+        waiting_q <= '0;
+      end else if (start_push && !first_pair_sent[k]) begin
+        waiting_q <= waiting_q + 1'b1;
+      end else if (first_pair_sent[k] && !start_push) begin
+        waiting_q <= waiting_q - 1'b1;
+      end
+    end
+
+    assign packet_started[k] = waiting_q == 4'd0;
+
     sme_queue #(
       .WIDTH        (23),
       .DEPTH        (8),
@@ -201,7 +326,7 @@ module sme_ingress #(
     ) u_start (
       .clk      (clk),
       .rst_n    (rst_n),
-      .push     (selected & head_first),
+      .push     (start_push),
       .push_data({head_user, sequence_q}),
       .pop      (start_pop[k]),
       .head     ({start_context[k], start_sequence[k]}),
@@ -217,8 +342,8 @@ module sme_ingress #(
     ) u_end (
       .clk      (clk),
       .rst_n    (rst_n),
-      .push     (selected & head_last),
-      .push_data({pointer_q[6:0], last_byte}),
+      .push     (end_push),
+      .push_data({pointer_q[6:0], end_byte}),
       .pop      (end_pop[k]),
       .head     (end_head),
       .valid    (end_valid[k]),
@@ -234,7 +359,7 @@ module sme_ingress #(
       .test_mode   (test_mode),
       .write_enable(write),
       .write_addr  (pointer_q[6:0]),
-      .write_data  (head_data),
+      .write_data  (write_data),
       .read_enable (read_enable[k]),
       .read_addr   (read_pointer[k][6:0]),
       .read_data   (read_data[k])

@@ -124,6 +124,7 @@ module sme_slice (
   logic [3:0][7:0]   read_pointer;
   logic [3:0]        read_enable;
   logic [3:0][63:0]  read_data;
+  logic [3:0]        first_pair_sent;
 
   sme_ingress #(
     .CONTROL_PHASE(0)
@@ -154,6 +155,7 @@ module sme_slice (
     .end_pointer     (end_pointer),
     .end_last_byte   (end_last_byte),
     .end_pop         (end_pop),
+    .first_pair_sent (first_pair_sent),
     .write_pointer   (write_pointer),
     .read_pointer    (read_pointer),
     .read_enable     (read_enable),
@@ -264,6 +266,7 @@ module sme_slice (
       .hits_taken     (hits_taken[k]),
       .inside_packet  (inside_packet[k]),
       .holds_packet   (holds_packet[k]),
+      .first_pair_sent(first_pair_sent[k]),
       .slot_valid     (slot_valid[k]),
       .slot_first     (slot_first[k]),
       .slot_last      (slot_last[k]),
