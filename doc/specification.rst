@@ -21,7 +21,7 @@ Levels and sizes
 Level        Module            Instances   SRAMs                          Cells, plan Cells,
                                                                                       measured
 ============ ================= =========== ============================== =========== ===========
-top          ``sme_slice``     1           4 x 128x64 regfile, 2048x39,   30,000 own  29,387 own
+top          ``sme_slice``     1           4 x 128x64 regfile, 2048x39,   30,000 own  35,414 own
                                            256x256
 partition    ``sme_partition`` 4           12 x 64x256 (3 per group)      34,000 each 33,933 each
 ============ ================= =========== ============================== =========== ===========
@@ -31,8 +31,9 @@ SRAMs. The requirements estimated 60,000 cells per partition. The first
 synthesis at SS gave 33,933 cells at four groups and 40,793 at five (10,323
 and 12,409 registers), so neither size comes near that estimate, and we keep
 four groups and correct the planned partition size to 34,000 cells. The
-top's own logic came out at 29,387 cells, close to its estimate of 30,000, and
-does not depend on the group count. A whole slice then holds about 165,000
+top's own logic came out at 35,414 cells, of which the overflow store takes
+about 6,000 (29,416 without it). That is above its estimate of 30,000, and it
+does not depend on the group count. A whole slice then holds about 171,000
 synthesized cells. The counts come from ``make counts`` and ``make synth``
 (runs/cell-counts.rst).
 
@@ -464,19 +465,19 @@ Sizes
 ================= =========== ============ ========== ==========================
 Level             Cells       Cell area    SRAMs      Region
 ================= =========== ============ ========== ==========================
-partition         33,921      6,468 um2    18,673 um2 core 131.76 x 303.21 um,
+partition         33,921      6,468 um2    18,673 um2 core 131.11 x 304.56 um,
                                                       63% used
-column (top)      29,406      4,709 um2    7,304 um2  61.99 x 314.28 um, 62% used
+column (top)      35,404      5,692 um2    7,304 um2  67.18 x 315.63 um, 61% used
 ================= =========== ============ ========== ==========================
 
-- The cell area includes 753 um2 (partition) and 532 um2 (top) for the swap
-  of 10,323 and 7,284 flops to SDFH. The 8 flops of the top's two-flop
+- The cell area includes 753 um2 (partition) and 647 um2 (top) for the swap
+  of 10,323 and 8,860 flops to SDFH. The 8 flops of the top's two-flop
   synchronisers stay plain. A placed cell takes 0.17 um2 in the
   partition and 0.14 um2 at the top, not the 0.155 um2 of the plan.
 - At five groups the partition has 40,793 cells. The top's own logic does not
-  depend on the group count. Both levels stay well under the 60,000 and 30,000
-  cells of the plan's estimate, and we keep four groups, which gives the 54
-  SRAMs.
+  depend on the group count. The partition stays well under the 60,000 cells
+  of the plan's estimate, and we keep four groups, which gives the 54 SRAMs.
+  The top's own logic is above its 30,000 because of the overflow store.
 - Utilization is cells and macros over the region: the partition's core, or
   the column (core edge to the column channel). Taps, repair buffers and the
   clock tree come on top.
@@ -504,15 +505,15 @@ this gives:
 ================= ============================================================
 Item              Size
 ================= ============================================================
-die               637.20 x 318.60 um
-partition         132.84 x 304.29 um, origins at x = 74.11, 216.77, 359.42 and
-                  502.08 um, y = 12.10 um
-column            x from 2.16 to 64.15 um
+die               639.90 x 319.95 um
+partition         132.19 x 305.64 um, origins at x = 79.30, 221.38, 363.46 and
+                  505.54 um, y = 12.10 um
+column            x from 2.16 to 69.34 um
 ================= ============================================================
 
 Partition origins lie on a 0.192 um grid, which is a multiple of the M4 to M7
 track pitches, so that the partition pins and supply straps stay on the top's
-tracks. The far partition's west edge is 502 um from the column's west edge.
+tracks. The far partition's west edge is 503 um from the column's west edge.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
