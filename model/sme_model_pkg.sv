@@ -355,6 +355,27 @@ package sme_model_pkg;
       return hits;
     endfunction
 
+    // Set bits of S over every group after each byte pair, summed over the
+    // pairs, from a copy of the given state.
+    function longint pair_state_bits(int partition, byte_queue_t bytes, group_state_t flow_state);
+      longint     total;
+      bit [255:0] s;
+      bit [255:0] m;
+
+      total = 0;
+      for (int g = 0; g < N_GROUPS; g++) begin
+        s = flow_state[g];
+        foreach (bytes[i]) begin
+          m = mask[partition][g][class_of[partition][bytes[i]]];
+          s = m & ((s << 1) | start_vector[partition][g] | (s & loop_vector[partition][g]));
+          if (i % 2 == 1 || i == bytes.size() - 1) begin
+            total += $countones(s);
+          end
+        end
+      end
+      return total;
+    endfunction
+
     function verdict_t decide(bit [7:0] packet_context, bit [14:0] sequence_number, int index, bit [255:0] hits);
       verdict_t   v;
       bit [255:0] enabled;
