@@ -9,6 +9,7 @@ module sme_tb;
   localparam int      N_ALPHABET = 8;
   localparam int      N_TEST_FLOWS = 4;
   localparam int      N_CLASSES_USED = 4;
+  localparam int      N_LOAD_CLASSES = 2;
 
   // RUN SETTINGS
   string   test_name;
@@ -156,6 +157,8 @@ module sme_tb;
     ready_mode_t ready_mode;
     int          ready_percent;
     bit          stop_reads;
+    bit          watch_stream;
+    bit          count_partial;
     realtime     reset_asserted;
     bit          core_clock_on;
     bit          fabric_clock_on;
@@ -168,6 +171,8 @@ module sme_tb;
       ready_mode      = READY_HIGH;
       ready_percent   = 50;
       stop_reads      = 1'b0;
+      watch_stream    = 1'b0;
+      count_partial   = 1'b0;
       reset_asserted  = 0;
       core_clock_on   = 1'b1;
       fabric_clock_on = 1'b1;
@@ -326,9 +331,11 @@ module sme_tb;
   bit [31:0]   expected[int];
   int          pending[N_PARTITIONS][$];
   longint      first_cycle[int];
+  realtime     first_time[int];
   longint      last_cycle[int];
   longint      verdict_cycle[int];
   int          length_of[int];
+  longint      partial_bits[int];
   bit [14:0]   next_sequence;
   bit          receiving;
   bit [7:0]    rx_context;
@@ -385,6 +392,7 @@ module sme_tb;
           next_sequence++;
           rx_bytes.delete();
           first_cycle[rx_sequence] = cycle;
+          first_time[rx_sequence]  = $realtime;
         end
         keep  = s_axis_tkeep;
         count = 0;
@@ -396,7 +404,12 @@ module sme_tb;
         end
         accepted_bytes += count;
         if (s_axis_tlast) begin
-          verdict_t v;
+          verdict_t     v;
+          group_state_t flow_state;
+          if (knobs.count_partial) begin
+            model.get_state(rx_context[7:6], rx_context[5:0], flow_state);
+            partial_bits[rx_sequence] = model.pair_state_bits(rx_context[7:6], rx_bytes, flow_state);
+          end
           v = model.judge(rx_bytes, rx_context, rx_sequence);
           expected[rx_sequence] = pack_verdict(v);
           pending[rx_context[7:6]].push_back(rx_sequence);
@@ -408,6 +421,26 @@ module sme_tb;
       end
     end
   end
+
+  // STREAM HOLDS
+  // Cycles out of reset with s_axis_tready or s_axis_tvalid low, while a
+  // test watches the stream.
+  longint held_cycles[$];
+  longint idle_cycles[$];
+
+  always @(posedge core_clk) begin : hold_monitor
+    if (core_rst_n && knobs.watch_stream) begin
+      if (s_axis_tready !== 1'b1) held_cycles.push_back(cycle);
+      if (s_axis_tvalid !== 1'b1) idle_cycles.push_back(cycle);
+    end
+  end
+
+  function automatic longint first_between(longint cycles[$], longint from, longint to);
+    foreach (cycles[i]) begin
+      if (cycles[i] >= from && cycles[i] < to) return cycles[i];
+    end
+    return -1;
+  endfunction
 
   // ===========================================================================
   // VERDICT SINK AND CHECKS
@@ -1326,40 +1359,113 @@ module sme_tb;
       end while (receiving || expected.size() > 0);
     endtask
 
-    // Back-to-back 64-byte frames, one per partition in turn.
-    task automatic test_workload();
-      int     first;
-      int     last;
-      int     turn[N_PARTITIONS];
-      longint bytes;
-      real    gbps;
-      bit [31:0] latency;
-      bit     error;
+    // Start, loop and mask bits for the words that configure left unused, for
+    // the classes and the one flow per partition that the workload sends.
+    // Their final vectors stay at zero, so that only the configured words
+    // report hits.
+    task automatic configure_dense();
+      pause_partitions(4'hF);
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8; i++) begin
+        int k;
+        int g;
+        int w;
+        k = i / (N_GROUPS * 8);
+        g = (i / 8) % N_GROUPS;
+        w = i % 8;
+        if (active_words[k][g][w]) continue;
+        queue_write(vector_address(k, g, AREA_START, w), random_word(25));
+        queue_write(vector_address(k, g, AREA_LOOP, w), random_word(50));
+        for (int c = 0; c < N_LOAD_CLASSES; c++) begin
+          queue_write(mask_address(k, g, class_list[k][c], w), random_word(75));
+        end
+        queue_write(state_address(k, g, flows[k][0], w), random_word(50));
+      end
+      flush_writes();
+      pause_partitions(4'h0, 1'b0);
+    endtask
 
+    // Alphabet byte i has class i % N_CLASSES_USED, so these bytes use only
+    // the classes whose masks are written in every word.
+    function automatic byte_queue_t load_bytes(int length);
+      byte_queue_t bytes;
+      for (int i = 0; i < length; i++) begin
+        bytes.push_back(alphabet[N_CLASSES_USED * random_range(0, 1) + random_range(0, N_LOAD_CLASSES - 1)]);
+      end
+      return bytes;
+    endfunction
+
+    // Back-to-back 64-byte frames, one per partition in turn, with dense
+    // partial matches.
+    task automatic test_workload();
+      int        first;
+      int        matched;
+      longint    window_start;
+      longint    window_end;
+      longint    held;
+      longint    bytes;
+      longint    pairs;
+      longint    state_bits;
+      real       gbps;
+      real       share;
+      bit [31:0] latency;
+      bit        error;
+
+      configure_dense();
+
+      // TRAFFIC
       knobs.ready_mode    = READY_HIGH;
       knobs.valid_percent = 100;
-      foreach (turn[k]) turn[k] = 0;
-      first = next_sequence;
+      knobs.count_partial = 1'b1;
+      knobs.watch_stream  = 1'b1;
+      matched = matches_seen;
+      first   = next_sequence;
       for (int i = 0; i < 300; i++) begin
         int k;
         k = i % N_PARTITIONS;
-        send(random_bytes(64), context_of(k, flows[k][turn[k] % N_TEST_FLOWS]));
-        turn[k]++;
+        send(load_bytes(64), context_of(k, flows[k][0]));
       end
       write_word(ADDR_LAT_MAX, 32'h0);
       wait_sent();
       drain();
+      knobs.count_partial = 1'b0;
+      knobs.watch_stream  = 1'b0;
 
-      // Window of 252 frames, 2,016 cycles at line rate.
-      bytes = 0;
+      // WINDOW
+      // 252 frames, 2,016 cycles at line rate. Power is taken over the same
+      // window.
+      window_start = first_cycle[first + 40];
+      window_end   = first_cycle[first + 292];
+      bytes        = 0;
+      pairs        = 0;
+      state_bits   = 0;
       for (int s = first + 40; s < first + 292; s++) begin
-        bytes += length_of[s];
+        bytes      += length_of[s];
+        pairs      += (length_of[s] + 1) / 2;
+        state_bits += partial_bits[s];
       end
-      gbps = real'(bytes) * 8.0 / (real'(first_cycle[first + 292] - first_cycle[first + 40]) * core_period);
-      $display("workload window %0d cycles, %0d bytes", first_cycle[first + 292] - first_cycle[first + 40], bytes);
+      gbps  = real'(bytes) * 8.0 / (real'(window_end - window_start) * core_period);
+      share = 100.0 * real'(state_bits) / (real'(pairs) * N_GROUPS * 256.0);
+      held  = first_between(held_cycles, window_start, window_end);
+      $display("workload window %0d cycles, %0d bytes, %0d of %0d packets matched", window_end - window_start, bytes,
+               matches_seen - matched, 300);
       $display("FIGURE gbps %0.1f", gbps);
+      $display("FIGURE partial_match_pct %0.1f", share);
+      $display("FIGURE load_start_ns %0.3f", first_time[first + 40]);
+      $display("FIGURE load_end_ns %0.3f", first_time[first + 292]);
+
+      // CHECKS
+      if (held >= 0) begin
+        fail($sformatf("s_axis_tready fell at cycle %0d under back-to-back 64-byte frames", held));
+      end
       if (gbps < 99.5) begin
         fail($sformatf("64-byte frames run at %0.1f Gb/s, line rate is 100", gbps));
+      end
+      if (share < 25.0) begin
+        fail($sformatf("%0.1f%% of the NFA positions hold a partial match over the workload, at least 25%% are wanted",
+                       share));
+      end
+      if (matches_seen == matched) begin
+        fail("no workload packet matched a rule");
       end
 
       read_word(ADDR_LAT_MAX, latency, error);
