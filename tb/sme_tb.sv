@@ -10,6 +10,10 @@ module sme_tb;
   localparam int      N_TEST_FLOWS = 4;
   localparam int      N_CLASSES_USED = 4;
   localparam int      N_LOAD_CLASSES = 2;
+  localparam int      FRAME_LEAD_ROUNDS = 2;
+  localparam int      FRAME_WINDOW_ROUNDS = 2;
+  localparam int      FRAME_ROUNDS = FRAME_LEAD_ROUNDS + FRAME_WINDOW_ROUNDS;
+  localparam int      N_RANDOM_SIZES = 2;
 
   // RUN SETTINGS
   string   test_name;
@@ -1514,27 +1518,121 @@ module sme_tb;
       $display("FIGURE latency_cycles %0d", worst);
     endtask
 
-    // Stream rate of back-to-back frames of one size sent round-robin.
-    task automatic measure_rate(int size, int frames, int skip, real want, real tolerance);
+    // Queues FRAME_ROUNDS rounds of each size in turn, one frame per
+    // partition a round, and one more frame after the last size to close its
+    // window. Gives the sequence number of each size's first frame.
+    task automatic send_sizes(int sizes[$], output int first_frame[$]);
+      int base;
+      base = next_sequence;
+      first_frame.delete();
+      foreach (sizes[i]) begin
+        first_frame.push_back(base);
+        for (int r = 0; r < FRAME_ROUNDS; r++) begin
+          for (int k = 0; k < N_PARTITIONS; k++) begin
+            send(random_bytes(sizes[i]), context_of(k, flows[k][r % N_TEST_FLOWS]));
+          end
+        end
+        base += FRAME_ROUNDS * N_PARTITIONS;
+      end
+      send(random_bytes(sizes[sizes.size() - 1]), context_of(0, flows[0][0]));
+    endtask
+
+    // The steady window of one size runs from the first beat of its round
+    // FRAME_LEAD_ROUNDS to the first beat of the next size. The stream must
+    // take a beat in every cycle of it, and the wait from each frame's last
+    // beat to its verdict must not grow from round to round, since a
+    // partition that falls behind the stream by a few cycles a round holds
+    // it once its buffer is full.
+    function automatic void judge_window(int size, int base, ref string faults[$]);
       int     first;
+      int     after;
+      longint from;
+      longint to;
+      longint held;
+      longint idle;
       longint bytes;
       real    gbps;
-      first = next_sequence;
-      for (int i = 0; i < frames; i++) begin
-        int k;
-        k = i % N_PARTITIONS;
-        send(random_bytes(size), context_of(k, flows[k][(i / N_PARTITIONS) % N_TEST_FLOWS]));
-      end
-      drain();
+      real    wait_round[FRAME_WINDOW_ROUNDS];
+      real    growth;
+      string  fault;
+
+      first = base + FRAME_LEAD_ROUNDS * N_PARTITIONS;
+      after = base + FRAME_ROUNDS * N_PARTITIONS;
+      from  = first_cycle[first];
+      to    = first_cycle[after];
       bytes = 0;
-      for (int s = first + skip; s < first + frames - 4; s++) begin
+      for (int s = first; s < after; s++) begin
         bytes += length_of[s];
       end
-      gbps = real'(bytes) * 8.0 / (real'(first_cycle[first + frames - 4] - first_cycle[first + skip]) * core_period);
-      $display("stream rate %0d-byte frames: %0.1f Gb/s over %0d cycles (%0.0f stated, tolerance %0.0f)",
-               size, gbps, first_cycle[first + frames - 4] - first_cycle[first + skip], want, tolerance);
-      if (gbps < want - tolerance || gbps > want + tolerance) begin
-        fail($sformatf("%0d-byte frames run at %0.1f Gb/s, outside %0.0f +- %0.0f", size, gbps, want, tolerance));
+      gbps = real'(bytes) * 8.0 / (real'(to - from) * core_period);
+      held = first_between(held_cycles, from, to);
+      idle = first_between(idle_cycles, from, to);
+      foreach (wait_round[r]) begin
+        wait_round[r] = 0.0;
+        for (int k = 0; k < N_PARTITIONS; k++) begin
+          int s;
+          s = first + r * N_PARTITIONS + k;
+          wait_round[r] += real'(verdict_cycle[s] - last_cycle[s]) / N_PARTITIONS;
+        end
+      end
+      growth = wait_round[FRAME_WINDOW_ROUNDS - 1] - wait_round[0];
+
+      $display("%0d-byte frames: %0.1f Gb/s over cycles %0d to %0d, verdict wait %0.1f to %0.1f cycles a round%s",
+               size, gbps, from, to, wait_round[0], wait_round[FRAME_WINDOW_ROUNDS - 1],
+               held >= 0 ? $sformatf(", s_axis_tready low from cycle %0d", held) : "");
+      if (size == 1520) begin
+        $display("FIGURE gbps_max_frame %0.1f", gbps);
+      end
+
+      fault = "";
+      if (held >= 0) begin
+        fault = $sformatf(", s_axis_tready fell at cycle %0d (%0.1f Gb/s)", held, gbps);
+      end
+      if (growth >= 1.0) begin
+        fault = {fault, $sformatf(", the verdict wait grows from %0.1f to %0.1f cycles", wait_round[0],
+                                  wait_round[FRAME_WINDOW_ROUNDS - 1])};
+      end
+      if (idle >= 0) begin
+        fault = {fault, $sformatf(", the bench left s_axis_tvalid low at cycle %0d", idle)};
+      end
+      if (fault != "") begin
+        faults.push_back($sformatf("%0d-byte frames round-robin, steady window from cycle %0d%s", size, from, fault));
+      end
+    endfunction
+
+    // Round-robin frames from 64 bytes to the largest Ethernet frames, then
+    // random sizes, with s_axis_tvalid high through each block.
+    task automatic test_frames();
+      int    sizes[$] = '{64, 65, 127, 128, 512, 1024, 1280, 1518, 1520, 1522};
+      int    random_sizes[$];
+      int    first_frame[$];
+      int    random_first[$];
+      string faults[$];
+
+      knobs.ready_mode    = READY_HIGH;
+      knobs.valid_percent = 100;
+      knobs.watch_stream  = 1'b1;
+      send_sizes(sizes, first_frame);
+      drain();
+
+      // Rising sizes, because at a step down the backlog of the longer frames
+      // stays in the later partitions.
+      for (int i = 0; i < N_RANDOM_SIZES; i++) begin
+        random_sizes.push_back(random_range(64, 1522));
+      end
+      random_sizes.sort();
+      send_sizes(random_sizes, random_first);
+      drain();
+      knobs.watch_stream = 1'b0;
+
+      foreach (sizes[i]) begin
+        judge_window(sizes[i], first_frame[i], faults);
+      end
+      foreach (random_sizes[i]) begin
+        judge_window(random_sizes[i], random_first[i], faults);
+      end
+      foreach (faults[i]) begin
+        fail(faults[i]);
       end
     endtask
 
@@ -1553,10 +1651,11 @@ module sme_tb;
       send(random_bytes(9000), context_of(2, flows[2][1]));
       drain();
 
-      // One partition drains 2 bytes a cycle once its buffer has absorbed
-      // 1,024 + 2n/8 bytes, so a lone 9,000-byte frame runs at 28 Gb/s.
+      // One partition drains 2 bytes a cycle once its buffer, the overflow
+      // store and its feeder are full, so a lone 9,000-byte frame runs at
+      // about 29 Gb/s.
       gbps = 9000.0 * 8.0 / (real'(last_cycle[long_sequence] + 1 - first_cycle[long_sequence]) * core_period);
-      $display("stream rate 9000-byte frame alone: %0.1f Gb/s (about 25 stated, 25 to 31 accepted)", gbps);
+      $display("stream rate 9000-byte frame alone: %0.1f Gb/s (about 29 stated, 25 to 31 accepted)", gbps);
       if (gbps < 25.0 || gbps > 31.0) begin
         fail($sformatf("a lone 9000-byte frame runs at %0.1f Gb/s", gbps));
       end
@@ -1581,12 +1680,6 @@ module sme_tb;
           fail($sformatf("no verdict of another partition passed the long packet %0d", long_sequence));
         end
       end
-
-      // Stream rate against frame size, round-robin
-      measure_rate(64, 60, 12, 100.0, 1.0);
-      measure_rate(512, 28, 8, 100.0, 2.0);
-      measure_rate(1360, 28, 8, 100.0, 3.0);
-      measure_rate(1518, 24, 8, 78.0, 4.0);
     endtask
 
     task automatic test_backpressure();
@@ -2731,6 +2824,7 @@ module sme_tb;
       "workload":          bench.test_workload();
       "latency":           bench.test_latency();
       "long":              bench.test_long();
+      "frames":            bench.test_frames();
       "backpressure":      bench.test_backpressure();
       "flows":             bench.test_flows();
       "core_reset":        bench.test_core_reset();
