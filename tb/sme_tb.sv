@@ -1541,8 +1541,8 @@ module sme_tb;
     // FRAME_LEAD_ROUNDS to the first beat of the next size. The stream must
     // take a beat in every cycle of it, and the wait from each frame's last
     // beat to its verdict must not grow from round to round, since a
-    // partition that falls behind the stream by a few cycles a round holds
-    // it once its buffer is full.
+    // partition that falls behind the stream by a cycle a round holds it
+    // once its buffer and the overflow store are full.
     function automatic void judge_window(int size, int base, ref string faults[$]);
       int     first;
       int     after;
