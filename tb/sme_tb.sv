@@ -9,6 +9,11 @@ module sme_tb;
   localparam int      N_ALPHABET = 8;
   localparam int      N_TEST_FLOWS = 4;
   localparam int      N_CLASSES_USED = 4;
+  localparam int      N_LOAD_CLASSES = 2;
+  localparam int      FRAME_LEAD_ROUNDS = 2;
+  localparam int      FRAME_WINDOW_ROUNDS = 2;
+  localparam int      FRAME_ROUNDS = FRAME_LEAD_ROUNDS + FRAME_WINDOW_ROUNDS;
+  localparam int      N_RANDOM_SIZES = 2;
 
   // RUN SETTINGS
   string   test_name;
@@ -156,6 +161,8 @@ module sme_tb;
     ready_mode_t ready_mode;
     int          ready_percent;
     bit          stop_reads;
+    bit          watch_stream;
+    bit          count_partial;
     realtime     reset_asserted;
     bit          core_clock_on;
     bit          fabric_clock_on;
@@ -168,6 +175,8 @@ module sme_tb;
       ready_mode      = READY_HIGH;
       ready_percent   = 50;
       stop_reads      = 1'b0;
+      watch_stream    = 1'b0;
+      count_partial   = 1'b0;
       reset_asserted  = 0;
       core_clock_on   = 1'b1;
       fabric_clock_on = 1'b1;
@@ -326,9 +335,11 @@ module sme_tb;
   bit [31:0]   expected[int];
   int          pending[N_PARTITIONS][$];
   longint      first_cycle[int];
+  realtime     first_time[int];
   longint      last_cycle[int];
   longint      verdict_cycle[int];
   int          length_of[int];
+  longint      partial_bits[int];
   bit [14:0]   next_sequence;
   bit          receiving;
   bit [7:0]    rx_context;
@@ -385,6 +396,7 @@ module sme_tb;
           next_sequence++;
           rx_bytes.delete();
           first_cycle[rx_sequence] = cycle;
+          first_time[rx_sequence]  = $realtime;
         end
         keep  = s_axis_tkeep;
         count = 0;
@@ -396,7 +408,12 @@ module sme_tb;
         end
         accepted_bytes += count;
         if (s_axis_tlast) begin
-          verdict_t v;
+          verdict_t     v;
+          group_state_t flow_state;
+          if (knobs.count_partial) begin
+            model.get_state(rx_context[7:6], rx_context[5:0], flow_state);
+            partial_bits[rx_sequence] = model.pair_state_bits(rx_context[7:6], rx_bytes, flow_state);
+          end
           v = model.judge(rx_bytes, rx_context, rx_sequence);
           expected[rx_sequence] = pack_verdict(v);
           pending[rx_context[7:6]].push_back(rx_sequence);
@@ -408,6 +425,26 @@ module sme_tb;
       end
     end
   end
+
+  // STREAM HOLDS
+  // Cycles out of reset with s_axis_tready or s_axis_tvalid low, while a
+  // test watches the stream.
+  longint held_cycles[$];
+  longint idle_cycles[$];
+
+  always @(posedge core_clk) begin : hold_monitor
+    if (core_rst_n && knobs.watch_stream) begin
+      if (s_axis_tready !== 1'b1) held_cycles.push_back(cycle);
+      if (s_axis_tvalid !== 1'b1) idle_cycles.push_back(cycle);
+    end
+  end
+
+  function automatic longint first_between(longint cycles[$], longint from, longint to);
+    foreach (cycles[i]) begin
+      if (cycles[i] >= from && cycles[i] < to) return cycles[i];
+    end
+    return -1;
+  endfunction
 
   // ===========================================================================
   // VERDICT SINK AND CHECKS
@@ -1326,40 +1363,113 @@ module sme_tb;
       end while (receiving || expected.size() > 0);
     endtask
 
-    // Back-to-back 64-byte frames, one per partition in turn.
-    task automatic test_workload();
-      int     first;
-      int     last;
-      int     turn[N_PARTITIONS];
-      longint bytes;
-      real    gbps;
-      bit [31:0] latency;
-      bit     error;
+    // Start, loop and mask bits for the words that configure left unused, for
+    // the classes and the one flow per partition that the workload sends.
+    // Their final vectors stay at zero, so that only the configured words
+    // report hits.
+    task automatic configure_dense();
+      pause_partitions(4'hF);
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8; i++) begin
+        int k;
+        int g;
+        int w;
+        k = i / (N_GROUPS * 8);
+        g = (i / 8) % N_GROUPS;
+        w = i % 8;
+        if (active_words[k][g][w]) continue;
+        queue_write(vector_address(k, g, AREA_START, w), random_word(25));
+        queue_write(vector_address(k, g, AREA_LOOP, w), random_word(50));
+        for (int c = 0; c < N_LOAD_CLASSES; c++) begin
+          queue_write(mask_address(k, g, class_list[k][c], w), random_word(75));
+        end
+        queue_write(state_address(k, g, flows[k][0], w), random_word(50));
+      end
+      flush_writes();
+      pause_partitions(4'h0, 1'b0);
+    endtask
 
+    // Alphabet byte i has class i % N_CLASSES_USED, so these bytes use only
+    // the classes whose masks are written in every word.
+    function automatic byte_queue_t load_bytes(int length);
+      byte_queue_t bytes;
+      for (int i = 0; i < length; i++) begin
+        bytes.push_back(alphabet[N_CLASSES_USED * random_range(0, 1) + random_range(0, N_LOAD_CLASSES - 1)]);
+      end
+      return bytes;
+    endfunction
+
+    // Back-to-back 64-byte frames, one per partition in turn, with dense
+    // partial matches.
+    task automatic test_workload();
+      int        first;
+      int        matched;
+      longint    window_start;
+      longint    window_end;
+      longint    held;
+      longint    bytes;
+      longint    pairs;
+      longint    state_bits;
+      real       gbps;
+      real       share;
+      bit [31:0] latency;
+      bit        error;
+
+      configure_dense();
+
+      // TRAFFIC
       knobs.ready_mode    = READY_HIGH;
       knobs.valid_percent = 100;
-      foreach (turn[k]) turn[k] = 0;
-      first = next_sequence;
+      knobs.count_partial = 1'b1;
+      knobs.watch_stream  = 1'b1;
+      matched = matches_seen;
+      first   = next_sequence;
       for (int i = 0; i < 300; i++) begin
         int k;
         k = i % N_PARTITIONS;
-        send(random_bytes(64), context_of(k, flows[k][turn[k] % N_TEST_FLOWS]));
-        turn[k]++;
+        send(load_bytes(64), context_of(k, flows[k][0]));
       end
       write_word(ADDR_LAT_MAX, 32'h0);
       wait_sent();
       drain();
+      knobs.count_partial = 1'b0;
+      knobs.watch_stream  = 1'b0;
 
-      // Window of 252 frames, 2,016 cycles at line rate.
-      bytes = 0;
+      // WINDOW
+      // 252 frames, 2,016 cycles at line rate. Power is taken over the same
+      // window.
+      window_start = first_cycle[first + 40];
+      window_end   = first_cycle[first + 292];
+      bytes        = 0;
+      pairs        = 0;
+      state_bits   = 0;
       for (int s = first + 40; s < first + 292; s++) begin
-        bytes += length_of[s];
+        bytes      += length_of[s];
+        pairs      += (length_of[s] + 1) / 2;
+        state_bits += partial_bits[s];
       end
-      gbps = real'(bytes) * 8.0 / (real'(first_cycle[first + 292] - first_cycle[first + 40]) * core_period);
-      $display("workload window %0d cycles, %0d bytes", first_cycle[first + 292] - first_cycle[first + 40], bytes);
+      gbps  = real'(bytes) * 8.0 / (real'(window_end - window_start) * core_period);
+      share = 100.0 * real'(state_bits) / (real'(pairs) * N_GROUPS * 256.0);
+      held  = first_between(held_cycles, window_start, window_end);
+      $display("workload window %0d cycles, %0d bytes, %0d of %0d packets matched", window_end - window_start, bytes,
+               matches_seen - matched, 300);
       $display("FIGURE gbps %0.1f", gbps);
+      $display("FIGURE partial_match_pct %0.1f", share);
+      $display("FIGURE load_start_ns %0.3f", first_time[first + 40]);
+      $display("FIGURE load_end_ns %0.3f", first_time[first + 292]);
+
+      // CHECKS
+      if (held >= 0) begin
+        fail($sformatf("s_axis_tready fell at cycle %0d under back-to-back 64-byte frames", held));
+      end
       if (gbps < 99.5) begin
         fail($sformatf("64-byte frames run at %0.1f Gb/s, line rate is 100", gbps));
+      end
+      if (share < 25.0) begin
+        fail($sformatf("%0.1f%% of the NFA positions hold a partial match over the workload, at least 25%% are wanted",
+                       share));
+      end
+      if (matches_seen == matched) begin
+        fail("no workload packet matched a rule");
       end
 
       read_word(ADDR_LAT_MAX, latency, error);
@@ -1408,27 +1518,121 @@ module sme_tb;
       $display("FIGURE latency_cycles %0d", worst);
     endtask
 
-    // Stream rate of back-to-back frames of one size sent round-robin.
-    task automatic measure_rate(int size, int frames, int skip, real want, real tolerance);
+    // Queues FRAME_ROUNDS rounds of each size in turn, one frame per
+    // partition a round, and one more frame after the last size to close its
+    // window. Gives the sequence number of each size's first frame.
+    task automatic send_sizes(int sizes[$], output int first_frame[$]);
+      int base;
+      base = next_sequence;
+      first_frame.delete();
+      foreach (sizes[i]) begin
+        first_frame.push_back(base);
+        for (int r = 0; r < FRAME_ROUNDS; r++) begin
+          for (int k = 0; k < N_PARTITIONS; k++) begin
+            send(random_bytes(sizes[i]), context_of(k, flows[k][r % N_TEST_FLOWS]));
+          end
+        end
+        base += FRAME_ROUNDS * N_PARTITIONS;
+      end
+      send(random_bytes(sizes[sizes.size() - 1]), context_of(0, flows[0][0]));
+    endtask
+
+    // The steady window of one size runs from the first beat of its round
+    // FRAME_LEAD_ROUNDS to the first beat of the next size. The stream must
+    // take a beat in every cycle of it, and the wait from each frame's last
+    // beat to its verdict must not grow from round to round, since a
+    // partition that falls behind the stream by a cycle a round holds it
+    // once its buffer and the overflow store are full.
+    function automatic void judge_window(int size, int base, ref string faults[$]);
       int     first;
+      int     after;
+      longint from;
+      longint to;
+      longint held;
+      longint idle;
       longint bytes;
       real    gbps;
-      first = next_sequence;
-      for (int i = 0; i < frames; i++) begin
-        int k;
-        k = i % N_PARTITIONS;
-        send(random_bytes(size), context_of(k, flows[k][(i / N_PARTITIONS) % N_TEST_FLOWS]));
-      end
-      drain();
+      real    wait_round[FRAME_WINDOW_ROUNDS];
+      real    growth;
+      string  fault;
+
+      first = base + FRAME_LEAD_ROUNDS * N_PARTITIONS;
+      after = base + FRAME_ROUNDS * N_PARTITIONS;
+      from  = first_cycle[first];
+      to    = first_cycle[after];
       bytes = 0;
-      for (int s = first + skip; s < first + frames - 4; s++) begin
+      for (int s = first; s < after; s++) begin
         bytes += length_of[s];
       end
-      gbps = real'(bytes) * 8.0 / (real'(first_cycle[first + frames - 4] - first_cycle[first + skip]) * core_period);
-      $display("stream rate %0d-byte frames: %0.1f Gb/s over %0d cycles (%0.0f stated, tolerance %0.0f)",
-               size, gbps, first_cycle[first + frames - 4] - first_cycle[first + skip], want, tolerance);
-      if (gbps < want - tolerance || gbps > want + tolerance) begin
-        fail($sformatf("%0d-byte frames run at %0.1f Gb/s, outside %0.0f +- %0.0f", size, gbps, want, tolerance));
+      gbps = real'(bytes) * 8.0 / (real'(to - from) * core_period);
+      held = first_between(held_cycles, from, to);
+      idle = first_between(idle_cycles, from, to);
+      foreach (wait_round[r]) begin
+        wait_round[r] = 0.0;
+        for (int k = 0; k < N_PARTITIONS; k++) begin
+          int s;
+          s = first + r * N_PARTITIONS + k;
+          wait_round[r] += real'(verdict_cycle[s] - last_cycle[s]) / N_PARTITIONS;
+        end
+      end
+      growth = wait_round[FRAME_WINDOW_ROUNDS - 1] - wait_round[0];
+
+      $display("%0d-byte frames: %0.1f Gb/s over cycles %0d to %0d, verdict wait %0.1f to %0.1f cycles a round%s",
+               size, gbps, from, to, wait_round[0], wait_round[FRAME_WINDOW_ROUNDS - 1],
+               held >= 0 ? $sformatf(", s_axis_tready low from cycle %0d", held) : "");
+      if (size == 1520) begin
+        $display("FIGURE gbps_max_frame %0.1f", gbps);
+      end
+
+      fault = "";
+      if (held >= 0) begin
+        fault = $sformatf(", s_axis_tready fell at cycle %0d (%0.1f Gb/s)", held, gbps);
+      end
+      if (growth >= 1.0) begin
+        fault = {fault, $sformatf(", the verdict wait grows from %0.1f to %0.1f cycles", wait_round[0],
+                                  wait_round[FRAME_WINDOW_ROUNDS - 1])};
+      end
+      if (idle >= 0) begin
+        fault = {fault, $sformatf(", the bench left s_axis_tvalid low at cycle %0d", idle)};
+      end
+      if (fault != "") begin
+        faults.push_back($sformatf("%0d-byte frames round-robin, steady window from cycle %0d%s", size, from, fault));
+      end
+    endfunction
+
+    // Round-robin frames from 64 bytes to the largest Ethernet frames, then
+    // random sizes, with s_axis_tvalid high through each block.
+    task automatic test_frames();
+      int    sizes[$] = '{64, 65, 127, 128, 512, 1024, 1280, 1518, 1520, 1522};
+      int    random_sizes[$];
+      int    first_frame[$];
+      int    random_first[$];
+      string faults[$];
+
+      knobs.ready_mode    = READY_HIGH;
+      knobs.valid_percent = 100;
+      knobs.watch_stream  = 1'b1;
+      send_sizes(sizes, first_frame);
+      drain();
+
+      // Rising sizes, because at a step down the backlog of the longer frames
+      // stays in the later partitions.
+      for (int i = 0; i < N_RANDOM_SIZES; i++) begin
+        random_sizes.push_back(random_range(64, 1522));
+      end
+      random_sizes.sort();
+      send_sizes(random_sizes, random_first);
+      drain();
+      knobs.watch_stream = 1'b0;
+
+      foreach (sizes[i]) begin
+        judge_window(sizes[i], first_frame[i], faults);
+      end
+      foreach (random_sizes[i]) begin
+        judge_window(random_sizes[i], random_first[i], faults);
+      end
+      foreach (faults[i]) begin
+        fail(faults[i]);
       end
     endtask
 
@@ -1447,10 +1651,11 @@ module sme_tb;
       send(random_bytes(9000), context_of(2, flows[2][1]));
       drain();
 
-      // One partition drains 2 bytes a cycle once its buffer has absorbed
-      // 1,024 + 2n/8 bytes, so a lone 9,000-byte frame runs at 28 Gb/s.
+      // One partition drains 2 bytes a cycle once its buffer, the overflow
+      // store and its feeder are full, so a lone 9,000-byte frame runs at
+      // about 29 Gb/s.
       gbps = 9000.0 * 8.0 / (real'(last_cycle[long_sequence] + 1 - first_cycle[long_sequence]) * core_period);
-      $display("stream rate 9000-byte frame alone: %0.1f Gb/s (about 25 stated, 25 to 31 accepted)", gbps);
+      $display("stream rate 9000-byte frame alone: %0.1f Gb/s (about 29 stated, 25 to 31 accepted)", gbps);
       if (gbps < 25.0 || gbps > 31.0) begin
         fail($sformatf("a lone 9000-byte frame runs at %0.1f Gb/s", gbps));
       end
@@ -1475,12 +1680,6 @@ module sme_tb;
           fail($sformatf("no verdict of another partition passed the long packet %0d", long_sequence));
         end
       end
-
-      // Stream rate against frame size, round-robin
-      measure_rate(64, 60, 12, 100.0, 1.0);
-      measure_rate(512, 28, 8, 100.0, 2.0);
-      measure_rate(1360, 28, 8, 100.0, 3.0);
-      measure_rate(1518, 24, 8, 78.0, 4.0);
     endtask
 
     task automatic test_backpressure();
@@ -2625,6 +2824,7 @@ module sme_tb;
       "workload":          bench.test_workload();
       "latency":           bench.test_latency();
       "long":              bench.test_long();
+      "frames":            bench.test_frames();
       "backpressure":      bench.test_backpressure();
       "flows":             bench.test_flows();
       "core_reset":        bench.test_core_reset();
