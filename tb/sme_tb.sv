@@ -2325,7 +2325,7 @@ module sme_tb;
         0: shift_clk0 = level;
         1: shift_clk1 = level;
         2: shift_clk2 = level;
-        default: shift_clk3 = level;
+        3: shift_clk3 = level;
       endcase
     endtask
 
