@@ -11,6 +11,8 @@ CHECK_THREADS ?= 4
 # simulation: four states, cell models without their timing checks
 SIM_RUN = taskset -c $(CHECK_CPUS) poppy sim -nospecify --timescale 1ps/1ps --threads $(CHECK_THREADS)
 SIM_LIBRARY = $(foreach file,$(1),-v $(file))
+# every register and memory bit of the named module starts at 0
+SIM_ZERO_START = --two-state=0 --two-state-module $(1)
 sim_sources = -f $(1) --top $(2)
 sim_sources_beside = -F $(1) --top $(2)
 
