@@ -212,3 +212,42 @@ windows-table:
 	    done; \
 	  done; \
 	done; exit $$status
+
+# IR DROP OF ONE SHIFT WINDOW
+# Our own stand-in for the sign-off command's window runs. The simulator runs
+# the bench's shift of one phase with the partition's layout netlist in every
+# partition, and the layout tool takes partition 0's activity over the window
+# into a static IR analysis of the final layout. Registers start at 0, as in
+# the command's own simulation, so that the two agree on the other phases.
+# IR_WINDOW_VCD names another activity file and skips the simulation.
+IR_WINDOW_FROM_NS = 52.87
+IR_WINDOW_TO_NS = 552.87
+IR_WINDOW_VCD ?=
+IR_SUPPLY_V = 0.7
+ir_window_dir = $(call check_dir,sme_partition)/ir_window_p$(1)
+ir_window_vcd = $(or $(IR_WINDOW_VCD),$(call ir_window_dir,$(1))/window.vcd)
+IR_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/sme_partition.limits.toml)
+
+define ir_window_rules
+.PHONY: ir-window-activity$(1) ir-window$(1)
+ir-window-activity$(1):
+	@mkdir -p $$(call ir_window_dir,$(1))
+	@python3 tests/ir_window/activity_files.py --netlist $(PARTITION)/$$(or $$(CHECK_STAGE),$$(FLOW_STAGE_sme_partition)).v \
+	  --design designs/sme_partition.json --models $$(CELL_MODELS) --macro-model tb/sram/fakeram7_64x256.sv \
+	  --out $$(call ir_window_dir,$(1))
+	@cd $$(call ir_window_dir,$(1)) && $$(SIM_RUN) $$(call SIM_ZERO_START,sme_partition) $$(call sim_sources,files.f,sme_tb) \
+	  +test=shift +phase=$(1) +window_vcd=window.vcd +window_from_ns=$$(IR_WINDOW_FROM_NS) +window_to_ns=$$(IR_WINDOW_TO_NS) \
+	  > sim.log 2>&1; status=$$$$?; grep -E "^(FIGURE|window dump|BENCH FAIL|ERROR)" sim.log; test $$$$status -eq 0
+	@grep -q "^FIGURE shift_start_ns $$(IR_WINDOW_FROM_NS)0*$$$$" $$(call ir_window_dir,$(1))/sim.log \
+	  || (echo "ir window: the bench's shift does not start at $$(IR_WINDOW_FROM_NS) ns"; exit 1)
+
+ir-window$(1): $$(if $$(IR_WINDOW_VCD),,ir-window-activity$(1))
+	$$(call require,$$(call layout_def,sme_partition))
+	@$$(call check_lefs,sme_partition) LIBS="$$(call cell_libs,TT) $$(call macro_libs,sme_partition)" \
+	  LAYOUT_DEF=$$(call layout_def,sme_partition) SPEF=$(PARTITION)/$$(or $$(CHECK_STAGE),$$(FLOW_STAGE_sme_partition)).spef \
+	  VCD=$$(call ir_window_vcd,$(1)) VCD_SCOPE=sme_tb/dut/u_part0 PHASE=$(1) SUPPLY_V=$$(IR_SUPPLY_V) \
+	  IR_LIMIT_PCT=$$(IR_LIMIT_PCT) REPORT_DIR=$$(call ir_window_dir,$(1)) \
+	  $$(call PNR_RUN,sme_partition) scripts/ir_window.tcl > $$(call ir_window_dir,$(1))/ir.log 2>&1; status=$$$$?; \
+	  grep -E "^(PASS|FAIL)|^Error|^\[ERROR" $$(call ir_window_dir,$(1))/ir.log; test $$$$status -eq 0
+endef
+$(foreach phase,0 1 2 3,$(eval $(call ir_window_rules,$(phase))))
