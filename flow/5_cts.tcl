@@ -102,7 +102,10 @@ puts "cts: $moved SRAM clock gates sized to $SRAM_GATE_CELL beside their pins"
 # Behind its gate an SRAM is clocked some 80 ps after the registers around
 # it, which read paths that hold a whole SRAM access cannot spare. Where
 # that is so, a gate takes its clock from one tree level higher up, for as
-# long as that brings the SRAM nearer the registers' mean.
+# long as that brings the SRAM nearer the registers' mean, and at most
+# SRAM_CLOCK_ADVANCE levels. Without that bound the gates of the top went
+# four levels up and loaded the phase trunks, which then clocked the phase 3
+# registers some 190 ps after phase 2.
 if {$SRAM_CLOCK_ADVANCE} {
   estimate_parasitics -placement
   set mean [register_mean SS]
@@ -111,7 +114,7 @@ if {$SRAM_CLOCK_ADVANCE} {
     set sram_pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
     set gate_clock [[[driver_of $net] getInst] findITerm CLK]
     set levels 0
-    while {1} {
+    while {$levels < $SRAM_CLOCK_ADVANCE} {
       set gap [expr {abs([pin_arrival $sram_pin SS] - $mean)}]
       set leaf [driver_of [$gate_clock getNet]]
       if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
@@ -137,7 +140,8 @@ report_cts -out_file $build_dir/5_cts.tree.rpt
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean register arrival, which exists only now.
-read_sdc constraints/$level/func.sdc
+estimate_parasitics -placement
+load_modes
 estimate_parasitics -placement
 
 # REPAIR

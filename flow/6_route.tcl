@@ -3,6 +3,8 @@ source flow/corners.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
 load_design 5_cts
+estimate_parasitics -placement
+load_modes
 source flow/$level/cts.tcl
 source flow/$level/route.tcl
 set_wire_rc -clock -layer M5

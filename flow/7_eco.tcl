@@ -35,6 +35,7 @@ proc unbuffered_ports {} {
 
 # TIMING ON THE ROUTED WIRES
 extract_for_timing 7_eco
+load_modes $build_dir/7_eco.spef
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 set unbuffered [unbuffered_ports]

@@ -27,6 +27,7 @@ write_verilog -include_pwr_gnd -remove_cells $FILL_CELLS $build_dir/8_final.pg.v
 
 # REPORTS
 extract_for_timing 8_final
+load_modes $build_dir/8_final.spef
 stage_reports 8_final
 set summary [open $build_dir/8_final.summary.rpt a]
 puts $summary "router_violations $violations"

@@ -8,3 +8,24 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
+
+# MODES
+# Repair times both modes at both corners, so that hold in shift mode is
+# repaired as well. Each mode's constraints are read once its scenes exist and
+# the parasitics are in, since the port budgets take their reference register
+# from the arrivals at that moment, as sign-off does.
+proc load_modes {{spef ""}} {
+  global level
+  set_mode func
+  read_sdc constraints/$level/func.sdc
+  set_mode shift
+  foreach corner {SS FF} {
+    define_scene shift_$corner -mode shift -liberty $::env(LIBS_$corner)
+  }
+  if {$spef ne ""} {
+    read_spef $spef
+  }
+  read_sdc constraints/$level/shift.sdc
+  set_mode func
+  set ::shift_scenes 1
+}

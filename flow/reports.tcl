@@ -59,6 +59,12 @@ proc stage_reports {stage} {
     puts $summary "setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max -scene $corner]]"
     puts $summary "hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -scene $corner]]"
   }
+  if {[info exists ::shift_scenes]} {
+    foreach corner {SS FF} {
+      puts $summary "shift_setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max -scene shift_$corner]]"
+      puts $summary "shift_hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -scene shift_$corner]]"
+    }
+  }
 
   # Register clock latency of core_clk, midway between early and late, as
   # the port budgets count it.
