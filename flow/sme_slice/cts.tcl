@@ -15,4 +15,4 @@ set SHIFT_TRUNK_BUFFER BUFx12f_ASAP7_75t_SL
 set SHIFT_TRUNK_Y 6.0                 ;# um, inside the south channel
 set SHIFT_TRUNK_ROOT_X 30.0
 set SHIFT_PAD_X 72.0                  ;# um, start of the column's shift padding in the south channel
-set SRAM_CLOCK_ADVANCE 1
+set SRAM_CLOCK_ADVANCE 2               ;# tree levels an SRAM gate may move up
