@@ -1,4 +1,4 @@
-include = "signoff/sme_partition.toml"
+include = "signoff/sme_partition_base.toml"
 name = "sme_partition_window_p$phase"
 
 [vars]

@@ -1,6 +1,6 @@
 # Each partition draws the power of its own run of the same window, which
 # make windows copies from that run's report into the second file.
-include = ["signoff/sme_slice.toml", "build/windows/sme_partition_p$phase.power.toml"]
+include = ["signoff/sme_slice_base.toml", "build/windows/sme_partition_p$phase.power.toml"]
 name = "sme_slice_window_p$phase"
 
 [vars]

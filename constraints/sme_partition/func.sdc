@@ -36,30 +36,46 @@ if {![info exists ::timing_model_view]} {
 
 # PORT BUDGETS
 # One partition stands at four places, so each budget holds at the far one.
-# West inputs arrive after the column and three feedthroughs, and the own
-# hit and response registers leave time for three feedthroughs and the column.
-# A feedthrough gets what its east and west budgets leave of the period,
-# 125 ps.
+# West inputs take the latest arrival that flat timing reads at any copy,
+# against that copy's mean register latency. A feedthrough gets the rest of
+# the period, which must also cover the derate that the partition's own run
+# puts on its reference register at both ends.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set west_inputs [get_ports {rst_west_n feed_west_* pause_west* cfg_west_*}]
+set west_inputs [get_ports {feed_west_* pause_west*}]
 set west_outputs [get_ports {done_west hit_west_* rsp_west_*}]
 set east_inputs [get_ports {done_east hit_east_* rsp_east_*}]
-set east_outputs [get_ports {rst_east_n feed_east_* pause_east* cfg_east_*}]
+set east_outputs [get_ports {rst_east_n feed_east_* pause_east*}]
 
-# Every signal that crosses a partition edge leaves a register, whose
-# clock-to-output at FF is at least 32 ps with the early derate, and the
-# earliest register of a level is clocked up to 17 ps before the mean, so
-# an input changes no sooner than 15 ps after the mean clock arrival.
-set_input_delay {*}$outside -max 465 $west_inputs
-set_input_delay {*}$outside -min 15 $west_inputs
-set_output_delay {*}$outside -max 435 $west_outputs
+# Every signal that crosses a partition edge leaves a register. Flat timing
+# at FF keeps at least 15.7 ps of hold on every path into a copy with inputs
+# that change 15 ps after the mean clock arrival, so 25 ps stays inside it.
+set_input_delay {*}$outside -max 455 $west_inputs
+set_input_delay {*}$outside -min 25 $west_inputs
+set_output_delay {*}$outside -max 420 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
-set_input_delay {*}$outside -max 60 $east_inputs
-set_input_delay {*}$outside -min 15 $east_inputs
-set_output_delay {*}$outside -max 30 $east_outputs
+set_input_delay {*}$outside -max 45 $east_inputs
+set_input_delay {*}$outside -min 25 $east_inputs
+set_output_delay {*}$outside -max 15 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
+
+# The configuration request keeps the budget of the first pass, and its
+# feedthrough takes the whole rest of the period.
+set_input_delay {*}$outside -max 465 [get_ports {cfg_west_* rst_west_n}]
+set_input_delay {*}$outside -min 25 [get_ports {cfg_west_* rst_west_n}]
+set_output_delay {*}$outside -max 0 [get_ports cfg_east_*]
+set_output_delay {*}$outside -min 0 [get_ports cfg_east_*]
+
+# CONFIGURATION READ
+# A group's word and field selects come from the held request, which stays
+# unchanged from access step 1 to step 3, and they are registered in step 1.
+# The read word is sampled at the end of step 3, so these paths have two
+# cycles. The configuration node asserts the held request in simulation.
+set read_selects [get_cells {*u_group.word_select_q* *u_group.read_select_q*}]
+set read_words [get_cells *u_group.u_read_reg.*]
+set_multicycle_path -setup 2 -from $read_selects -to $read_words
+set_multicycle_path -hold 1 -from $read_selects -to $read_words
 
 # SCAN PORTS
 # The scan ports carry no data in functional mode. Half a period keeps their
