@@ -251,7 +251,7 @@ if {$level eq "sme_partition"} {
   result macro-orientation [expr {[llength $wrong] == 0}] \
     "[llength $macros] macros[expr {[llength $wrong] ? ", wrong: [lindex $wrong 0]" : ""}]"
 
-  # Partitions flush north and east, channels of at most 10 um.
+  # Partitions flush north, channels of at most 10 um, the east strip among them.
   set partitions [lsort -real -index 0 $partitions]
   set gaps [list [expr {[lindex $partitions 0 0] - $rux}]]
   for {set index 1} {$index < [llength $partitions]} {incr index} {
@@ -260,8 +260,8 @@ if {$level eq "sme_partition"} {
   set south [expr {[lindex $partitions 0 1] - $core_ly}]
   set north [expr {$core_uy - [lindex $partitions 0 3]}]
   set east [expr {$core_ux - [lindex $partitions end 2]}]
-  set worst_gap [tcl::mathfunc::max {*}$gaps $south]
-  result channels [expr {$worst_gap <= 10.0 + $tolerance && $north < 0.5 && $east < 0.5 && [llength $partitions] == 4}] \
+  set worst_gap [tcl::mathfunc::max {*}$gaps $south $east]
+  result channels [expr {$worst_gap <= 10.0 + $tolerance && $north < 0.5 && [llength $partitions] == 4}] \
     [format "widest channel %.2f um, north gap %.2f, east gap %.2f" $worst_gap $north $east]
 }
 

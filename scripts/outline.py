@@ -15,6 +15,7 @@ args = parser.parse_args()
 PARTITION_UTIL = 0.63
 COLUMN_UTIL = 0.62
 CHANNEL = 10.0
+EAST_STRIP = 3.456         # rows east of the last partition for its tie cells
 PARTITIONS = 4
 TOP_MARGIN = 2.16          # die edge to core, 8 rows
 PARTITION_MARGIN = 0.54    # partition die edge to its rows
@@ -102,7 +103,7 @@ def width_needed(core_height):
     partition_core_height = core_height - CHANNEL - 2 * PARTITION_MARGIN
     partition_width = partition_need / partition_core_height + 2 * PARTITION_MARGIN
     column_width = column_need / core_height
-    return column_width + CHANNEL + PARTITIONS * partition_width + (PARTITIONS - 1) * CHANNEL
+    return column_width + CHANNEL + PARTITIONS * partition_width + (PARTITIONS - 1) * CHANNEL + EAST_STRIP
 
 
 low, high = 50.0, 5000.0
@@ -125,7 +126,7 @@ partition_width = partition_core_width + 2 * PARTITION_MARGIN
 
 origins = [None] * PARTITIONS
 origin_y = snap_down(core[3] - partition_height, MACRO_GRID)
-x = snap_down(core[2] - partition_width, MACRO_GRID)
+x = snap_down(core[2] - EAST_STRIP - partition_width, MACRO_GRID)
 for index in reversed(range(PARTITIONS)):
     origins[index] = (x, origin_y)
     x = snap_up(x - CHANNEL - partition_width, MACRO_GRID)

@@ -20,4 +20,3 @@ set SCAN_CHAINS_PER_PHASE 2
 set SCAN_BAND 5.4                  ;# height of one snaking band of a chain
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 set PLACE_DENSITY 0.68
-set EAST_TIE_GROUP 64               ;# tied east pins of the last partition per shared net

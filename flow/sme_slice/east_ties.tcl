@@ -1,59 +1,37 @@
-# The last partition is flush with the east core edge, so its tied east inputs
-# have no rows beside them. Their tie cells would stand west of the partition,
-# and the wires would have to cross it, where the top has no horizontal layer.
-# Instead a few shared tie nets come from the south channel and climb the
-# east die margin, and repair leaves them as they are.
+# The last partition's tied east inputs get their tie cells in the strip of
+# rows between the partition and the east core edge, each level with its pin,
+# so that no tie net crosses the partition or climbs the die margin.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set last [$block findInst u_part3]
 set east_edge [[$last getBBox] xMax]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# TIED EAST PINS BY VALUE
-set tied {}
+# TIED EAST PINS
+set ties {}
 foreach iterm [$last getITerms] {
   set net [$iterm getNet]
   if {$net eq "NULL" || [[$iterm getBBox] xMax] != $east_edge} {
     continue
   }
   foreach driver [$net getITerms] {
-    set master [[$driver getInst] getMaster]
-    if {[$driver isOutputSignal] && [string match TIE* [$master getName]]} {
-      dict lappend tied [$master getName] [list $iterm [[$iterm getBBox] yMin] [$driver getInst] $net]
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      lappend ties [list [$driver getInst] [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]]
     }
   }
 }
 
-# SHARED TIE NETS
-# Ties stand in the lowest row of the south channel, eastwards from the last
-# partition's middle, one site group apart.
-set row_y [[$block getCoreArea] yMin]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set core_lx [[$block getCoreArea] xMin]
-set x [expr {$core_lx + (([[$last getBBox] xMin] + [[$last getBBox] xMax]) / 2 - $core_lx) / $site_width * $site_width}]
-set group_index 0
-set shared_nets {}
-dict for {master_name pins} $tied {
-  set master [$db findMaster $master_name]
-  set pins [lsort -integer -index 1 $pins]
-  for {set first 0} {$first < [llength $pins]} {incr first $EAST_TIE_GROUP} {
-    set group [lrange $pins $first [expr {$first + $EAST_TIE_GROUP - 1}]]
-    set tie [odb::dbInst_create $block $master "east_tie_$group_index"]
-    set net [odb::dbNet_create $block "east_tie_net_$group_index"]
-    [lindex [$tie getITerms] 0] connect $net
-    foreach pin $group {
-      lassign $pin iterm - old_tie old_net
-      $iterm disconnect
-      $iterm connect $net
-      odb::dbInst_destroy $old_tie
-      odb::dbNet_destroy $old_net
-    }
-    $tie setLocation $x $row_y
-    $tie setPlacementStatus LOCKED
-    lappend shared_nets "east_tie_net_$group_index"
-    set x [expr {$x + 8 * $site_width}]
-    incr group_index
-  }
+# PLACEMENT IN THE STRIP
+# Ties go just outside the rows' halo, on the row nearest their pin, and the
+# detailed placement spreads those that meet.
+set halo [expr {round([lindex $MACRO_ROWS_HALO 0] * $dbu)}]
+set x [expr {[$core xMin] + (($east_edge + $halo - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+foreach entry $ties {
+  lassign $entry tie pin_y
+  set row [expr {max(0, ($pin_y - [$core yMin]) / $row_height)}]
+  $tie setLocation $x [expr {[$core yMin] + $row * $row_height}]
+  $tie setPlacementStatus PLACED
 }
-set_dont_touch [get_nets $shared_nets]
-puts "east ties: [tcl::mathop::+ {*}[lmap {name pins} $tied {llength $pins}]] pins of u_part3 on $group_index shared tie nets"
+puts "east ties: [llength $ties] tie cells of u_part3's east pins placed in the east strip"
