@@ -12,6 +12,27 @@ if {$level eq "sme_slice"} {
 }
 
 # GLOBAL PLACEMENT
+# The placer and the repair's cell moves take a soft blockage as a preference
+# only, and with the column at its target they put some eighty logic cells
+# into the west channel. The channels are therefore hard through this stage,
+# and soft again for the clock tree and later repair buffers.
+proc set_blockages_soft {soft} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach box $boxes {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    if {$soft} {
+      $blockage setSoft
+    }
+  }
+  return [llength $boxes]
+}
+set channels [set_blockages_soft 0]
 global_placement -timing_driven -density $PLACE_DENSITY
 
 # SCAN CHAINS
@@ -31,6 +52,8 @@ flow_hook place
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement
+set_blockages_soft 1
+puts "place: $channels channel blockages held hard through placement"
 check_placement
 
 # REPORTS
