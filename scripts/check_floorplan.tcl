@@ -406,6 +406,21 @@ proc source_flop {net} {
   }
 }
 
+# The scan input behind any repair buffers at the chain's start.
+proc source_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 proc clock_phase {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -453,6 +468,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set flop [source_flop $si_net]
+    if {$flop eq "NULL"} {
+      set start [source_port $si_net]
+    }
     if {$length > 100000} {
       break
     }
