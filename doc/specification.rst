@@ -21,9 +21,9 @@ Levels and sizes
 Level        Module            Instances   SRAMs                          Cells, plan Cells,
                                                                                       measured
 ============ ================= =========== ============================== =========== ===========
-top          ``sme_slice``     1           4 x 128x64 regfile, 2048x39,   30,000 own  35,414 own
+top          ``sme_slice``     1           4 x 128x64 regfile, 2048x39,   30,000 own  35,378 own
                                            256x256
-partition    ``sme_partition`` 4           12 x 64x256 (3 per group)      34,000 each 33,933 each
+partition    ``sme_partition`` 4           12 x 64x256 (3 per group)      34,000 each 34,251 each
 ============ ================= =========== ============================== =========== ===========
 
 ``N_GROUPS`` (matcher groups per partition) is 4, which gives the stated 54
@@ -31,10 +31,11 @@ SRAMs. The requirements estimated 60,000 cells per partition. The first
 synthesis at SS gave 33,933 cells at four groups and 40,793 at five (10,323
 and 12,409 registers), so neither size comes near that estimate, and we keep
 four groups and correct the planned partition size to 34,000 cells. The
-top's own logic came out at 35,414 cells, of which the overflow store takes
-about 6,000 (29,416 without it). That is above its estimate of 30,000, and it
-does not depend on the group count. A whole slice then holds about 171,000
-synthesized cells. The counts come from ``make counts`` and ``make synth``
+group read registers of the response path added 128 flops, for 34,251 cells.
+The top's own logic came out at 35,378 cells, of which the overflow store
+takes about 6,000 (29,416 without it). That is above its estimate of 30,000,
+and it does not depend on the group count. A whole slice then holds about
+172,000 synthesized cells. The counts come from ``make counts`` and ``make synth``
 (runs/cell-counts.rst).
 
 Clocks and modes
@@ -441,8 +442,10 @@ slice, on average after each byte pair over the window:
   bit of ``S``), and
 - at least an eighth of them change.
 
-The payload draws bytes from all 64 classes, and mask entries differ between
-classes, so that the mask reads, ``S`` and the hit logic all switch. The
+The payload draws bytes from 16 classes, whose mask entries all differ, so
+that the mask reads, ``S`` and the hit logic all switch. Sixteen classes keep
+the configuration to about 2,000 mask writes over the bus, where all 64
+would take some 8,200 and 100 us of simulated time before the load starts. The
 decision tree of the workload has its leaves at the eighth level, so that the
 node table is read in every cycle by the two interleaved walks. The workload
 prints the lowest share over the groups as ``FIGURE partial_match_pct`` and
@@ -470,13 +473,13 @@ Sizes
 ================= =========== ============ ========== ==========================
 Level             Cells       Cell area    SRAMs      Region
 ================= =========== ============ ========== ==========================
-partition         33,921      6,468 um2    18,673 um2 core 131.11 x 304.56 um,
-                                                      63% used
-column (top)      35,404      5,692 um2    7,304 um2  67.18 x 315.63 um, 61% used
+partition         34,251      6,530 um2    18,673 um2 core 130.90 x 305.64 um,
+                                                      63.0% used
+column (top)      35,378      5,707 um2    7,304 um2  66.58 x 316.71 um, 61.7% used
 ================= =========== ============ ========== ==========================
 
-- The cell area includes 753 um2 (partition) and 647 um2 (top) for the swap
-  of 10,323 and 8,860 flops to SDFH. The 8 flops of the top's two-flop
+- The cell area includes 762 um2 (partition) and 647 um2 (top) for the swap
+  of 10,458 and 8,860 flops to SDFH. The 8 flops of the top's two-flop
   synchronisers stay plain. A placed cell takes 0.17 um2 in the
   partition and 0.14 um2 at the top, not the 0.155 um2 of the plan.
 - At five groups the partition has 40,793 cells. The top's own logic does not
@@ -490,19 +493,23 @@ column (top)      35,404      5,692 um2    7,304 um2  67.18 x 315.63 um, 61% use
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``8da5ba9``, the last that changed ``rtl/``. The
-first full pass through routing and sign-off called for no further RTL
-change. The sizes above are those of that RTL, and with 63% in the
-partitions, 62% in the column, a 2:1 die and 10 um channels they give the
-outline below, which can now be fixed as a limit. A later RTL change needs a
-reason from a report, a review finding or a failing test.
+The RTL was frozen at commit ``8da5ba9`` after the first full pass. Three
+findings of that pass changed it since, each with its reason in the design
+review: the overflow store (F1), the skid buffer's load enables (F7) and the
+group read registers (F6). The sizes above are those of the changed RTL, and
+with 63% in the partitions, 62% in the column, a 2:1 die, 10 um channels and
+the east strip they give the outline below, whose area the locked limits now
+bound (201,000 to 210,000 um2 for the die, 40,000 to 41,800 um2 for a
+partition). A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 Outline
 ~~~~~~~
 
 The die is twice as wide as it is high. The core holds, west to east, the
 column, a 10 um channel, and four partitions with 10 um channels between
-them. The partitions are flush with the north and east core edges and stand
+them. The partitions are flush with the north core edge, the last one stands
+3.456 um from the east core edge (the strip for its tie cells), and all stand
 above a 10 um channel along the south edge. With a 2.16 um margin from die to
 core, a 0.54 um margin inside each partition, and the two region areas above,
 this gives:
@@ -510,15 +517,16 @@ this gives:
 ================= ============================================================
 Item              Size
 ================= ============================================================
-die               639.90 x 319.95 um
-partition         132.19 x 305.64 um, origins at x = 79.30, 221.38, 363.46 and
-                  505.54 um, y = 12.10 um
-column            x from 2.16 to 69.34 um
+die               642.06 x 321.03 um (206,121 um2)
+partition         131.98 x 306.72 um (40,480 um2), origins at x = 78.72,
+                  220.61, 362.50 and 504.38 um, y = 12.10 um
+column            x from 2.16 to 68.74 um
+east strip        x from 636.36 to 639.90 um, beside the last partition
 ================= ============================================================
 
 Partition origins lie on a 0.192 um grid, which is a multiple of the M4 to M7
 track pitches, so that the partition pins and supply straps stay on the top's
-tracks. The far partition's west edge is 503 um from the column's west edge.
+tracks. The far partition's west edge is 502 um from the column's west edge.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -559,11 +567,12 @@ Column floorplan
   own scan pins.
 - Soft blockages keep logic out of the channels, where only repair and
   clock buffers may be placed.
-- The 805 tied inputs on the east edge of ``u_part3`` have no rows beside
-  them, and a wire cannot cross a partition east to west, because the top has
-  no horizontal layer above M6. They are fed by 14 shared tie nets, 64 pins
-  each, whose tie cells stand in the south channel and whose wires climb the
-  2.3 um die margin east of the partition.
+- The 805 tied inputs on the east edge of ``u_part3`` get one tie cell each,
+  placed by script in a strip of rows between the partition and the east
+  core edge, level with its pin. The strip is 3.456 um wide, the rows' halo
+  of 2.16 um beside the partition and room for a tie and a tap, and it is a
+  channel like the others. In the first pass these pins shared 13 tie nets
+  that climbed the east die margin and reached 4.7 ns of slew.
 
 Clock distribution of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -612,47 +621,55 @@ Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One partition GDS is placed four times, so each port budget must hold at the
-place where it is tightest, which is partition 3 for the eastward buses and
-the hit and response paths from partition 3 for the westward ones. Of the
-640 ps period, 620 ps are left after the setup uncertainty. We take:
+place where it is tightest. Flat timing (runs/flat-timing-03) reads, for each
+copy, the latest arrival at its input pins and the time its output pins must
+hold, both against that copy's own mean register latency:
 
-- F = 125 ps for a feedthrough across one partition, channel included. A first
-  run with 100 ps missed it by 40 ps in the partition alone. Measured at the
-  top, the placed feedthroughs take 96 to 106 ps.
-- A = 90 ps from a column register to partition 0's west pins.
-- D = 60 ps from partition 0's west pins to a column register, setup
-  included.
+================ ======== ======== ======== ======== =========
+Inputs           copy 0   copy 1   copy 2   copy 3   Budget
+================ ======== ======== ======== ======== =========
+``feed_west_*``  467.9    437.0    440.5    451.6    455 ps
+``pause_west*``  237.0    305.3    370.8    451.4    455 ps
+``cfg_west_*``   324.8    379.5    400.0    478.2    465 ps
+``rst_west_n``   210.1    497.5    500.4    510.3    465 ps
+================ ======== ======== ======== ======== =========
 
-==================== ======================================== =========
-Ports                Rule                                     Budget
-==================== ======================================== =========
-west inputs          A + 3 F, so that partition 3 still has   465 ps
-                     155 ps to its own registers
-west outputs         3 F + D, so that the own hit and         435 ps
-                     response registers have 185 ps
-east inputs          620 - F - 435                            60 ps
-east outputs         620 - 465 - F                            30 ps
-scan, shift mode     against the chain's own shift clock      2 ns
-==================== ======================================== =========
+Copy 0's slot inputs come straight from the feeders, whose own slot arrives
+latest at copy 0 and has the shortest path inside. Every budget counts from
+the mean clock arrival at one reference register, and the partition's own
+run derates that register's clock path late at launch and early at capture
+without crediting the common path. A port-to-port path inside the partition
+therefore loses about 46 ps at SS against what the same path gets flat, and
+a port-to-register path about half of that. The budgets are set so that
+the partition's run pays that loss and still closes:
 
-A feedthrough path from an east input to a west output, or from a west input
-to an east output, then has exactly F. The response bus is ORed in each
-partition, so its west outputs carry both the own register (185 ps) and the
-OR of the east input (F). These budgets are the partition's
-``[[timing.port]]`` entries.
+==================== ========================================== =========
+Ports                Rule                                       Budget
+==================== ========================================== =========
+west slot and pause  the far copy's flat arrival                455 ps
+inputs
+configuration and    the first pass's budget; the flat arrival  465 ps
+reset inputs         at copy 3 is later, and the path inside
+                     is a short one to the edge register
+west outputs         three feedthroughs and the column          420 ps
+east inputs          620 - 420 - 155                            45 ps
+east outputs         620 - 455 - 155, and 0 for the             15 ps
+                     configuration request
+scan, shift mode     against the chain's own shift clock        2 ns
+==================== ========================================== =========
 
-Every budget counts from the mean clock arrival at one reference register,
-and the timer derates that register's clock path late at launch and early at
-capture without crediting the common path. A port path inside the partition
-therefore loses about 46 ps at SS and 20 ps at FF against what the same path
-gets flat at the top. We leave that loss inside the budgets above.
+A feedthrough then gets 150 to 155 ps against about 105 ps that it takes
+flat, which leaves the derate loss inside the partition's own run. These
+budgets are the partition's ``[[timing.port]]`` entries. Flat timing on the
+same layouts keeps at least 12 ps of setup on every path into or out of a
+copy, so the split holds at both levels and flat.
 
-For hold, the inputs carry a minimum delay of 15 ps. Every signal that
-crosses a partition edge leaves a register, whose clock-to-output at FF is at
-least 32 ps with the early derate, and the earliest register of a level is
-clocked up to 17 ps before the mean. Outputs keep a minimum of 0. Without
-that minimum, hold repair put up to 90 ps of buffers on the west inputs and
-the feedthroughs, which then missed setup.
+For hold, the inputs carry a minimum delay of 25 ps. Flat timing at FF keeps
+at least 15.7 ps of hold on every path into a copy when the inputs change 15
+ps after the mean clock arrival, so 10 ps more stays inside what the copies
+see. Outputs keep a minimum of 0. Without a minimum, hold repair put up to
+90 ps of buffers on the west inputs and the feedthroughs, which then missed
+setup.
 
 In functional mode the scan ports carry no data but stay timed. The
 partition's scan ports get half a period and the top's a quarter, which
