@@ -35,7 +35,7 @@
   "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "sme_tb",
-    "files": ["model/sme_model_pkg.sv", "tb/sme_cfg_hold_check.sv", "tb/sme_tb.sv"],
+    "files": ["model/sme_model_pkg.sv", "tb/sme_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -39,7 +39,7 @@
       "tb/sram/fakeram7_2048x39.sv",
       "tb/sram/fakeregfile_128x64.sv",
       "model/sme_model_pkg.sv",
-      "tb/sme_cfg_hold_check.sv", "tb/sme_tb.sv"
+      "tb/sme_tb.sv"
     ],
     "inc": [],
     "data": [],

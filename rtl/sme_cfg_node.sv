@@ -127,6 +127,12 @@ module sme_cfg_node #(
     end
   end
 
+  // The partition's constraints give the group read selects two cycles to
+  // the read word, which holds only while the held request stays as it is.
+  held_request: assert property (@(posedge clk[CONTROL_PHASE]) disable iff (!rst_n)
+    ((step2 && $past(step1) && $past(take, 2)) || (step3 && $past(step2) && $past(step1, 2) && $past(take, 3)))
+      |-> ($stable(addr_q) && $stable(write_q)));
+
   assign busy = step1 | step2 | step3;
   assign class_entry = addr_q[7:0];
   assign entry = addr_q[8:3];

@@ -71,7 +71,7 @@ set_output_delay {*}$outside -min 0 [get_ports cfg_east_*]
 # A group's word and field selects come from the held request, which stays
 # unchanged from access step 1 to step 3, and they are registered in step 1.
 # The read word is sampled at the end of step 3, so these paths have two
-# cycles. The configuration node asserts the held request in simulation.
+# cycles. The configuration node asserts that the held request stays unchanged.
 set read_selects [get_cells {*u_group.word_select_q* *u_group.read_select_q*}]
 set read_words [get_cells *u_group.u_read_reg.*]
 set_multicycle_path -setup 2 -from $read_selects -to $read_words
