@@ -229,6 +229,7 @@ package sme_model_pkg;
 
     // LAST JUDGEMENT
     int         last_index;
+    int         last_level;                 // level of the leaf read, 0 for none
     bit [255:0] last_hits;
 
     function new();
@@ -251,6 +252,7 @@ package sme_model_pkg;
       foreach (state[k, g, f]) state[k][g][f] = '0;
       written.delete();
       last_index = 0;
+      last_level = 0;
       last_hits  = '0;
     endfunction
 
@@ -323,10 +325,12 @@ package sme_model_pkg;
       bit        holds;
 
       header_key(bytes, key);
-      address = '0;
+      address    = '0;
+      last_level = 0;
       for (int level = 0; level < TREE_LEVELS; level++) begin
         entry = node[address];
         if (entry[38]) begin
+          last_level = level + 1;
           return entry[7:0];
         end
         masked = key[entry[37:34]] & entry[31:24];
@@ -355,25 +359,30 @@ package sme_model_pkg;
       return hits;
     endfunction
 
-    // Set bits of S over every group after each byte pair, summed over the
-    // pairs, from a copy of the given state.
-    function longint pair_state_bits(int partition, byte_queue_t bytes, group_state_t flow_state);
-      longint     total;
+    // Per group, the set bits of S after each byte pair and the bits that
+    // changed since the pair before, summed over the pairs, from a copy of
+    // the given state. The first pair is compared with the state loaded.
+    function void pair_activity(int partition, byte_queue_t bytes, group_state_t flow_state,
+                                output longint set_bits[N_GROUPS], output longint changed_bits[N_GROUPS]);
       bit [255:0] s;
       bit [255:0] m;
+      bit [255:0] previous;
 
-      total = 0;
       for (int g = 0; g < N_GROUPS; g++) begin
-        s = flow_state[g];
+        s               = flow_state[g];
+        previous        = s;
+        set_bits[g]     = 0;
+        changed_bits[g] = 0;
         foreach (bytes[i]) begin
           m = mask[partition][g][class_of[partition][bytes[i]]];
           s = m & ((s << 1) | start_vector[partition][g] | (s & loop_vector[partition][g]));
           if (i % 2 == 1 || i == bytes.size() - 1) begin
-            total += $countones(s);
+            set_bits[g]     += $countones(s);
+            changed_bits[g] += $countones(s ^ previous);
+            previous = s;
           end
         end
       end
-      return total;
     endfunction
 
     function verdict_t decide(bit [7:0] packet_context, bit [14:0] sequence_number, int index, bit [255:0] hits);
