@@ -9,7 +9,10 @@ module sme_tb;
   localparam int      N_ALPHABET = 8;
   localparam int      N_TEST_FLOWS = 4;
   localparam int      N_CLASSES_USED = 4;
-  localparam int      N_LOAD_CLASSES = 2;
+  localparam int      LOAD_FRAMES = 300;
+  localparam int      LOAD_LEAD_FRAMES = 40;
+  localparam int      LOAD_WINDOW_FRAMES = 252;
+  localparam int      N_LOAD_RULES = 8;
   localparam int      FRAME_LEAD_ROUNDS = 2;
   localparam int      FRAME_WINDOW_ROUNDS = 2;
   localparam int      FRAME_ROUNDS = FRAME_LEAD_ROUNDS + FRAME_WINDOW_ROUNDS;
@@ -220,6 +223,8 @@ module sme_tb;
   } packet_t;
 
   packet_t send_queue[$];
+
+  typedef longint group_sum_t[N_GROUPS];
   bit      driver_busy;
   bit      uncertain[N_PARTITIONS][N_FLOWS];   // flows whose state a core reset left open
 
@@ -339,7 +344,10 @@ module sme_tb;
   longint      last_cycle[int];
   longint      verdict_cycle[int];
   int          length_of[int];
-  longint      partial_bits[int];
+  group_sum_t  partial_set[int];
+  group_sum_t  partial_change[int];
+  bit [63:0]   classes_of[int];
+  int          leaf_level[int];
   bit [14:0]   next_sequence;
   bit          receiving;
   bit [7:0]    rx_context;
@@ -411,10 +419,19 @@ module sme_tb;
           verdict_t     v;
           group_state_t flow_state;
           if (knobs.count_partial) begin
+            bit [63:0]  seen;
+            group_sum_t set_bits;
+            group_sum_t changed_bits;
             model.get_state(rx_context[7:6], rx_context[5:0], flow_state);
-            partial_bits[rx_sequence] = model.pair_state_bits(rx_context[7:6], rx_bytes, flow_state);
+            model.pair_activity(rx_context[7:6], rx_bytes, flow_state, set_bits, changed_bits);
+            partial_set[rx_sequence]    = set_bits;
+            partial_change[rx_sequence] = changed_bits;
+            seen = '0;
+            foreach (rx_bytes[i]) seen[model.class_of[rx_context[7:6]][rx_bytes[i]]] = 1'b1;
+            classes_of[rx_sequence] = seen;
           end
           v = model.judge(rx_bytes, rx_context, rx_sequence);
+          leaf_level[rx_sequence] = model.last_level;
           expected[rx_sequence] = pack_verdict(v);
           pending[rx_context[7:6]].push_back(rx_sequence);
           last_cycle[rx_sequence] = cycle;
@@ -778,6 +795,8 @@ module sme_tb;
   bit        node_written[N_NODES];
   int        node_count;
   int        layout;
+  bit [7:0]  load_values[$];
+  int        load_rules[$];
 
   // ===========================================================================
   // TRAFFIC
@@ -1363,58 +1382,168 @@ module sme_tb;
       end while (receiving || expected.size() > 0);
     endtask
 
-    // Start, loop and mask bits for the words that configure left unused, for
-    // the classes and the one flow per partition that the workload sends.
-    // Their final vectors stay at zero, so that only the configured words
-    // report hits.
-    task automatic configure_dense();
+    // The workload's own configuration, written in place of the common one.
+    // The payload uses 64 byte values, one for each class in every partition,
+    // and every class has its own mask entry in every word of every group.
+    // The tree is full down to the eighth level, so that every walk reads the
+    // node table at all eight levels.
+    task automatic configure_load();
+      int picked[$];
+      int classes[$];
+
       pause_partitions(4'hF);
-      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8; i++) begin
+
+      // LOAD BYTES AND FLOWS
+      load_values.delete();
+      while (load_values.size() < N_CLASSES) begin
+        bit [7:0] value;
+        value = 8'($urandom);
+        if (!(value inside {load_values})) load_values.push_back(value);
+      end
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        picked.delete();
+        for (int i = 0; i < N_TEST_FLOWS; i++) begin
+          int flow;
+          do flow = random_range(0, N_FLOWS - 1); while (flow inside {picked});
+          picked.push_back(flow);
+          flows[k][i] = flow;
+        end
+      end
+
+      // KEY OFFSETS
+      for (int i = 0; i < N_KEYS; i++) begin
+        queue_write(key_address(i), {$urandom} & 32'hFFFF_FFC0 | random_range(0, 63));
+      end
+
+      // TREE
+      // Node n tests and goes on to node 2n + 1, or 2n + 2 when the test
+      // holds, so levels 1 to 7 take nodes 0 to 126 and the leaves are nodes
+      // 127 to 254.
+      load_rules.delete();
+      while (load_rules.size() < N_LOAD_RULES) begin
+        int index;
+        index = random_range(0, N_RULES - 1);
+        if (!(index inside {load_rules})) load_rules.push_back(index);
+      end
+      for (int n = 0; n < 255; n++) begin
+        bit [38:0] entry;
+        bit [7:0]  key_mask;
+        bit [7:0]  key_value;
+        if (n >= 127) begin
+          entry = make_leaf(8'(load_rules[random_range(0, load_rules.size() - 1)]));
+          entry[37:8] = 30'($urandom);
+        end else if (chance(50)) begin
+          key_mask  = 8'h01 << random_range(0, 7);
+          key_value = chance(50) ? key_mask : 8'h00;
+          entry = make_test(4'($urandom), 1'b0, key_mask, key_value, 11'(2 * n + 1));
+        end else begin
+          key_value = load_values[random_range(0, N_CLASSES - 1)];
+          entry = make_test(4'($urandom), 1'b1, 8'hFF, key_value, 11'(2 * n + 1));
+        end
+        queue_write(node_address(n, 0), entry[31:0]);
+        queue_write(node_address(n, 1), {25'($urandom), entry[38:32]});
+      end
+
+      // RULE VECTORS
+      // The first leaf index enables no rule, so its packets never match.
+      for (int i = 0; i < 8 * load_rules.size(); i++) begin
+        queue_write(rule_address(load_rules[i / 8], i % 8), (i < 8) ? 32'h0 : random_word(15));
+      end
+
+      // CLASS TABLES
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        classes.delete();
+        while (classes.size() < N_CLASSES) classes.push_back(classes.size());
+        classes.shuffle();
+        foreach (classes[i]) begin
+          queue_write(class_address(k, load_values[i]), {26'($urandom), 6'(classes[i])});
+        end
+      end
+
+      // GROUPS
+      // One flat loop, because the simulator unrolls short loops of constant
+      // length and the compiler then takes many minutes over the result.
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8 * (N_CLASSES + 1); i++) begin
         int k;
         int g;
         int w;
-        k = i / (N_GROUPS * 8);
-        g = (i / 8) % N_GROUPS;
-        w = i % 8;
-        if (active_words[k][g][w]) continue;
-        queue_write(vector_address(k, g, AREA_START, w), random_word(25));
-        queue_write(vector_address(k, g, AREA_LOOP, w), random_word(50));
-        for (int c = 0; c < N_LOAD_CLASSES; c++) begin
-          queue_write(mask_address(k, g, class_list[k][c], w), random_word(75));
+        int c;
+        k = i / (N_GROUPS * 8 * (N_CLASSES + 1));
+        g = (i / (8 * (N_CLASSES + 1))) % N_GROUPS;
+        w = (i / (N_CLASSES + 1)) % 8;
+        c = i % (N_CLASSES + 1);
+        if (c < N_CLASSES) begin
+          queue_write(mask_address(k, g, c, w), random_word(75));
+        end else begin
+          queue_write(vector_address(k, g, AREA_START, w), random_word(25));
+          queue_write(vector_address(k, g, AREA_LOOP, w), random_word(50));
+          queue_write(vector_address(k, g, AREA_FINAL, w), random_word(5));
+          queue_write(state_address(k, g, flows[k][0], w), random_word(50));
         end
-        queue_write(state_address(k, g, flows[k][0], w), random_word(50));
       end
+
       flush_writes();
+      foreach (uncertain[k, f]) uncertain[k][f] = 1'b0;
       pause_partitions(4'h0, 1'b0);
     endtask
 
-    // Alphabet byte i has class i % N_CLASSES_USED, so these bytes use only
-    // the classes whose masks are written in every word.
     function automatic byte_queue_t load_bytes(int length);
       byte_queue_t bytes;
       for (int i = 0; i < length; i++) begin
-        bytes.push_back(alphabet[N_CLASSES_USED * random_range(0, 1) + random_range(0, N_LOAD_CLASSES - 1)]);
+        bytes.push_back(load_values[random_range(0, load_values.size() - 1)]);
       end
       return bytes;
+    endfunction
+
+    // Classes whose mask entries are equal somewhere in a group.
+    function automatic string equal_masks();
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * N_CLASSES * N_CLASSES; i++) begin
+        int k;
+        int g;
+        int a;
+        int b;
+        k = i / (N_GROUPS * N_CLASSES * N_CLASSES);
+        g = (i / (N_CLASSES * N_CLASSES)) % N_GROUPS;
+        a = (i / N_CLASSES) % N_CLASSES;
+        b = i % N_CLASSES;
+        if (a < b && model.mask[k][g][a] == model.mask[k][g][b]) begin
+          return $sformatf("partition %0d group %0d classes %0d and %0d", k, g, a, b);
+        end
+      end
+      return "";
     endfunction
 
     // Back-to-back 64-byte frames, one per partition in turn, with dense
     // partial matches.
     task automatic test_workload();
       int        first;
+      int        after;
       int        matched;
       longint    window_start;
       longint    window_end;
       longint    held;
+      longint    idle;
       longint    bytes;
-      longint    pairs;
-      longint    state_bits;
+      longint    pairs[N_PARTITIONS];
+      longint    set_bits[N_PARTITIONS][N_GROUPS];
+      longint    changed_bits[N_PARTITIONS][N_GROUPS];
+      bit [63:0] classes[N_PARTITIONS];
+      int        shallow;
+      int        shallow_level;
+      real       set_share;
+      real       change_share;
+      real       lowest_set;
+      real       lowest_change;
+      real       mean_set;
+      real       mean_change;
+      string     lowest_set_group;
+      string     lowest_change_group;
+      string     equal;
       real       gbps;
-      real       share;
       bit [31:0] latency;
       bit        error;
 
-      configure_dense();
+      configure_load();
 
       // TRAFFIC
       knobs.ready_mode    = READY_HIGH;
@@ -1423,7 +1552,7 @@ module sme_tb;
       knobs.watch_stream  = 1'b1;
       matched = matches_seen;
       first   = next_sequence;
-      for (int i = 0; i < 300; i++) begin
+      for (int i = 0; i < LOAD_FRAMES; i++) begin
         int k;
         k = i % N_PARTITIONS;
         send(load_bytes(64), context_of(k, flows[k][0]));
@@ -1437,36 +1566,104 @@ module sme_tb;
       // WINDOW
       // 252 frames, 2,016 cycles at line rate. Power is taken over the same
       // window.
-      window_start = first_cycle[first + 40];
-      window_end   = first_cycle[first + 292];
+      first       += LOAD_LEAD_FRAMES;
+      after        = first + LOAD_WINDOW_FRAMES;
+      window_start = first_cycle[first];
+      window_end   = first_cycle[after];
       bytes        = 0;
-      pairs        = 0;
-      state_bits   = 0;
-      for (int s = first + 40; s < first + 292; s++) begin
-        bytes      += length_of[s];
-        pairs      += (length_of[s] + 1) / 2;
-        state_bits += partial_bits[s];
+      shallow      = 0;
+      foreach (pairs[k]) begin
+        pairs[k]   = 0;
+        classes[k] = '0;
+        for (int g = 0; g < N_GROUPS; g++) begin
+          set_bits[k][g]     = 0;
+          changed_bits[k][g] = 0;
+        end
       end
-      gbps  = real'(bytes) * 8.0 / (real'(window_end - window_start) * core_period);
-      share = 100.0 * real'(state_bits) / (real'(pairs) * N_GROUPS * 256.0);
-      held  = first_between(held_cycles, window_start, window_end);
+      for (int s = first; s < after; s++) begin
+        int k;
+        k = (s - first + LOAD_LEAD_FRAMES) % N_PARTITIONS;
+        bytes      += length_of[s];
+        pairs[k]   += (length_of[s] + 1) / 2;
+        classes[k] |= classes_of[s];
+        for (int g = 0; g < N_GROUPS; g++) begin
+          set_bits[k][g]     += partial_set[s][g];
+          changed_bits[k][g] += partial_change[s][g];
+        end
+        if (leaf_level[s] != TREE_LEVELS) begin
+          if (shallow == 0) shallow_level = leaf_level[s];
+          shallow++;
+        end
+      end
+
+      // SHARES PER GROUP
+      lowest_set    = 100.0;
+      lowest_change = 100.0;
+      mean_set      = 0.0;
+      mean_change   = 0.0;
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        string line;
+        line = $sformatf("partition %0d, set and changing per pair:", k);
+        for (int g = 0; g < N_GROUPS; g++) begin
+          set_share    = 100.0 * real'(set_bits[k][g]) / (real'(pairs[k]) * 256.0);
+          change_share = 100.0 * real'(changed_bits[k][g]) / (real'(pairs[k]) * 256.0);
+          line = {line, $sformatf(" group %0d %0.1f%% %0.1f%%", g, set_share, change_share)};
+          mean_set    += set_share / (N_PARTITIONS * N_GROUPS);
+          mean_change += change_share / (N_PARTITIONS * N_GROUPS);
+          if (set_share < lowest_set) begin
+            lowest_set       = set_share;
+            lowest_set_group = $sformatf("partition %0d group %0d", k, g);
+          end
+          if (change_share < lowest_change) begin
+            lowest_change       = change_share;
+            lowest_change_group = $sformatf("partition %0d group %0d", k, g);
+          end
+        end
+        $display("%s", line);
+      end
+
+      gbps = real'(bytes) * 8.0 / (real'(window_end - window_start) * core_period);
+      held = first_between(held_cycles, window_start, window_end);
+      idle = first_between(idle_cycles, window_start, window_end);
       $display("workload window %0d cycles, %0d bytes, %0d of %0d packets matched", window_end - window_start, bytes,
-               matches_seen - matched, 300);
+               matches_seen - matched, LOAD_FRAMES);
+      $display("mean over the groups %0.1f%% set, %0.1f%% changing", mean_set, mean_change);
       $display("FIGURE gbps %0.1f", gbps);
-      $display("FIGURE partial_match_pct %0.1f", share);
-      $display("FIGURE load_start_ns %0.3f", first_time[first + 40]);
-      $display("FIGURE load_end_ns %0.3f", first_time[first + 292]);
+      $display("FIGURE partial_match_pct %0.1f", lowest_set);
+      $display("FIGURE partial_change_pct %0.1f", lowest_change);
+      $display("FIGURE load_start_ns %0.3f", first_time[first]);
+      $display("FIGURE load_end_ns %0.3f", first_time[after]);
 
       // CHECKS
       if (held >= 0) begin
         fail($sformatf("s_axis_tready fell at cycle %0d under back-to-back 64-byte frames", held));
       end
+      if (idle >= 0) begin
+        fail($sformatf("the bench left s_axis_tvalid low at cycle %0d of the workload window", idle));
+      end
       if (gbps < 99.5) begin
         fail($sformatf("64-byte frames run at %0.1f Gb/s, line rate is 100", gbps));
       end
-      if (share < 25.0) begin
-        fail($sformatf("%0.1f%% of the NFA positions hold a partial match over the workload, at least 25%% are wanted",
-                       share));
+      if (lowest_set < 25.0) begin
+        fail($sformatf("%s holds a partial match in %0.1f%% of its positions over the workload, at least 25%% are wanted",
+                       lowest_set_group, lowest_set));
+      end
+      if (lowest_change < 12.5) begin
+        fail($sformatf("%s changes %0.1f%% of its positions a pair over the workload, at least 12.5%% are wanted",
+                       lowest_change_group, lowest_change));
+      end
+      foreach (classes[k]) begin
+        if (classes[k] != '1) begin
+          fail($sformatf("the workload payload of partition %0d reaches %0d of the 64 classes", k,
+                         $countones(classes[k])));
+        end
+      end
+      equal = equal_masks();
+      if (equal != "") begin
+        fail($sformatf("the workload gives equal mask entries to %s", equal));
+      end
+      if (shallow > 0) begin
+        fail($sformatf("%0d workload walks end off the eighth level, the first at level %0d", shallow, shallow_level));
       end
       if (matches_seen == matched) begin
         fail("no workload packet matched a rule");
@@ -2815,8 +3012,9 @@ module sme_tb;
     bench.wait_core_ready();
     bench.wait_fabric_cycles(8);
 
-    // The shift scrambles every register, so its run configures afterwards.
-    if (test_name != "shift") begin
+    // The shift scrambles every register, so its run configures afterwards,
+    // and the workload writes its own tables.
+    if (test_name != "shift" && test_name != "workload") begin
       bench.configure();
     end
 
