@@ -164,4 +164,4 @@ Not checked
   is the one that failed in bench-frames-01 with 1,520-byte frames.
 - A model whose walk is wrong was not run against the RTL, so the claim that
   the verdicts cover the walk rests on the rule field. Eight leaf indices
-  with different rule vectors give 21 distinct rules in the window.
+  with different rule vectors give 21 distinct rules over the run.
