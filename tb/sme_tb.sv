@@ -13,6 +13,7 @@ module sme_tb;
   localparam int      LOAD_LEAD_FRAMES = 40;
   localparam int      LOAD_WINDOW_FRAMES = 252;
   localparam int      N_LOAD_RULES = 8;
+  localparam int      N_LOAD_CLASSES = 16;
   localparam int      FRAME_LEAD_ROUNDS = 2;
   localparam int      FRAME_WINDOW_ROUNDS = 2;
   localparam int      FRAME_ROUNDS = FRAME_LEAD_ROUNDS + FRAME_WINDOW_ROUNDS;
@@ -796,6 +797,8 @@ module sme_tb;
   int        node_count;
   int        layout;
   bit [7:0]  load_values[$];
+  int        load_classes[N_PARTITIONS][$];
+  bit [63:0] load_class_set[N_PARTITIONS];
   int        load_rules[$];
 
   // ===========================================================================
@@ -1383,19 +1386,19 @@ module sme_tb;
     endtask
 
     // The workload's own configuration, written in place of the common one.
-    // The payload uses 64 byte values, one for each class in every partition,
-    // and every class has its own mask entry in every word of every group.
-    // The tree is full down to the eighth level, so that every walk reads the
-    // node table at all eight levels.
+    // Only the 16 classes of the payload get class-table entries and masks,
+    // because a write takes about 12 ns and all 64 classes would take most of
+    // the run. The tree is full down to the eighth level, so that every walk
+    // reads the node table at all eight levels.
     task automatic configure_load();
-      int picked[$];
-      int classes[$];
+      int        picked[$];
+      bit [31:0] drawn[$];
 
       pause_partitions(4'hF);
 
       // LOAD BYTES AND FLOWS
       load_values.delete();
-      while (load_values.size() < N_CLASSES) begin
+      while (load_values.size() < N_LOAD_CLASSES) begin
         bit [7:0] value;
         value = 8'($urandom);
         if (!(value inside {load_values})) load_values.push_back(value);
@@ -1437,7 +1440,7 @@ module sme_tb;
           key_value = chance(50) ? key_mask : 8'h00;
           entry = make_test(4'($urandom), 1'b0, key_mask, key_value, 11'(2 * n + 1));
         end else begin
-          key_value = load_values[random_range(0, N_CLASSES - 1)];
+          key_value = load_values[random_range(0, N_LOAD_CLASSES - 1)];
           entry = make_test(4'($urandom), 1'b1, 8'hFF, key_value, 11'(2 * n + 1));
         end
         queue_write(node_address(n, 0), entry[31:0]);
@@ -1452,29 +1455,42 @@ module sme_tb;
 
       // CLASS TABLES
       for (int k = 0; k < N_PARTITIONS; k++) begin
-        classes.delete();
-        while (classes.size() < N_CLASSES) classes.push_back(classes.size());
-        classes.shuffle();
-        foreach (classes[i]) begin
-          queue_write(class_address(k, load_values[i]), {26'($urandom), 6'(classes[i])});
+        load_classes[k].delete();
+        load_class_set[k] = '0;
+        while (load_classes[k].size() < N_LOAD_CLASSES) begin
+          int id;
+          id = random_range(0, N_CLASSES - 1);
+          if (!load_class_set[k][id]) begin
+            load_classes[k].push_back(id);
+            load_class_set[k][id] = 1'b1;
+          end
+        end
+        foreach (load_values[i]) begin
+          queue_write(class_address(k, load_values[i]), {26'($urandom), 6'(load_classes[k][i])});
         end
       end
 
       // GROUPS
       // One flat loop, because the simulator unrolls short loops of constant
-      // length and the compiler then takes many minutes over the result.
-      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8 * (N_CLASSES + 1); i++) begin
-        int k;
-        int g;
-        int w;
-        int c;
-        k = i / (N_GROUPS * 8 * (N_CLASSES + 1));
-        g = (i / (8 * (N_CLASSES + 1))) % N_GROUPS;
-        w = (i / (N_CLASSES + 1)) % 8;
-        c = i % (N_CLASSES + 1);
-        if (c < N_CLASSES) begin
-          queue_write(mask_address(k, g, c, w), random_word(75));
+      // length and the compiler then takes many minutes over the result. A
+      // mask word equal to one drawn for another class in the same word is
+      // drawn again.
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8 * (N_LOAD_CLASSES + 1); i++) begin
+        int        k;
+        int        g;
+        int        w;
+        int        c;
+        bit [31:0] word;
+        k = i / (N_GROUPS * 8 * (N_LOAD_CLASSES + 1));
+        g = (i / (8 * (N_LOAD_CLASSES + 1))) % N_GROUPS;
+        w = (i / (N_LOAD_CLASSES + 1)) % 8;
+        c = i % (N_LOAD_CLASSES + 1);
+        if (c < N_LOAD_CLASSES) begin
+          do word = random_word(75); while (word inside {drawn});
+          drawn.push_back(word);
+          queue_write(mask_address(k, g, load_classes[k][c], w), word);
         end else begin
+          drawn.delete();
           queue_write(vector_address(k, g, AREA_START, w), random_word(25));
           queue_write(vector_address(k, g, AREA_LOOP, w), random_word(50));
           queue_write(vector_address(k, g, AREA_FINAL, w), random_word(5));
@@ -1495,19 +1511,21 @@ module sme_tb;
       return bytes;
     endfunction
 
-    // Classes whose mask entries are equal somewhere in a group.
+    // Payload classes whose mask entries are equal in some word of a group.
     function automatic string equal_masks();
-      for (int i = 0; i < N_PARTITIONS * N_GROUPS * N_CLASSES * N_CLASSES; i++) begin
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8 * N_LOAD_CLASSES * N_LOAD_CLASSES; i++) begin
         int k;
         int g;
+        int w;
         int a;
         int b;
-        k = i / (N_GROUPS * N_CLASSES * N_CLASSES);
-        g = (i / (N_CLASSES * N_CLASSES)) % N_GROUPS;
-        a = (i / N_CLASSES) % N_CLASSES;
-        b = i % N_CLASSES;
-        if (a < b && model.mask[k][g][a] == model.mask[k][g][b]) begin
-          return $sformatf("partition %0d group %0d classes %0d and %0d", k, g, a, b);
+        k = i / (N_GROUPS * 8 * N_LOAD_CLASSES * N_LOAD_CLASSES);
+        g = (i / (8 * N_LOAD_CLASSES * N_LOAD_CLASSES)) % N_GROUPS;
+        w = (i / (N_LOAD_CLASSES * N_LOAD_CLASSES)) % 8;
+        a = load_classes[k][(i / N_LOAD_CLASSES) % N_LOAD_CLASSES];
+        b = load_classes[k][i % N_LOAD_CLASSES];
+        if (a < b && model.mask[k][g][a][32 * w +: 32] == model.mask[k][g][b][32 * w +: 32]) begin
+          return $sformatf("partition %0d group %0d word %0d classes %0d and %0d", k, g, w, a, b);
         end
       end
       return "";
@@ -1653,9 +1671,10 @@ module sme_tb;
                        lowest_change_group, lowest_change));
       end
       foreach (classes[k]) begin
-        if (classes[k] != '1) begin
-          fail($sformatf("the workload payload of partition %0d reaches %0d of the 64 classes", k,
-                         $countones(classes[k])));
+        if (classes[k] != load_class_set[k]) begin
+          fail($sformatf("the workload payload of partition %0d reaches %0d of its %0d classes and %0d others", k,
+                         $countones(classes[k] & load_class_set[k]), N_LOAD_CLASSES,
+                         $countones(classes[k] & ~load_class_set[k])));
         end
       end
       equal = equal_masks();
