@@ -379,6 +379,53 @@ if {$mode eq "func"} {
     puts $summary [format "${partition}_latency_mean_ps %.1f" [lindex $figures 2]]
   }
   puts $clock_report "SRAM macros: [spread_text [spread $macros]]"
+
+  # PORT ARRIVALS
+  # Each copy's port timing as the partition's budgets count it: an input's
+  # latest arrival, and an output's required time, against the copy's mean
+  # register latency. The partition's budgets are derived from these.
+  set period [sta::time_sta_ui [[lindex [get_clocks core_clk] 0] period]]
+  set budget_report [open $report_dir/port_budgets.rpt w]
+  puts $budget_report "port group, copy, worst input delay or output delay against the copy's mean latency (ps), pins"
+  foreach partition $partitions {
+    set mean [lindex [spread [in_partition $flops $partition]] 2]
+    foreach {direction pattern} {input rst_west_n input feed_west_* input pause_west* input cfg_west_*
+        input done_east input hit_east_* input rsp_east_* output done_west output hit_west_* output rsp_west_*
+        output rst_east_n output feed_east_* output pause_east* output cfg_east_*} {
+      set worst ""
+      set count 0
+      foreach pin [edge_pins $partition $direction $pattern] {
+        set net [get_nets -quiet $partition/[get_name $pin]]
+        if {$net eq ""} {
+          continue
+        }
+        set side [expr {$direction eq "input" ? "input" : "output"}]
+        foreach inner [get_pins -quiet -of_objects $net -filter "direction == $side"] {
+          if {![string match $partition/* [get_full_name $inner]]} {
+            continue
+          }
+          foreach edge {rise fall} {
+            set arrival [get_property $inner arrival_max_$edge]
+            set slack [get_property $inner slack_max_$edge]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6 || ![string is double -strict $slack] || abs($slack) > 1e6} {
+              continue
+            }
+            if {$direction eq "input"} {
+              set value [expr {$arrival - $mean}]
+            } else {
+              set value [expr {$period + $mean - ($arrival + $slack)}]
+            }
+            if {$worst eq "" || $value > $worst} {
+              set worst $value
+            }
+          }
+          incr count
+        }
+      }
+      puts $budget_report [format "%-12s %-8s %-8s %8s %5d" $pattern $partition $direction         [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $count]
+    }
+  }
+  close $budget_report
   lassign $hit_ends launch capture
   if {[dict exists $flops $launch] && [dict exists $flops $capture]} {
     puts $clock_report [format "hit path, worst setup: launch %s at %.1f ps, capture %s at %.1f ps" \
