@@ -95,6 +95,12 @@ equiv-$(1): netlist-$(1)
 	  > $$(call equiv_dir,$(1))/rtl/ref.log 2>&1 || (tail -20 $$(call equiv_dir,$(1))/rtl/ref.log; exit 1)
 	@cp $(BUILD)/$(1)/1_synth.v $$(call equiv_dir,$(1))/rtl/in/net.v
 	@cp -r $(BUILD)/$(1)/stages $$(call equiv_dir,$(1))/rtl/in/stages
+	@# The top's stages name the partition, which only the boxes file defines.
+	@if test -s $$(call equiv_dir,$(1))/rtl/in/ref.v.boxes; then \
+	  for stage in $$(call equiv_dir,$(1))/rtl/in/stages/*.v; do \
+	    grep -q '^module sme_partition' $$$$stage || cat $$(call equiv_dir,$(1))/rtl/in/ref.v.boxes >> $$$$stage; \
+	  done; \
+	fi
 	@$$(call equiv_job,$(1),$$(call equiv_libs,$(1))) > $$(call equiv_dir,$(1))/rtl/job.yaml
 	@cd $$(call equiv_dir,$(1))/rtl && $$(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$$$?; \
 	  $$(call equiv_summary,run.log); \
