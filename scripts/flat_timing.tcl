@@ -145,6 +145,21 @@ if {![llength $partition_srams]} {
 }
 set_timing_derate -early -cell_delay 0.90 $partition_srams
 set_timing_derate -late -cell_delay 1.10 $partition_srams
+
+# The partition's own two-cycle paths from the held request's read selects
+# to the group read registers hold in every copy (the partition's functional
+# constraints give the reason). The top's constraints cannot name them.
+if {$mode eq "func"} {
+  foreach partition $partitions {
+    set read_selects [get_cells "$partition/*u_group.word_select_q* $partition/*u_group.read_select_q*"]
+    set read_words [get_cells $partition/*u_group.u_read_reg.*]
+    if {![llength $read_selects] || ![llength $read_words]} {
+      give_up "no read selects or read registers found in $partition"
+    }
+    set_multicycle_path -setup 2 -from $read_selects -to $read_words
+    set_multicycle_path -hold 1 -from $read_selects -to $read_words
+  }
+}
 set_propagated_clock [all_clocks]
 
 # SLACK
