@@ -35,3 +35,17 @@ foreach entry $ties {
   $tie setPlacementStatus PLACED
 }
 puts "east ties: [llength $ties] tie cells of u_part3's east pins placed in the east strip"
+
+# UNUSED EAST OUTPUTS
+# The last partition's east outputs have no loads. Repair would otherwise
+# hang a buffer on such a net in the strip, which drives nothing.
+set unused {}
+foreach iterm [$last getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$iterm isOutputSignal] && [[$iterm getBBox] xMax] == $east_edge
+      && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    $net setDoNotTouch 1
+    lappend unused [$net getName]
+  }
+}
+puts "east ties: [llength $unused] unused east outputs of u_part3 kept as they are"
