@@ -119,3 +119,146 @@ Second round
      - A valid bit on the live state, cleared by core reset and by pause.
      - ``flows``: clear the entry of the flow that ran last, then the same flow; saved state across a core reset
      - fixed in the plan and the RTL
+
+Overflow store
+--------------
+
+The overflow store and the functional load were reviewed against the
+requirements before their RTL, by a reviewer who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - A 1,100-byte packet held unstarted by ``PAUSE`` owns the store, so a 1,520-byte packet already started in another partition can never finish and quiet is never reached.
+     - high
+     - Only a started packet (its first pair has left the feeder) may take the store; an unstarted one waits at its full buffer.
+     - ``frames``; the pause case itself has no bench run yet
+     - fixed in the plan
+   * - O2
+     - 24 x 68 flops do not fit the column at 62% in the frozen outline.
+     - high
+     - 64-bit entries with one register for the last word's flags; the outline is derived again from the synthesis with the store.
+     - ``make synth``, outline report
+     - fixed in the plan
+   * - O3
+     - A quarter of S set with all masks at ones meets the density figure with no switching at all.
+     - high
+     - The load also needs an eighth of the positions to change per pair, a payload over all 64 classes and masks that differ between classes.
+     - ``workload`` (``FIGURE partial_change_pct``)
+     - fixed in the plan
+   * - O4
+     - Density averaged over the slice can leave twelve groups idle.
+     - medium
+     - Both shares are required in every group, and the lowest is printed.
+     - ``workload`` (``FIGURE partial_match_pct``)
+     - fixed in the plan
+   * - O5
+     - With leaves above the eighth level the node table is read only part of the time.
+     - low
+     - The workload's tree has its leaves at the eighth level.
+     - ``workload``
+     - fixed in the plan
+   * - O6
+     - The load window does not say how the 1.25 factor is applied, nor that ``verdict_ready`` stays high.
+     - low
+     - Stated: every instance's power in the window is scaled by 1.25; ``verdict_ready`` high, and the run fails if ``s_axis_tready`` falls.
+     - ``workload``
+     - fixed in the plan
+   * - O7
+     - The interface note's ``tready`` reasons read as if a first beat could enter the store, and name no outcome for two partitions on it.
+     - low
+     - Split bullets, two rows under "Where requests meet", the store in the core-reset list.
+     - interface note
+     - fixed in the plan
+
+First full pass
+---------------
+
+The first full pass (runs/signoff-01 and the runs beside it) was read for
+misses and for weak figures. Each finding is listed with the run that now
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - Round-robin 1,520-byte frames leave 143 words in a partition at the last beat against a 128-word buffer, so large frames ran at 78 Gb/s.
+     - high
+     - A 24-word overflow store shared by the partitions (review rows O1 to O7), outline derived again. Jumbo frames run at ``25 n / (n - 1,220)`` Gb/s, about 29 Gb/s at 9,000 bytes, because line rate would need three quarters of a frame of buffer per partition.
+     - ``frames``: 64 to 1,522 bytes and random sizes, ``s_axis_tready`` high in every steady window, ``FIGURE gbps_max_frame`` 100
+     - fixed
+   * - F2
+     - No power window was set and the load was random, so functional power and IR were taken on a diluted load.
+     - high
+     - Dense partial matches defined per group (set and changing shares), the workload reaches them and prints the window, and ``[power]`` takes it.
+     - ``workload`` (``partial_match_pct``, ``partial_change_pct``, ``load_start_ns``, ``load_end_ns``); power and IR of runs/signoff-02
+     - fixed in the bench and the configuration
+   * - F3
+     - 804 pins at 4.7 ns of slew on 13 shared tie nets along the east die margin.
+     - high
+     - A 3.456 um strip of rows beside the last partition with one tie cell per pin, placed by script.
+     - electrical check of runs/signoff-02 (passes)
+     - fixed
+   * - F4
+     - Partition setup -26.9 ps on port paths that have 12 ps or more flat.
+     - high
+     - Budgets derived from the far copy's flat arrivals (runs/flat-timing-03), with the reference-register derate left inside the partition's share.
+     - slack of runs/signoff-02, runs/flat-timing-04
+     - open: the feedthroughs close, -13.8 ps remains on the configuration edge register
+   * - F5
+     - Shift hold -75 ps (SS) and -35 ps (FF) at the top on scan hops into the fabric-domain flops, never repaired.
+     - high
+     - Every stage from the tree on times both modes at both corners, so hold repair pads the shift paths; no lockup latch was needed.
+     - slack of runs/signoff-02 (top hold passes in both modes), runs/flat-timing-04
+     - fixed at the top; flat timing still misses on functional inputs into D pins while ``scan_en`` is 1
+   * - F6
+     - Flat setup -23.1 ps on ``word_select_q`` to ``u_rsp_reg`` in each partition copy.
+     - medium
+     - Each group registers its read word (one more access step), and the read selects have two cycles, asserted in the configuration node.
+     - ``config``; the assertion fails on an RTL copy that changes the held request
+     - fixed
+   * - F7
+     - Top setup -5.8 ps from ``s_axis_tvalid`` into the skid buffer's 162 entry enables.
+     - medium
+     - Skid entries load on the buffer's own state; ``tvalid`` drives only the pointers, count and ready register.
+     - all bench runs; slack of runs/signoff-02
+     - fixed for ``tvalid``; -0.4 ps remains on two ``tdata`` entries
+   * - F8
+     - Partition hold -2.4 ps (SS) and -1.7 ps (FF) on ``cfg_west_wdata``.
+     - medium
+     - The flow read the constraints before the parasitics, so its reference register was not the one sign-off takes, and the window between the setup and hold budgets was too narrow for the spread of clock arrival at the edge registers. Constraints are now read after the parasitics, and inputs carry a 25 ps minimum.
+     - slack of runs/signoff-02
+     - open: -7.1 ps on the same edge register
+   * - F9
+     - Top IR 2.05% (VDD) and 1.76% (VSS) against its 1.6% share.
+     - high
+     - Not yet redesigned. On the dense load the top reads 2.40% (VDD) and 2.02% (VSS), and the partition 0.96% against its 0.8%.
+     - ir of runs/signoff-02
+     - open
+   * - F10
+     - The phase 3 window reads no shift in the sign-off command's simulation.
+     - medium
+     - Cut down to a three-line case in the command's simulator (runs/ir-windows-02); our own window check gives the partition's phase 3 drop.
+     - ``make ir-window3``
+     - tool fault, listed
+   * - F11
+     - The pending row on the locked cell count listed no miss.
+     - low
+     - Row removed; estimates and counts stay in the specification.
+     - ``signoff/pending``
+     - fixed

@@ -18,3 +18,5 @@ route-03,sme_partition,8_final (GDS and views built),-28.6,-4028,1.0,0,0,8626,ro
 route-03,sme_slice,8_final (GDS and views built),1.7,0,7.8,0,0,5514,route-03.rst
 route-04,sme_partition,8_final (signed off whole: signoff-01),-28.6,-4006,1.0,0,0,8698,route-04.rst
 route-04,sme_slice,8_final (signed off whole: signoff-01),-3.3,-3.4,6.0,0,0,5556,route-04.rst
+route-05,sme_partition,8_final (signed off whole: signoff-02),-10.1,-73,-4.2,0,0,8802,signoff-02.rst
+route-05,sme_slice,8_final (signed off whole: signoff-02),1.1,0,7.4,0,0,6892,signoff-02.rst

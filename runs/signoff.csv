@@ -1,21 +1,27 @@
 name,figure,value
-sme_partition,bench_cycles,9373
+sme_partition,bench_cycles,62116
 sme_partition,bench_gbps,100
+sme_partition,bench_gbps_max_frame,100
 sme_partition,bench_latency_cycles,9
+sme_partition,bench_load_end_ns,39645.1
+sme_partition,bench_load_start_ns,38354.9
+sme_partition,bench_partial_change_pct,34.6
+sme_partition,bench_partial_match_pct,51.7
 sme_partition,bench_shift_end_ns,552.87
 sme_partition,bench_shift_start_ns,52.87
-sme_partition,cell_area_um2,8698.19
-sme_partition,core_area_um2,16635.3
-sme_partition,die_area_um2,40421.9
-sme_partition,excepted_endpoints,0
-sme_partition,exceptions,5
-sme_partition,hold_slack_ns,-0.002712
+sme_partition,cell_area_um2,8802.21
+sme_partition,core_area_um2,16504.6
+sme_partition,die_area_um2,40479.7
+sme_partition,excepted_endpoints,260
+sme_partition,exceptions,7
+sme_partition,hold_slack_ns,-0.007147
+sme_partition,multicycles,3
 sme_partition,period_ns,0.64
-sme_partition,power_mw,30.3595
-sme_partition,setup_slack_ns,-0.026948
-sme_partition,synth_cells,33921
-sme_partition,timed_endpoints,46126
-sme_partition,wire_length_um,817606
+sme_partition,power_mw,69.2872
+sme_partition,setup_slack_ns,-0.013819
+sme_partition,synth_cells,34251
+sme_partition,timed_endpoints,46666
+sme_partition,wire_length_um,814165
 sme_slice,bench_cycles,9373
 sme_slice,bench_gbps,100
 sme_slice,bench_latency_cycles,9
