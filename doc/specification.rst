@@ -613,9 +613,11 @@ these shares.
 A shift window is measured with one phase shifting alone at the 1.25 ns
 stagger interval (runs/ir-windows-01). ``make ir-table`` writes the table
 below from the sign-off reports of the functional run and the four window
-runs of each level.
-
-.. include:: ir_drop.rst
+runs of each level, as ``doc/ir_drop.rst``. The window runs have not yet
+been repeated on the current layouts, so that table is not yet written. On
+the dense functional load runs/signoff-02 reads 0.96% (VDD) and 0.87% (VSS)
+in the partition and 2.40% and 2.02% at the top, 4.20% and 3.61% for the
+slice at 1.25 times the power.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
