@@ -655,7 +655,7 @@ reset inputs         at copy 3 is later, and the path inside
                      is a short one to the edge register
 west outputs         three feedthroughs and the column          420 ps
 east inputs          620 - 420 - 155                            45 ps
-east outputs         620 - 455 - 155, and 0 for the             15 ps
+east outputs         620 - 455 - 155, and 5 for the             15 ps
                      configuration request
 scan, shift mode     against the chain's own shift clock        2 ns
 ==================== ========================================== =========

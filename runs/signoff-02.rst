@@ -40,7 +40,8 @@ constraints, exceptions, electrical and goals (die area 40,480 um2) pass.
   access latency and the reset lengths and needs a review first.
 - Shift mode passes at both corners: the flow now repairs hold in it.
 - The configuration request's east output budget of 0 ps is refused. The
-  layout was built with it, so the next build takes a small positive value.
+  layout was built with it; the constraints of this landing take 5 ps, which
+  the early run of the partition passes on the same placement.
 - Power is 69.3 mW on the dense load over its window, against 30.4 mW on
   the diluted load of signoff-01, and the grid, sized for that, misses its
   0.8% share.

@@ -120,7 +120,7 @@ load_ff = 5
 [[timing.port]]
 name = "cfg_east_*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.005]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

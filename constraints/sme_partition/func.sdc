@@ -61,10 +61,11 @@ set_output_delay {*}$outside -max 15 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # The configuration request keeps the budget of the first pass, and its
-# feedthrough takes the whole rest of the period.
+# feedthrough takes nearly all the rest of the period (sign-off wants an
+# output budget above 0).
 set_input_delay {*}$outside -max 465 [get_ports {cfg_west_* rst_west_n}]
 set_input_delay {*}$outside -min 25 [get_ports {cfg_west_* rst_west_n}]
-set_output_delay {*}$outside -max 0 [get_ports cfg_east_*]
+set_output_delay {*}$outside -max 5 [get_ports cfg_east_*]
 set_output_delay {*}$outside -min 0 [get_ports cfg_east_*]
 
 # CONFIGURATION READ
