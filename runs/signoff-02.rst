@@ -65,5 +65,9 @@ Top
 - The column's IR drop grew with the dense load, at clock buffers of the
   column between bumps. The grid of the column is still the first pass's.
 
-The rest of the top's run is recorded in runs/signoff.csv. The levels check
-fails while the partition's run does.
+Lock, placement, size, structure, design, grid, equivalence, crossings,
+RTL, LVS, routing, parasitics, corners, power, bench (twelve runs), macros,
+coverage, exceptions, clocks, SDC, constraints and gatesim (24 of 24) pass
+at the top. Its mutants, DRC and levels checks were still running when these
+results were taken, so the top's row of runs/signoff.csv is not yet renewed.
+The levels check fails while the partition's run does.
