@@ -179,6 +179,63 @@ requirements before their RTL, by a reviewer who had no part in them.
      - interface note
      - fixed in the plan
 
+Configuration registers per hop
+-------------------------------
+
+Registering the configuration request and response in every partition (F4)
+was reviewed against the requirements before its RTL, by two reviewers who
+had no part in it. Both worked accesses to each partition, read-modify-write,
+back-to-back transfers, both resets in the middle of an access, the select
+slots and the budgets, and found the latency (2k + 1 more cycles) and the
+reset behaviour sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The plan raised the fabric reset's minimum to 20 core cycles to let an access to partition 3 finish, but miscounted it (3 + 17 from its decode, no margin), and the old 10 had the same error.
+     - medium
+     - No access needs to finish inside the reset: the core half finishes an abandoned access after it and leaves the acknowledge toggle as the fabric half expects, which waits for the toggles to agree. The minimum stays at 10, derived without that term.
+     - ``fabric_reset``, with a reset of the minimum length during accesses to partitions 0 and 3
+     - fixed in the plan
+   * - C2
+     - Only the input budget's maximum changes, so the hold check that missed by 7.1 ps (F8) is the same check; the window is about 160 ps, not 180.
+     - medium
+     - Stated: hold repair pads the inputs, which now have the setup slack for it; figure corrected.
+     - hold of the partition's sign-off
+     - fixed in the plan
+   * - C3
+     - A hop's outputs kept a minimum output delay of 0 while the next copy's inputs assume 25 ps, so about 24 ps of each register-to-register hop was checked by neither level.
+     - medium
+     - The hop outputs carry a minimum output delay of -25 ps.
+     - hold of the partition's sign-off; flat timing at FF
+     - fixed
+   * - C4
+     - The output budget's rule read "330 minus 10", a time at the pin, where the table gives output delays; 620 - 455 - 155 is 10, not 15.
+     - low
+     - Rules rewritten: 620 - 330 + 10, with 20 ps for the clock means of two copies; 620 - 455 - 150.
+     - specification
+     - fixed
+   * - C5
+     - Sizes, flat arrivals and the flop count were still those of the plain-wire buses.
+     - low
+     - Marked as such until the next run.
+     - specification
+     - fixed in the plan
+   * - C6
+     - In shift mode the new hops are register-to-register paths on one shift clock into D pins, a class that already misses flat.
+     - low
+     - Timed like every other path in shift mode, at both levels and flat.
+     - flat timing, shift mode
+     - open until the flat run
+
 First full pass
 ---------------
 

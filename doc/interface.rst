@@ -252,7 +252,8 @@ addresses. A transfer starts with an address phase in which ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are high. IDLE and BUSY transfers get a
 zero-wait OKAY. Bursts are served as consecutive single transfers. The data
 phase has wait states while the access crosses into the core domain and back,
-usually 8 to 12 fabric cycles. It ends with OKAY, or with the two-cycle ERROR
+usually 8 to 12 fabric cycles, and 2k + 1 core cycles more for an access to
+partition k's window. It ends with OKAY, or with the two-cycle ERROR
 response of AHB-Lite in these cases, without any effect:
 
 - another size, or an address with bits 1:0 not zero;
@@ -387,8 +388,8 @@ Reset            Minimum length                              Derived from
 ``fabric_rst_n`` 6 fabric cycles and 10 core cycles          synchroniser (3) and
                                                              one cycle; the core
                                                              half's synchroniser
-                                                             (3), one access in
-                                                             flight (about 5)
+                                                             (3) and one cycle,
+                                                             with margin
 ================ =========================================== ======================
 
 A core reset alone:

@@ -133,8 +133,12 @@ synchronous flop there; so 9 core cycles would do, and we state 16. The fabric
 half must see the core reset (3 fabric cycles of synchroniser and one cycle to
 act), so at least 6 fabric cycles. For the fabric reset: the fabric
 synchroniser and one cycle (4 fabric cycles, stated 6), and the core half must
-see it and finish an access in flight (3 core cycles of synchroniser and up to
-6 for a partition access), so at least 10 core cycles.
+see it (3 core cycles of synchroniser and one to act), and we state 10 core
+cycles. An access that the core half began before the reset may finish after
+it, up to 17 core cycles from its decode for partition 3. That is harmless,
+because the core half then leaves the acknowledge toggle where the fabric
+half expects it, and the fabric half launches no transfer until the two
+toggles agree.
 
 Data flow at the top
 --------------------
@@ -321,7 +325,14 @@ The core half serves the top's registers, the key offsets and the two top
 tables itself. Partition accesses go east on the configuration request bus
 (request pulse, write, offset bits 15:2, write data, and one select bit per
 partition in slots) and return on a response bus (acknowledge pulse and read
-data) that each partition ORs into from the east. The core half checks
+data) that each partition ORs into from the east. Both buses are registered
+once per hop. A partition registers the request at its west edge and drives
+its east request from those registers, and it registers the OR of its own
+response and the response from the east before driving it west. An access
+to partition k therefore reaches it k cycles after partition 0 and is
+acknowledged 2k + 1 cycles later than over plain wires: 7 to 13 core cycles
+from the request to the acknowledge at the core half. Only one access is in
+flight at a time, so the ORs never merge two answers. The core half checks
 ``STATUS`` before it forwards a write or a partition access, and answers ERROR
 without an access where the interface note says so. A wide entry is written by
 read-modify-write, so one 32-bit write changes only its word.
@@ -332,9 +343,10 @@ Data flow in a partition
 West to east, a partition receives four feeder slots and passes three on,
 taking slot 0 and shifting the others down. Westward, it drives four hit slots,
 its own in slot 0 and the three from the east in slots 1 to 3. These
-feedthroughs, the configuration request (broadcast, with slotted selects), the
-pause bits (slotted) and the OR'ed response cross the partition as plain
-wires, buffered in the layout. Every signal that crosses a partition edge
+feedthroughs and the pause bits (slotted) cross the partition as plain wires,
+buffered in the layout. The configuration request (broadcast, with slotted
+selects) and the OR'ed response are registered in every partition, as
+Configuration describes. Every signal that crosses a partition edge
 leaves a register in its source level and ends at a register in its
 destination level.
 
@@ -493,10 +505,12 @@ column (top)      35,378      5,707 um2    7,304 um2  66.58 x 316.71 um, 61.7% u
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit ``8da5ba9`` after the first full pass. Three
+The RTL was frozen at commit ``8da5ba9`` after the first full pass. Four
 findings of that pass changed it since, each with its reason in the design
-review: the overflow store (F1), the skid buffer's load enables (F7) and the
-group read registers (F6). The sizes above are those of the changed RTL, and
+review: the overflow store (F1), the skid buffer's load enables (F7), the
+group read registers (F6) and the configuration registers per hop (F4 and
+F8). The sizes above are those of the RTL before the last change, which adds
+36 flops to each partition (0.03% of its area), and
 with 63% in the partitions, 62% in the column, a 2:1 die, 10 um channels and
 the east strip they give the outline below, whose area the locked limits now
 bound (201,000 to 210,000 um2 for the die, 40,000 to 41,800 um2 for a
@@ -546,8 +560,10 @@ Partition floorplan
   its eastward partner, with the slots interleaved bit by bit. Clock pins are
   at the middle of the south edge, with the scan pins, ``scan_en`` and
   ``test_mode`` on either side of them.
-- The partition routes on M2 to M6. Its grid has M5 and M6 straps at a pitch
-  of 5.4 um, and the M6 straps are its supply pins.
+- The partition routes on M2 to M6. Its grid has M5 straps at a pitch of 2.7
+  um and M6 straps at 5.4 um, and the M6 straps are its supply pins. At 5.4 um
+  the first M5 pair fell just west of the logic rows, and the cell rails were
+  fed from one end there (runs/grid-01).
 
 Column floorplan
 ~~~~~~~~~~~~~~~~
@@ -592,10 +608,13 @@ repair.
 Power grid of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top has straps on M5 and M6 over the column and the channels, and M7 to
-M9 over the whole die. M7 straps (0.544 um, pitch 10.8 um) meet the
-partitions' M6 supply pins through vias with a cut pitch of 0.078 um. M8 and
-M9 straps (1.6 um) are in pairs at a pitch of 10 um. The bumps lie on a 50 um
+The top has straps on M5 (pitch 2.7 um) and M6 (pitch 5.4 um) over the
+column and the channels, and M7 to M9 over the whole die. M7 straps (0.544
+um, pitch 10.8 um) meet the partitions' M6 supply pins through vias with a
+cut pitch of 0.078 um. M8 straps (2.0 um) and M9 straps (4.0 um) are in pairs
+at a pitch of 10 um. Nothing routes above M7 at the top, so the wide M8 and
+M9 cost no tracks; they took the top's drop on the dense load from 2.36% to
+1.98% in the grid study (runs/grid-01), and the M5 pitch took it to 1.14%. The bumps lie on a 50 um
 grid, VDD and VSS alternating, and each is modelled as a 20 um pad, which
 covers two M9 straps of its own net.
 
@@ -636,7 +655,8 @@ Inputs           copy 0   copy 1   copy 2   copy 3   Budget
 ``rst_west_n``   210.1    497.5    500.4    510.3    465 ps
 ================ ======== ======== ======== ======== =========
 
-Copy 0's slot inputs come straight from the feeders, whose own slot arrives
+The configuration rows were read on plain-wire buses, before the registers
+per hop. Copy 0's slot inputs come straight from the feeders, whose own slot arrives
 latest at copy 0 and has the shortest path inside. Every budget counts from
 the mean clock arrival at one reference register, and the partition's own
 run derates that register's clock path late at launch and early at capture
@@ -650,18 +670,29 @@ Ports                Rule                                       Budget
 ==================== ========================================== =========
 west slot and pause  the far copy's flat arrival                455 ps
 inputs
-configuration and    the first pass's budget; the flat arrival  465 ps
-reset inputs         at copy 3 is later, and the path inside
+reset input          the first pass's budget; the flat arrival  465 ps
+                     at copy 3 is later, and the path inside
                      is a short one to the edge register
-west outputs         three feedthroughs and the column          420 ps
-east inputs          620 - 420 - 155                            45 ps
-east outputs         620 - 455 - 155, and 5 for the             15 ps
-                     configuration request
+configuration        copy 0's flat arrival from the core half   330 ps
+request in, response (324.8 ps) with margin; the other copies
+in from the east     get theirs from a neighbour's register
+configuration        620 - 330 + 10 for the channel, and 20     320 ps
+request out,         more for the mean clock arrivals of two
+response out west    copies; at least 25 ps after the clock
+other west outputs   three feedthroughs and the column          420 ps
+other east inputs    620 - 420 - 155                            45 ps
+other east outputs   620 - 455 - 150                            15 ps
 scan, shift mode     against the chain's own shift clock        2 ns
 ==================== ========================================== =========
 
 A feedthrough then gets 150 to 155 ps against about 105 ps that it takes
-flat, which leaves the derate loss inside the partition's own run. These
+flat, which leaves the derate loss inside the partition's own run. The
+configuration buses had the same window as a feedthrough until the first
+sign-off showed -13.8 ps setup and -7.1 ps hold at the edge register, where
+the clock arrival of the four phase trees spreads by about 55 ps. With a
+register at each hop the edge register gets about 160 ps of window instead
+of about 25 (465 - 330 more). The hold side is unchanged (F8), and the
+flow's hold repair now has the setup slack to pad those inputs. These
 budgets are the partition's ``[[timing.port]]`` entries. Flat timing on the
 same layouts keeps at least 12 ps of setup on every path into or out of a
 copy, so the split holds at both levels and flat.
