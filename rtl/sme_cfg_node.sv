@@ -8,10 +8,17 @@ module sme_cfg_node #(
 
   // REQUEST FROM THE WEST
   input  logic                      west_req,
-  input  logic                      west_sel,
+  input  logic [3:0]                west_sel,
   input  logic                      west_write,
   input  logic [13:0]               west_addr,
   input  logic [31:0]               west_wdata,
+
+  // REQUEST TO THE EAST
+  output logic                      east_req,
+  output logic [2:0]                east_sel,
+  output logic                      east_write,
+  output logic [13:0]               east_addr,
+  output logic [31:0]               east_wdata,
 
   // SHARED FIELDS
   output logic                      busy,
@@ -41,6 +48,7 @@ module sme_cfg_node #(
 
   logic        req_edge;
   logic        sel_edge;
+  logic [2:0]  sel_east_edge;
   logic        write_edge;
   logic [13:0] addr_edge;
   logic [31:0] wdata_edge;
@@ -73,8 +81,9 @@ module sme_cfg_node #(
   end
 
   always_ff @(posedge clk[CONTROL_PHASE]) begin
-    sel_edge   <= west_sel;
-    write_edge <= west_write;
+    sel_edge      <= west_sel[0];
+    sel_east_edge <= west_sel[3:1];
+    write_edge    <= west_write;
   end
 
   sme_phase_reg #(
@@ -84,6 +93,13 @@ module sme_cfg_node #(
     .d  ({west_wdata, west_addr}),
     .q  ({wdata_edge, addr_edge})
   );
+
+  // The request goes on east from the edge registers, one hop per cycle.
+  assign east_req = req_edge;
+  assign east_sel = sel_east_edge;
+  assign east_write = write_edge;
+  assign east_addr = addr_edge;
+  assign east_wdata = wdata_edge;
 
   // HELD REQUEST
   // The fields are held apart from the edge registers, so that the select

@@ -150,15 +150,6 @@ module sme_partition #(
 
   assign pause_east = pause_west[3:1];
 
-  assign cfg_east_req = cfg_west_req;
-  assign cfg_east_write = cfg_west_write;
-  assign cfg_east_addr = cfg_west_addr;
-  assign cfg_east_wdata = cfg_west_wdata;
-  assign cfg_east_sel = cfg_west_sel[3:1];
-
-  assign rsp_west_ack = rsp_ack | rsp_east_ack;
-  assign rsp_west_rdata = rsp_rdata | rsp_east_rdata;
-
   assign hit_west_valid[3:1] = hit_east_valid;
   assign hit_west_vec[1023:256] = hit_east_vec;
 
@@ -297,6 +288,26 @@ module sme_partition #(
   assign hit_west_valid[0] = hit_valid;
   assign hit_west_vec[255:0] = hit_q;
 
+  // CONFIGURATION HOPS
+  // The request is registered at the west edge inside the node, and the
+  // merged response here, so that neither bus crosses the partition within
+  // one cycle of another partition's budget.
+  always_ff @(posedge clk[CONTROL_PHASE]) begin
+    if (!rst_n) begin
+      rsp_west_ack <= 1'b0;
+    end else begin
+      rsp_west_ack <= rsp_ack | rsp_east_ack;
+    end
+  end
+
+  sme_phase_reg #(
+    .WIDTH(32)
+  ) u_rsp_west_reg (
+    .clk(clk),
+    .d  (rsp_rdata | rsp_east_rdata),
+    .q  (rsp_west_rdata)
+  );
+
   // CONFIGURATION NODE
   sme_cfg_node #(
     .N_GROUPS     (N_GROUPS),
@@ -305,10 +316,15 @@ module sme_partition #(
     .clk         (clk),
     .rst_n       (rst_n),
     .west_req    (cfg_west_req),
-    .west_sel    (cfg_west_sel[0]),
+    .west_sel    (cfg_west_sel),
     .west_write  (cfg_west_write),
     .west_addr   (cfg_west_addr),
     .west_wdata  (cfg_west_wdata),
+    .east_req    (cfg_east_req),
+    .east_sel    (cfg_east_sel),
+    .east_write  (cfg_east_write),
+    .east_addr   (cfg_east_addr),
+    .east_wdata  (cfg_east_wdata),
     .busy        (cfg_busy),
     .class_entry (cfg_class_entry),
     .entry       (cfg_entry),
