@@ -50,7 +50,7 @@ load_ff = 5
 [[timing.port]]
 name = "cfg_west_*"
 modes = ["func"]
-input_ns = [0.025, 0.465]
+input_ns = [0.025, 0.330]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -71,7 +71,7 @@ load_ff = 5
 [[timing.port]]
 name = "rsp_west_*"
 modes = ["func"]
-output_ns = [0.0, 0.420]
+output_ns = [-0.025, 0.320]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -92,7 +92,7 @@ load_ff = 5
 [[timing.port]]
 name = "rsp_east_*"
 modes = ["func"]
-input_ns = [0.025, 0.045]
+input_ns = [0.025, 0.330]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -120,7 +120,7 @@ load_ff = 5
 [[timing.port]]
 name = "cfg_east_*"
 modes = ["func"]
-output_ns = [0.0, 0.005]
+output_ns = [-0.025, 0.320]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

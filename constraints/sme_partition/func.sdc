@@ -44,8 +44,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set west_inputs [get_ports {feed_west_* pause_west*}]
-set west_outputs [get_ports {done_west hit_west_* rsp_west_*}]
-set east_inputs [get_ports {done_east hit_east_* rsp_east_*}]
+set west_outputs [get_ports {done_west hit_west_*}]
+set east_inputs [get_ports {done_east hit_east_*}]
 set east_outputs [get_ports {rst_east_n feed_east_* pause_east*}]
 
 # Every signal that crosses a partition edge leaves a register. Flat timing
@@ -60,13 +60,20 @@ set_input_delay {*}$outside -min 25 $east_inputs
 set_output_delay {*}$outside -max 15 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
-# The configuration request keeps the budget of the first pass, and its
-# feedthrough takes nearly all the rest of the period (sign-off wants an
-# output budget above 0).
-set_input_delay {*}$outside -max 465 [get_ports {cfg_west_* rst_west_n}]
-set_input_delay {*}$outside -min 25 [get_ports {cfg_west_* rst_west_n}]
-set_output_delay {*}$outside -max 5 [get_ports cfg_east_*]
-set_output_delay {*}$outside -min 0 [get_ports cfg_east_*]
+# The reset keeps the budget of the first pass.
+set_input_delay {*}$outside -max 465 [get_ports rst_west_n]
+set_input_delay {*}$outside -min 25 [get_ports rst_west_n]
+
+# The configuration buses leave and end at a register in every partition.
+# Copy 0's request arrives at 325 ps flat. A hop output may not change before
+# the 25 ps that the next copy's inputs assume, since no other path lies
+# between the two registers.
+set hop_inputs [get_ports {cfg_west_* rsp_east_*}]
+set hop_outputs [get_ports {cfg_east_* rsp_west_*}]
+set_input_delay {*}$outside -max 330 $hop_inputs
+set_input_delay {*}$outside -min 25 $hop_inputs
+set_output_delay {*}$outside -max 320 $hop_outputs
+set_output_delay {*}$outside -min -25 $hop_outputs
 
 # CONFIGURATION READ
 # A group's word and field selects come from the held request, which stays
