@@ -46,7 +46,7 @@ puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps, %d ports without 
 # One round on the extracted wires, routed incrementally. Extraction has
 # dropped the router's patches, so a layout that meets timing goes on as
 # routed, and a changed one is routed once more before it is written.
-if {$setup_wns >= 0 && $hold_wns >= 0 && ![llength $unbuffered]} {
+if {$setup_wns >= $ECO_SETUP_MARGIN && $hold_wns >= 0 && ![llength $unbuffered]} {
   file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
   file copy -force $build_dir/6_route.drc.rpt $build_dir/7_eco.drc.rpt
 } else {
@@ -68,8 +68,8 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && ![llength $unbuffered]} {
   }
   puts "eco: [llength $unbuffered] ports given a port buffer"
 
-  if {$setup_wns < 0 || $hold_wns < 0} {
-    repair_timing -setup -setup_margin 0
+  if {$setup_wns < $ECO_SETUP_MARGIN || $hold_wns < 0} {
+    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
     # Setup repair rebuffers nets of the scan enable tree too. The
     # functional constraints hold scan_en and test_mode constant, which
