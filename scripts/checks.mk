@@ -148,9 +148,15 @@ FLAT_TOP_NETLIST ?= $(TOP)/8_final.v
 FLAT_TOP_SPEF ?= $(TOP)/views/sme_slice.spef
 FLAT_PARTITION_NETLIST ?= $(PARTITION)/8_final.v
 FLAT_PARTITION_SPEF ?= $(PARTITION)/views/sme_partition.spef
-flat_session = MODE=$(1) CORNER=$(2) REPORT_DIR=$(FLAT_DIR)/$(1)_$(2) SDC=constraints/sme_slice/$(1).sdc \
+flat_references = $(FLAT_DIR)/references_$(1)_$(2).tcl
+flat_session = rm -f $(flat_references); \
+  MODE=$(1) OUT=$(flat_references) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+  LIBS="$(CELL_LIBS_$(2)) $(SRAM_LIBS) $(PARTITION_VIEWS)/sme_partition_$(2).lib" \
+  $(call PNR_RUN,sme_slice) scripts/top_references.tcl > $(FLAT_DIR)/references_$(1)_$(2).log 2>&1; \
+  MODE=$(1) CORNER=$(2) REPORT_DIR=$(FLAT_DIR)/$(1)_$(2) SDC=constraints/sme_slice/$(1).sdc \
   LIBS="$(CELL_LIBS_$(2)) $(SRAM_LIBS)" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
   PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  TOP_REFERENCES=$(flat_references) \
   $(call PNR_RUN,sme_slice) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
   echo $$? > $(FLAT_DIR)/$(1)_$(2).status
 flat_runs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
@@ -162,6 +168,7 @@ flat-timing:
 	@rm -f $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run).status)
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),($(call flat_session,$(mode),$(corner))) &)) wait
 	@status=0; for run in $(flat_runs); do \
+	  grep -hE "^(reference|Error)" $(FLAT_DIR)/references_$$run.log; \
 	  grep -E "^(PASS|FAIL|crossing|hit path|flat timing)" $(FLAT_DIR)/$$run.log; \
 	  test "$$(cat $(FLAT_DIR)/$$run.status 2>/dev/null)" = 0 || status=1; \
 	done; exit $$status

@@ -132,7 +132,13 @@ if {$unannotated > 0 || $partial > 0} {
 
 # CONSTRAINTS
 # The port budgets count from the clock tree, as in sign-off.
+# The top's ports count from the reference registers of the top's own run.
 set ::clock_tree_built 1
+require_file $::env(TOP_REFERENCES)
+source $::env(TOP_REFERENCES)
+if {![array exists ::top_reference] || ![array size ::top_reference]} {
+  give_up "$::env(TOP_REFERENCES) names no reference register"
+}
 require_file $::env(SDC)
 read_sdc $::env(SDC)
 

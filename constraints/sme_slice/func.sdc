@@ -52,8 +52,18 @@ set_false_path -hold -from $resets
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
+# Flat timing passes in the reference registers of this level's own run,
+# since a mean taken over the whole slice would include the partitions'
+# registers, which the shift trunks clock some 160 ps earlier.
+proc port_reference {clock} {
+  if {[info exists ::top_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::top_reference($clock)]]
+  }
+  at_mean_arrival $clock
+}
+
 # PACKET STREAM AND VERDICTS
-set outside [at_mean_arrival core_clk]
+set outside [port_reference core_clk]
 set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* verdict_ready}]
 set stream_outputs [get_ports {s_axis_tready verdict_valid verdict_data*}]
 set_input_delay {*}$outside -max 290 $stream_inputs
@@ -62,7 +72,7 @@ set_output_delay {*}$outside -max 256 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # CONFIGURATION
-set outside [at_mean_arrival fabric_clk]
+set outside [port_reference fabric_clk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$outside -max 500 $ahb_inputs
@@ -74,7 +84,7 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 # The scan ports carry no data in functional mode, but their paths stay
 # timed. A quarter of the period here and half in the partition leave a
 # quarter for the column's wires to a partition's scan pins.
-set outside [at_mean_arrival core_clk]
+set outside [port_reference core_clk]
 set_input_delay {*}$outside -max 160 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 160 [get_ports scan_out*]

@@ -45,13 +45,23 @@ set_false_path -hold -from $resets
 # Chains 0 to 7 are the top's own, on shift_clk(j / 2). Chain 8 + 16k + j is
 # chain j of partition k, on shift_clk(j / 4).
 source /opt/signoff/sdc.tcl
+
+# Flat timing passes in the reference registers of this level's own run,
+# since a mean taken over the whole slice would include the partitions'
+# registers, which the shift trunks clock some 160 ps earlier.
+proc port_reference {clock} {
+  if {[info exists ::top_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::top_reference($clock)]]
+  }
+  at_mean_arrival $clock
+}
 for {set chain 0} {$chain < 72} {incr chain} {
   if {$chain < 8} {
     set phase [expr {$chain / 2}]
   } else {
     set phase [expr {(($chain - 8) % 16) / 4}]
   }
-  set outside [at_mean_arrival shift_clk$phase]
+  set outside [port_reference shift_clk$phase]
   set_input_delay {*}$outside -max 2000 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max 2000 [get_ports "scan_out\[$chain\]"]
@@ -63,7 +73,7 @@ for {set chain 0} {$chain < 72} {incr chain} {
 # against the first shift clock with 500 ps, which leaves the 1.25 ns between
 # two phases for a path from such a port into a phase 1 flop, or from a
 # phase 3 flop to such a port.
-set outside [at_mean_arrival shift_clk0]
+set outside [port_reference shift_clk0]
 set quiet {test_mode scan_en core_clk fabric_clk core_rst_n fabric_rst_n shift_clk* scan_in* scan_out*}
 proc functional_ports {ports quiet} {
   set kept {}
