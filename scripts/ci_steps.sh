@@ -4,9 +4,8 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failed_names=""
+results="$log_dir/results.txt"
+: > "$results"
 
 step() {
   local name="$1"
@@ -16,24 +15,32 @@ step() {
   start=$(date +%s)
   echo "== $name: $*"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name" >> "$results"
     echo "   PASS $name ($(( $(date +%s) - start )) s)"
   else
-    failed=$((failed + 1))
-    failed_names="$failed_names $name"
+    echo "FAIL $name" >> "$results"
     echo "   FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/   | /'
   fi
 }
 
 # FUNCTION
-step lock signoff lock
-step bench-sme_partition signoff run signoff/sme_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_sme_partition
-step bench-sme_slice signoff run signoff/sme_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_sme_slice
+# The bench and its mutants run on cores of their own beside the
+# partition's layout, which is pinned to cores 0 to 7.
+function_lane() {
+  step lock signoff lock
+  step bench-sme_partition taskset -c 8-14 signoff run signoff/sme_partition.toml \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff_sme_partition
+  step bench-sme_slice taskset -c 8-14 signoff run signoff/sme_slice.toml \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff_sme_slice
+}
+function_lane > "$log_dir/function.out" 2>&1 &
+function_pid=$!
 
 # FLOW AT FULL SIZE
-step place make place
 step route-sme_partition scripts/route_level.sh sme_partition
+wait "$function_pid"
+cat "$log_dir/function.out"
 step route-sme_slice scripts/route_level.sh sme_slice
 step flow-reports make check-flow
 step early make early
@@ -46,6 +53,9 @@ step fourstate make fourstate
 step targets make targets
 
 echo
-[ -n "$failed_names" ] && echo "failed:$failed_names"
+failed_names=$(sed -n 's/^FAIL //p' "$results" | tr '\n' ' ')
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+[ -n "$failed_names" ] && echo "failed: $failed_names"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
