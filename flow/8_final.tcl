@@ -31,6 +31,17 @@ load_modes $build_dir/8_final.spef
 stage_reports 8_final
 set summary [open $build_dir/8_final.summary.rpt a]
 puts $summary "router_violations $violations"
+
+# Register clock latency of each shift clock in shift mode, for the top's
+# shift balance, since a block's shift and functional paths differ inside.
+set_mode shift
+foreach clock [lsort [lmap shift_clock [get_clocks -quiet shift_clk*] { get_name $shift_clock }]] {
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    set times [dict values $pins]
+    puts $summary [format "%s_%s_latency_mean_ps %.1f" $clock $scene [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+}
+set_mode func
 if {[file exists $build_dir/8_final.wiring.rpt]} {
   set handle [open $build_dir/8_final.wiring.rpt]
   puts -nonewline $summary [read $handle]

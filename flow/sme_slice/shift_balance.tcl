@@ -93,6 +93,12 @@ foreach cell [get_cells shift_trunk_*] {
 }
 detailed_placement
 
+# Repair splits trunk segments that are longer than its wire limit, and in
+# the layouts of runs/signoff-02 that made every partition's shift clock
+# about 130 ps earlier than the balance below had left it. The segments are
+# split before the lags are measured.
+repair_design
+
 estimate_parasitics -placement
 set mux_shift_inputs [get_pins -of_objects [get_cells -hierarchical *clock_mux.u_select] -filter "name == B1"]
 for {set phase 0} {$phase < 4} {incr phase} {
@@ -152,3 +158,19 @@ for {set phase 0} {$phase < 4} {incr phase} {
     [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
   delete_clock [get_clocks shift_probe]
 }
+
+# The balanced nets are kept out of later repair, which would rebuffer them.
+set kept 0
+for {set phase 0} {$phase < 4} {incr phase} {
+  set port_net [[$block findBTerm shift_clk$phase] getNet]
+  $port_net setDoNotTouch 1
+  foreach name [buffers_after $port_net] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+}
+puts "cts: $kept shift clock nets kept out of repair"
