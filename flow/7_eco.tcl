@@ -68,17 +68,18 @@ if {$setup_wns >= $ECO_SETUP_MARGIN && $hold_wns >= 0 && ![llength $unbuffered]}
   }
   puts "eco: [llength $unbuffered] ports given a port buffer"
 
-  if {$setup_wns < $ECO_SETUP_MARGIN || $hold_wns < 0} {
-    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
-    # Setup repair rebuffers nets of the scan enable tree too. The
-    # functional constraints hold scan_en and test_mode constant, which
-    # hides the slews of their nets, so their case analysis is lifted while
-    # slew is repaired.
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -case_ports
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-  }
+  # Repair runs even where only port buffers were missing, since those
+  # buffers can cost a path its margin (the top's verdict_ready went from
+  # +3.3 to -2.8 ps).
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+
+  # Setup repair rebuffers nets of the scan enable tree too. The functional
+  # constraints hold scan_en and test_mode constant, which hides the slews of
+  # their nets, so their case analysis is lifted while slew is repaired.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -case_ports
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   detailed_placement
   global_route -end_incremental
   flow_hook eco
