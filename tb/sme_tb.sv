@@ -19,6 +19,12 @@ module sme_tb;
   localparam int      FRAME_ROUNDS = FRAME_LEAD_ROUNDS + FRAME_WINDOW_ROUNDS;
   localparam int      N_RANDOM_SIZES = 2;
 
+  // Minimum reset lengths, in edges of each clock
+  localparam int      CORE_RESET_CORE = 16;
+  localparam int      CORE_RESET_FABRIC = 6;
+  localparam int      FABRIC_RESET_FABRIC = 6;
+  localparam int      FABRIC_RESET_CORE = 20;
+
   // RUN SETTINGS
   string   test_name;
   int      seed;
@@ -611,6 +617,7 @@ module sme_tb;
   } ahb_t;
 
   ahb_t    ahb_list[$];
+  int      ahb_bounded_max;
   bit      ahb_through_reset;
   bit      data_phase_ours;
   int      ahb_transfers;
@@ -636,6 +643,16 @@ module sme_tb;
     ahb_hsize  = t.size;
     ahb_address_time = $realtime;
   endtask
+
+  // Wait states that the interface note allows an OKAY transfer, or -1 for
+  // the rule and node tables, whose shared ports can add more.
+  function automatic int stated_waits(bit [18:0] address);
+    place_t p;
+    p = decode(address);
+    if (p.area inside {AREA_RULE, AREA_NODE}) return -1;
+    if (p.partition < 0) return 12;
+    return 12 + int'($ceil((2 * p.partition + 1) * core_period / fabric_period));
+  endfunction
 
   // Runs ahb_list with each address phase overlapping the previous data
   // phase. A fabric reset ends the list, leaving the rest not done.
@@ -677,9 +694,18 @@ module sme_tb;
           ahb_list[data_index].rdata    = ahb_hrdata;
           ahb_list[data_index].end_time = $realtime;
           if (ahb_list[data_index].select && ahb_list[data_index].trans[1]) begin
+            int bound;
             ahb_transfers++;
             if (ahb_list[data_index].waits < ahb_min_waits) ahb_min_waits = ahb_list[data_index].waits;
             if (ahb_list[data_index].waits > ahb_max_waits) ahb_max_waits = ahb_list[data_index].waits;
+            bound = stated_waits(ahb_list[data_index].address);
+            if (!ahb_hresp && bound >= 0) begin
+              if (ahb_list[data_index].waits > ahb_bounded_max) ahb_bounded_max = ahb_list[data_index].waits;
+              if (ahb_list[data_index].waits > bound) begin
+                fail($sformatf("%s %05h took %0d wait states, %0d are allowed", ahb_list[data_index].write ? "write" : "read",
+                               ahb_list[data_index].address, ahb_list[data_index].waits, bound));
+              end
+            end
           end
         end
         data_index = (address_index < ahb_list.size()) ? address_index : -1;
@@ -1029,13 +1055,13 @@ module sme_tb;
       end
     endtask
 
-    task automatic core_reset(int core_edges = 16, int fabric_edges = 6);
+    task automatic core_reset(int core_edges = CORE_RESET_CORE, int fabric_edges = CORE_RESET_FABRIC);
       @(posedge core_clk);
       #DRIVE;
       reset_pulse(1'b1, 1'b0, core_edges, fabric_edges, 0, 0);
     endtask
 
-    task automatic fabric_reset(int fabric_edges = 6, int core_edges = 10);
+    task automatic fabric_reset(int fabric_edges = FABRIC_RESET_FABRIC, int core_edges = FABRIC_RESET_CORE);
       reset_pulse(1'b0, 1'b1, 0, 0, core_edges, fabric_edges);
     endtask
 
@@ -2425,7 +2451,7 @@ module sme_tb;
             wait_fabric_cycles(2);
             ahb_single(ahb_transfer(ADDR_PAUSE, 1'b1, 32'h5), result);
             wait_fabric_cycles(3);
-            wait_cycles(10);
+            wait_cycles(FABRIC_RESET_CORE);
             #0.3;
             fabric_rst_n = 1'b1;
             ahb_through_reset = 1'b0;
@@ -2442,6 +2468,60 @@ module sme_tb;
       end
       knobs.traffic_on = 1'b0;
       drain();
+
+      reset_in_window(3);
+      reset_in_window(0);
+    endtask
+
+    // Reads from one partition's window cut by a fabric reset of exactly the
+    // minimum length, in every cycle of a transfer that takes as long as
+    // the interface note allows. From the first cycle after the slave leaves
+    // reset, reads of both end partitions and of a top table return their
+    // data.
+    task automatic reset_in_window(int partition);
+      ahb_t      result;
+      bit [18:0] near;
+      bit [18:0] far;
+      bit [18:0] addresses[$];
+      int        positions;
+
+      pause_partitions(4'h9);
+      near = class_address(partition, alphabet[1]);
+      far  = mask_address(3 - partition, active_group(3 - partition, 0), class_list[3 - partition][0],
+                          active_word(3 - partition, active_group(3 - partition, 0)));
+      addresses = '{near, far, vector_address(partition, active_group(partition, 0), AREA_START,
+                                              active_word(partition, active_group(partition, 0))),
+                    key_address(4), ADDR_STATUS};
+      positions = stated_waits(near) + 3;
+
+      for (int at = 0; at < positions; at++) begin
+        fork
+          ahb_single(ahb_transfer(near, 1'b0), result);
+          begin
+            @(posedge fabric_clk);
+            #DRIVE;
+            repeat (at) @(posedge fabric_clk);
+            #0.3;
+            fabric_reset();
+          end
+        join
+        if (result.done) begin
+          check_transfer(result, 1'b0, 1'b1, model.read_word(near));
+        end
+
+        @(posedge fabric_clk);
+        #DRIVE;
+        ahb_list.delete();
+        foreach (addresses[i]) begin
+          ahb_list.push_back(ahb_transfer(addresses[i], 1'b0));
+        end
+        ahb_issue();
+        foreach (ahb_list[i]) begin
+          check_transfer(ahb_list[i], 1'b0, 1'b1,
+                         (ahb_list[i].address == ADDR_STATUS) ? 32'h9 : model.read_word(ahb_list[i].address));
+        end
+      end
+      pause_partitions(4'h0, 1'b0);
     endtask
 
     // Both resets together in mid-traffic, at their minimum lengths; the run
@@ -2458,8 +2538,13 @@ module sme_tb;
       wait_cycles(900);
       @(posedge core_clk);
       #DRIVE;
-      reset_pulse(1'b1, 1'b1, 16, 6, 10, 6);
-      released = $realtime;
+      reset_pulse(1'b1, 1'b1, CORE_RESET_CORE, CORE_RESET_FABRIC, FABRIC_RESET_CORE, FABRIC_RESET_FABRIC);
+      released = core_release_time;
+
+      // The fabric reset ends last at these lengths. The slave leaves it at
+      // the second fabric edge, and the first transfer goes in the cycle after.
+      wait_fabric_cycles(2);
+      #DRIVE;
       recover_after_core_reset(released, addresses);
       wait_cycles(900);
       knobs.traffic_on = 1'b0;
@@ -2800,7 +2885,7 @@ module sme_tb;
       fabric_rst_n = 1'b0;
       knobs.core_clock_on   = 1'b1;
       knobs.fabric_clock_on = 1'b1;
-      reset_pulse(1'b1, 1'b1, 16, 6, 10, 6);
+      reset_pulse(1'b1, 1'b1, CORE_RESET_CORE, CORE_RESET_FABRIC, FABRIC_RESET_CORE, FABRIC_RESET_FABRIC);
       wait_core_ready();
 
       // RESET VALUES
@@ -2976,6 +3061,7 @@ module sme_tb;
     ahb_transfers    = 0;
     ahb_min_waits    = 1000;
     ahb_max_waits    = 0;
+    ahb_bounded_max  = 0;
     last_error_first = 1'b0;
     last_fabric_rst_n = 1'b0;
     fabric_reset_edges   = 0;
@@ -3024,7 +3110,7 @@ module sme_tb;
     // Both resets at their minimum lengths from time zero for the reset run,
     // a longer start for the others.
     if (test_name == "both_resets") begin
-      bench.reset_pulse(1'b1, 1'b1, 16, 6, 10, 6);
+      bench.reset_pulse(1'b1, 1'b1, CORE_RESET_CORE, CORE_RESET_FABRIC, FABRIC_RESET_CORE, FABRIC_RESET_FABRIC);
     end else begin
       bench.reset_pulse(1'b1, 1'b1, 32, 12, 32, 12);
     end
@@ -3062,9 +3148,9 @@ module sme_tb;
 
     rules = 0;
     foreach (rule_seen[i]) rules += rule_seen[i];
-    $display("packets %0d, verdicts %0d, matches %0d on %0d rules, bytes %0d, AHB transfers %0d (waits %0d to %0d)",
+    $display("packets %0d, verdicts %0d, matches %0d on %0d rules, bytes %0d, AHB transfers %0d (waits %0d to %0d, at most %0d outside the rule and node tables)",
              accepted_packets, verdicts_seen, matches_seen, rules, accepted_bytes, ahb_transfers, ahb_min_waits,
-             ahb_max_waits);
+             ahb_max_waits, ahb_bounded_max);
     $display("FIGURE cycles %0d", cycle);
     if (verdicts_seen == 0) begin
       fail("no verdict was checked");
