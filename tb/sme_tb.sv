@@ -2028,10 +2028,11 @@ module sme_tb;
       foreach (flow_state[g]) flow_state[g] = '0;
     endfunction
 
-    // Sends a flow sequence back to back in one partition. Each packet is
+    // Sends a flow sequence back to back in one partition, once the caller
+    // has waited for every queued packet to be accepted. Each packet is
     // chosen so that starting from the wrong state would change its verdict:
-    // the previous packet's state when the flow changes, the state from before
-    // the flow's last packet when it repeats.
+    // the previous packet's state when the flow changes, the state from
+    // before the flow's last packet when it repeats.
     task automatic flow_sequence(int partition, string pattern, int length);
       group_state_t shadow[N_FLOWS];
       group_state_t stale[N_FLOWS];
@@ -2044,7 +2045,6 @@ module sme_tb;
       int           previous;
       int           flow;
 
-      wait_sent();
       model.get_all_states(partition, shadow);
       stale    = shadow;
       previous = -1;
@@ -2070,6 +2070,40 @@ module sme_tb;
       end
     endtask
 
+    // Runs every flow sequence in every partition, the partitions taking
+    // each sequence in turn from the stream. The stream runs four times
+    // faster than a partition, so each partition still gets its packets back
+    // to back.
+    task automatic flow_sequences(string sequences[$], int length);
+      foreach (sequences[i]) begin
+        wait_sent();
+        wait_cycles(1);
+        for (int k = 0; k < N_PARTITIONS; k++) begin
+          flow_sequence(k, sequences[i], length);
+        end
+      end
+      drain();
+    endtask
+
+    // Reads back the used words of the test flows' states in every partition.
+    task automatic check_flow_states();
+      bit [18:0] addresses[$];
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8 * N_TEST_FLOWS; i++) begin
+        int k;
+        int g;
+        int w;
+        int f;
+        k = i / (N_GROUPS * 8 * N_TEST_FLOWS);
+        g = (i / (8 * N_TEST_FLOWS)) % N_GROUPS;
+        w = (i / N_TEST_FLOWS) % 8;
+        f = i % N_TEST_FLOWS;
+        if (active_words[k][g][w]) addresses.push_back(state_address(k, g, flows[k][f], w));
+      end
+      pause_partitions(4'hF);
+      check_tables(addresses);
+      pause_partitions(4'h0, 1'b0);
+    endtask
+
     task automatic test_flows();
       string        sequences[$];
       group_state_t other;
@@ -2081,16 +2115,15 @@ module sme_tb;
       knobs.ready_mode    = READY_HIGH;
       knobs.valid_percent = 100;
 
-      // A-A, A-B-A, A-B-C-A at 64, 2 and 1 bytes, partitions 0 and 3
+      // A-A, A-B-A, A-B-C-A at 64, 4, 2 and 1 bytes in every partition. The
+      // flow states are read back after the 4-byte packets, which follow one
+      // another at once and leave a wrong starting state in their write-back.
       sequences = '{"000", "01010", "0120120", "3313223"};
-      for (int i = 0; i < 2 * 3 * sequences.size(); i++) begin
-        int partition;
-        int length;
-        partition = (i < 3 * sequences.size()) ? 0 : 3;
-        length    = (i / sequences.size()) % 3 == 0 ? 64 : (i / sequences.size()) % 3 == 1 ? 2 : 1;
-        flow_sequence(partition, sequences[i % sequences.size()], length);
-      end
-      drain();
+      flow_sequences(sequences, 64);
+      flow_sequences(sequences, 4);
+      check_flow_states();
+      flow_sequences(sequences, 2);
+      flow_sequences(sequences, 1);
 
       // One-pair packet of one flow directly followed by another flow
       for (int i = 0; i < 8; i++) begin
@@ -2101,20 +2134,6 @@ module sme_tb;
         send(random_bytes(2), context_of(k, flows[k][0]));
       end
       drain();
-
-      // Flow state read back against the model
-      for (int i = 0; i < N_GROUPS * 8 * N_TEST_FLOWS; i++) begin
-        int g;
-        int w;
-        g = i / (8 * N_TEST_FLOWS);
-        w = (i / N_TEST_FLOWS) % 8;
-        if (active_words[0][g][w]) begin
-          addresses.push_back(state_address(0, g, flows[0][i % N_TEST_FLOWS], w));
-        end
-      end
-      pause_partitions(4'h1);
-      check_tables(addresses);
-      pause_partitions(4'h0, 1'b0);
 
       $display("flow sequences: %0d of %0d packets tell a wrong starting state apart", telling_found, telling_wanted);
       if (6 * telling_found < telling_wanted) begin
