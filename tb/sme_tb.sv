@@ -18,6 +18,7 @@ module sme_tb;
   localparam int      FRAME_WINDOW_ROUNDS = 2;
   localparam int      FRAME_ROUNDS = FRAME_LEAD_ROUNDS + FRAME_WINDOW_ROUNDS;
   localparam int      N_RANDOM_SIZES = 2;
+  localparam int      HELD_LENGTH = 8;
 
   // Minimum reset lengths, in edges of each clock
   localparam int      CORE_RESET_CORE = 16;
@@ -350,6 +351,7 @@ module sme_tb;
   realtime     first_time[int];
   longint      last_cycle[int];
   longint      verdict_cycle[int];
+  longint      present_cycle[int];
   int          length_of[int];
   group_sum_t  partial_set[int];
   group_sum_t  partial_change[int];
@@ -558,6 +560,7 @@ module sme_tb;
       // because its last pair entered the partition after its last beat.
       if (verdict_valid === 1'b1 && !(last_core_rst_n && last_verdict_valid && !last_verdict_ready)) begin
         if (last_cycle.exists(verdict_data[14:0]) && expected.exists(verdict_data[14:0])) begin
+          present_cycle[verdict_data[14:0]] = cycle;
           if (cycle - last_cycle[verdict_data[14:0]] > port_latency_max) begin
             port_latency_max = cycle - last_cycle[verdict_data[14:0]];
           end
@@ -1747,6 +1750,7 @@ module sme_tb;
             fail($sformatf("LAT_MAX after a lone %0d-byte packet in partition %0d is %0d (error %0d), expected 9",
                            lengths[i], k, latency, error));
           end
+          if (lengths[i] == HELD_LENGTH) lead_in[k] = verdict_cycle[s] - last_cycle[s] - 9;
           if (latency[7:0] > worst) worst = latency[7:0];
           if (verdict_cycle[s] - last_cycle[s] > worst_port) worst_port = verdict_cycle[s] - last_cycle[s];
           // Tree walk of about 20 cycles, the drain and the 9 of the partition.
@@ -1758,6 +1762,126 @@ module sme_tb;
       end
       $display("longest lone packet from last beat to verdict: %0d cycles", worst_port);
       $display("FIGURE latency_cycles %0d", worst);
+
+      // HELD VERDICTS
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        held_behind(k, (k % 2 == 0) ? 60 : 200);
+      end
+      for (int i = 0; i < 2 * N_PARTITIONS; i++) begin
+        held_in_partition(i / 2, i % 2);
+      end
+      knobs.ready_mode = READY_HIGH;
+
+      // FLOW STATES IN THE OTHER GROUPS
+      // This run's layout gives partitions 1 to 3 the two groups that the
+      // flows run leaves unused.
+      flow_sequences('{"000", "01010", "0120120", "3313223"}, 4);
+      check_flow_states();
+    endtask
+
+    // Cycles from a lone packet's last beat to its last pair entering the
+    // partition, from the lone packets above, whose latency is 9.
+    longint lead_in[N_PARTITIONS];
+
+    // A lone packet's latency from the port: its wait from last beat to
+    // first presentation, less the lead-in. The rule table's turns move the
+    // lead-in by up to 3 cycles.
+    function automatic void latency_window(int s, int partition, ref longint low, ref longint high);
+      longint port_wait;
+      port_wait = present_cycle[s] - last_cycle[s];
+      if (port_wait - lead_in[partition] - 4 > low) low = port_wait - lead_in[partition] - 4;
+      if (port_wait > high) high = port_wait;
+    endfunction
+
+    task automatic wait_presented(int s);
+      longint start;
+      start = cycle;
+      while (!present_cycle.exists(s) && cycle - start < 400) @(posedge core_clk);
+      if (!present_cycle.exists(s)) begin
+        fail($sformatf("the verdict of packet %0d was not presented within 400 cycles", s));
+      end
+    endtask
+
+    // LAT_MAX must lie between the latencies of the lone packets, as seen
+    // from the port, and the longest wait from a last beat to its verdict.
+    task automatic check_held_latency(string what, longint low, longint high);
+      bit [31:0] latency;
+      bit        error;
+      read_word(ADDR_LAT_MAX, latency, error);
+      note($sformatf("LAT_MAX %0d after %s, %0d to %0d expected", latency, what, low, high));
+      if (error || latency < low || latency > high) begin
+        fail($sformatf("LAT_MAX is %0d (error %0d) after %s, expected %0d to %0d", latency, error, what, low, high));
+      end
+    endtask
+
+    // With verdict_ready low, the verdict of a lone packet of the next
+    // partition waits at the port, and one of the given partition waits
+    // behind it in the output queue for the given number of cycles.
+    task automatic held_behind(int partition, int hold);
+      int     ahead;
+      int     s;
+      int     other;
+      longint low;
+      longint high;
+
+      ahead = (partition + 1) % N_PARTITIONS;
+      knobs.ready_mode = READY_LOW;
+      write_word(ADDR_LAT_MAX, 32'h0);
+      low  = 9;
+      high = 0;
+      other = next_sequence;
+      send(random_bytes(HELD_LENGTH), context_of(ahead, random_flow(ahead)));
+      wait_presented(other);
+      s = next_sequence;
+      send(random_bytes(HELD_LENGTH), context_of(partition, random_flow(partition)));
+      wait_sent();
+      wait_cycles(hold);
+      knobs.ready_mode = READY_HIGH;
+      drain();
+      latency_window(other, ahead, low, high);
+      latency_window(s, partition, low, high);
+      check_held_latency($sformatf("a verdict of partition %0d held %0d cycles behind another", partition, hold),
+                         low, high);
+    endtask
+
+    // With the port and the output queue full, three lone packets of one
+    // partition wait in its encode and AND stages and, the last, with its
+    // hits captured. The port frees at an even or odd cycle, so that the
+    // last packet's hits wait an even or odd number of cycles.
+    task automatic held_in_partition(int partition, int parity);
+      int     first;
+      int     ahead[2];
+      longint low;
+      longint high;
+
+      knobs.ready_mode = READY_LOW;
+      write_word(ADDR_LAT_MAX, 32'h0);
+      low  = 9;
+      high = 0;
+      for (int i = 0; i < 2; i++) begin
+        int k;
+        k = (partition + 1 + i) % N_PARTITIONS;
+        ahead[i] = next_sequence;
+        send(random_bytes(HELD_LENGTH), context_of(k, random_flow(k)));
+        if (i == 0) wait_presented(ahead[0]);
+      end
+      wait_sent();
+      wait_cycles(50);
+      first = next_sequence;
+      for (int i = 0; i < 3; i++) begin
+        send(random_bytes(HELD_LENGTH), context_of(partition, random_flow(partition)));
+      end
+      wait_sent();
+      wait_cycles(100);
+      while (cycle % 2 != parity) @(posedge core_clk);
+      knobs.ready_mode = READY_HIGH;
+      drain();
+      foreach (ahead[i]) latency_window(ahead[i], (partition + 1 + i) % N_PARTITIONS, low, high);
+      latency_window(first, partition, low, high);
+      for (int s = first + 1; s < first + 3; s++) begin
+        if (present_cycle[s] - last_cycle[s] > high) high = present_cycle[s] - last_cycle[s];
+      end
+      check_held_latency($sformatf("three verdicts of partition %0d held in the partition", partition), low, high);
     endtask
 
     // Queues FRAME_ROUNDS rounds of each size in turn, one frame per
