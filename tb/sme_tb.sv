@@ -30,6 +30,7 @@ module sme_tb;
   string   test_name;
   int      seed;
   real     core_period;
+  realtime core_drive;
   real     fabric_period;
   real     fabric_phase;
   longint  watchdog_ns;
@@ -198,10 +199,13 @@ module sme_tb;
 
   // CLOCK GENERATION
   // Fabric edges start 0.37 ns in, so they never meet a core edge. A stopped
-  // clock falls at its next half period and restarts on the same grid.
+  // clock falls at its next half period and restarts on the same grid. The
+  // stream and verdict_ready change at the falling core edge, because every
+  // instant with an event costs the simulator a pass over the whole slice.
   initial begin
     core_period = 0.64;
     void'($value$plusargs("period_ns=%f", core_period));
+    core_drive = core_period / 2.0;
     core_clk = 1'b0;
     forever begin
       #(core_period / 2.0);
@@ -267,7 +271,7 @@ module sme_tb;
 
       if (!core_rst_n) begin
         driver_busy = 1'b0;
-        #DRIVE;
+        #core_drive;
         drive_idle_beat();
         continue;
       end
@@ -280,7 +284,7 @@ module sme_tb;
         end
       end
 
-      #DRIVE;
+      #core_drive;
 
       // AXI4-Stream: a presented beat stays until it is taken.
       if (s_axis_tvalid && !accepted) begin
@@ -487,7 +491,7 @@ module sme_tb;
     verdict_ready = 1'b1;
     forever begin
       @(posedge core_clk);
-      #DRIVE;
+      #core_drive;
       case (knobs.ready_mode)
         READY_HIGH:   verdict_ready = 1'b1;
         READY_LOW:    verdict_ready = 1'b0;
@@ -582,8 +586,8 @@ module sme_tb;
     last_core_rst_n    = core_rst_n;
   end
 
-  // The driver changes its inputs DRIVE after each edge, so a change of
-  // s_axis_tready away from a core edge means a path from the inputs.
+  // The driver changes its inputs at the falling edge, so a change of
+  // s_axis_tready away from a rising core edge means a path from the inputs.
   realtime core_edge_time;
 
   always @(posedge core_clk) core_edge_time = $realtime;
@@ -1417,11 +1421,11 @@ module sme_tb;
     // The workload's own configuration, written in place of the common one.
     // Only the 16 classes of the payload get class-table entries and masks,
     // because a write takes about 12 ns and all 64 classes would take most of
-    // the run. The tree is full down to the eighth level, so that every walk
-    // reads the node table at all eight levels.
+    // the run. Every walk reads the node table at all eight levels.
     task automatic configure_load();
       int        picked[$];
       bit [31:0] drawn[$];
+      int        level_base;
 
       pause_partitions(4'hF);
 
@@ -1448,32 +1452,43 @@ module sme_tb;
       end
 
       // TREE
-      // Node n tests and goes on to node 2n + 1, or 2n + 2 when the test
-      // holds, so levels 1 to 7 take nodes 0 to 126 and the leaves are nodes
-      // 127 to 254.
+      // Every walk reads eight levels. Levels 4 to 8 hold eight nodes each,
+      // node i of a level going on to pair i % 4 of the next, so the tree
+      // takes 47 nodes where a full one would take 255, and each of the
+      // eight leaves at the last level can still be reached.
       load_rules.delete();
       while (load_rules.size() < N_LOAD_RULES) begin
         int index;
         index = random_range(0, N_RULES - 1);
         if (!(index inside {load_rules})) load_rules.push_back(index);
       end
-      for (int n = 0; n < 255; n++) begin
-        bit [38:0] entry;
-        bit [7:0]  key_mask;
-        bit [7:0]  key_value;
-        if (n >= 127) begin
-          entry = make_leaf(8'(load_rules[random_range(0, load_rules.size() - 1)]));
-          entry[37:8] = 30'($urandom);
-        end else if (chance(50)) begin
-          key_mask  = 8'h01 << random_range(0, 7);
-          key_value = chance(50) ? key_mask : 8'h00;
-          entry = make_test(4'($urandom), 1'b0, key_mask, key_value, 11'(2 * n + 1));
-        end else begin
-          key_value = load_values[random_range(0, N_LOAD_CLASSES - 1)];
-          entry = make_test(4'($urandom), 1'b1, 8'hFF, key_value, 11'(2 * n + 1));
+      level_base = 0;
+      for (int level = 1; level <= TREE_LEVELS; level++) begin
+        int width;
+        int next_width;
+        width      = (level < 4) ? 1 << (level - 1) : 8;
+        next_width = (level < 3) ? 1 << level : 8;
+        for (int i = 0; i < width; i++) begin
+          bit [38:0] entry;
+          bit [7:0]  key_mask;
+          bit [7:0]  key_value;
+          bit [10:0] child;
+          child = 11'(level_base + width + 2 * (i % (next_width / 2)));
+          if (level == TREE_LEVELS) begin
+            entry = make_leaf(8'(load_rules[i]));
+            entry[37:8] = 30'($urandom);
+          end else if (chance(50)) begin
+            key_mask  = 8'h01 << random_range(0, 7);
+            key_value = chance(50) ? key_mask : 8'h00;
+            entry = make_test(4'($urandom), 1'b0, key_mask, key_value, child);
+          end else begin
+            key_value = load_values[random_range(0, N_LOAD_CLASSES - 1)];
+            entry = make_test(4'($urandom), 1'b1, 8'hFF, key_value, child);
+          end
+          queue_write(node_address(level_base + i, 0), entry[31:0]);
+          queue_write(node_address(level_base + i, 1), {25'($urandom), entry[38:32]});
         end
-        queue_write(node_address(n, 0), entry[31:0]);
-        queue_write(node_address(n, 1), {25'($urandom), entry[38:32]});
+        level_base += width;
       end
 
       // RULE VECTORS
