@@ -1785,6 +1785,9 @@ module sme_tb;
       for (int i = 0; i < 2 * N_PARTITIONS; i++) begin
         held_in_partition(i / 2, i % 2);
       end
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        held_past_saturation(k);
+      end
       knobs.ready_mode = READY_HIGH;
 
       // FLOW STATES IN THE OTHER GROUPS
@@ -1804,8 +1807,8 @@ module sme_tb;
     function automatic void latency_window(int s, int partition, ref longint low, ref longint high);
       longint port_wait;
       port_wait = present_cycle[s] - last_cycle[s];
-      if (port_wait - lead_in[partition] - 4 > low) low = port_wait - lead_in[partition] - 4;
-      if (port_wait > high) high = port_wait;
+      if (port_wait - lead_in[partition] - 4 > low) low = (port_wait - lead_in[partition] - 4 > 255) ? 255 : port_wait - lead_in[partition] - 4;
+      if (port_wait > high) high = (port_wait > 255) ? 255 : port_wait;
     endfunction
 
     task automatic wait_presented(int s);
@@ -1856,6 +1859,47 @@ module sme_tb;
       latency_window(other, ahead, low, high);
       latency_window(s, partition, low, high);
       check_held_latency($sformatf("a verdict of partition %0d held %0d cycles behind another", partition, hold),
+                         low, high);
+    endtask
+
+    // With the port and the output queue full, a lone packet's verdict waits
+    // in its partition's encode stage until its latency has passed 255. One
+    // cycle of verdict_ready moves it into the output queue, and LAT_MAX is
+    // cleared before it reaches the port, so that its own saturated latency
+    // is the only one that LAT_MAX can show.
+    task automatic held_past_saturation(int partition);
+      int     ahead[2];
+      int     s;
+      longint low;
+      longint high;
+
+      knobs.ready_mode = READY_LOW;
+      for (int i = 0; i < 2; i++) begin
+        int k;
+        k = (partition + 1 + i) % N_PARTITIONS;
+        ahead[i] = next_sequence;
+        send(random_bytes(HELD_LENGTH), context_of(k, random_flow(k)));
+        if (i == 0) wait_presented(ahead[0]);
+      end
+      wait_sent();
+      wait_cycles(50);
+      s = next_sequence;
+      send(random_bytes(HELD_LENGTH), context_of(partition, random_flow(partition)));
+      wait_sent();
+      wait_cycles(300);
+
+      @(posedge core_clk);
+      knobs.ready_mode = READY_HIGH;
+      @(posedge core_clk);
+      knobs.ready_mode = READY_LOW;
+      wait_cycles(2);
+      write_word(ADDR_LAT_MAX, 32'h0);
+      knobs.ready_mode = READY_HIGH;
+      drain();
+      low  = 0;
+      high = 0;
+      latency_window(s, partition, low, high);
+      check_held_latency($sformatf("a verdict of partition %0d held past 255 cycles in the partition", partition),
                          low, high);
     endtask
 
