@@ -2678,8 +2678,8 @@ module sme_tb;
     // Reads from one partition's window cut by a fabric reset of exactly the
     // minimum length, in every cycle of a transfer that takes as long as
     // the interface note allows. From the first cycle after the slave leaves
-    // reset, reads of both end partitions and of a top table return their
-    // data.
+    // reset, reads of both end partitions, a key offset and STATUS return
+    // their data.
     task automatic reset_in_window(int partition);
       ahb_t      result;
       bit [18:0] near;
