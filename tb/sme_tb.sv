@@ -1793,8 +1793,7 @@ module sme_tb;
       // FLOW STATES IN THE OTHER GROUPS
       // This run's layout gives partitions 1 to 3 the two groups that the
       // flows run leaves unused.
-      flow_sequences('{"000", "01010", "0120120", "3313223"}, 4);
-      check_flow_states();
+      flow_sequences('{"000", "01010", "0120120", "3313223"}, 4, 1'b1);
     endtask
 
     // Cycles from a lone packet's last beat to its last pair entering the
@@ -2257,12 +2256,16 @@ module sme_tb;
     // each sequence in turn from the stream. The stream runs four times
     // faster than a partition, so each partition still gets its packets back
     // to back.
-    task automatic flow_sequences(string sequences[$], int length);
+    task automatic flow_sequences(string sequences[$], int length, bit read_back = 1'b0);
       foreach (sequences[i]) begin
         wait_sent();
         wait_cycles(1);
         for (int k = 0; k < N_PARTITIONS; k++) begin
           flow_sequence(k, sequences[i], length);
+        end
+        if (read_back) begin
+          drain();
+          check_flow_states();
         end
       end
       drain();
@@ -2299,12 +2302,12 @@ module sme_tb;
       knobs.valid_percent = 100;
 
       // A-A, A-B-A, A-B-C-A at 64, 4, 2 and 1 bytes in every partition. The
-      // flow states are read back after the 4-byte packets, which follow one
-      // another at once and leave a wrong starting state in their write-back.
+      // flow states are read back after each sequence of 4-byte packets,
+      // which follow one another at once and leave a wrong starting state in
+      // their write-back before later packets can wash it out.
       sequences = '{"000", "01010", "0120120", "3313223"};
       flow_sequences(sequences, 64);
-      flow_sequences(sequences, 4);
-      check_flow_states();
+      flow_sequences(sequences, 4, 1'b1);
       flow_sequences(sequences, 2);
       flow_sequences(sequences, 1);
 
