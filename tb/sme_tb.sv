@@ -18,11 +18,19 @@ module sme_tb;
   localparam int      FRAME_WINDOW_ROUNDS = 2;
   localparam int      FRAME_ROUNDS = FRAME_LEAD_ROUNDS + FRAME_WINDOW_ROUNDS;
   localparam int      N_RANDOM_SIZES = 2;
+  localparam int      HELD_LENGTH = 8;
+
+  // Minimum reset lengths, in edges of each clock
+  localparam int      CORE_RESET_CORE = 16;
+  localparam int      CORE_RESET_FABRIC = 6;
+  localparam int      FABRIC_RESET_FABRIC = 6;
+  localparam int      FABRIC_RESET_CORE = 20;
 
   // RUN SETTINGS
   string   test_name;
   int      seed;
   real     core_period;
+  realtime core_drive;
   real     fabric_period;
   real     fabric_phase;
   longint  watchdog_ns;
@@ -191,10 +199,13 @@ module sme_tb;
 
   // CLOCK GENERATION
   // Fabric edges start 0.37 ns in, so they never meet a core edge. A stopped
-  // clock falls at its next half period and restarts on the same grid.
+  // clock falls at its next half period and restarts on the same grid. The
+  // stream and verdict_ready change at the falling core edge, because every
+  // instant with an event costs the simulator a pass over the whole slice.
   initial begin
     core_period = 0.64;
     void'($value$plusargs("period_ns=%f", core_period));
+    core_drive = core_period / 2.0;
     core_clk = 1'b0;
     forever begin
       #(core_period / 2.0);
@@ -260,7 +271,7 @@ module sme_tb;
 
       if (!core_rst_n) begin
         driver_busy = 1'b0;
-        #DRIVE;
+        #core_drive;
         drive_idle_beat();
         continue;
       end
@@ -273,7 +284,7 @@ module sme_tb;
         end
       end
 
-      #DRIVE;
+      #core_drive;
 
       // AXI4-Stream: a presented beat stays until it is taken.
       if (s_axis_tvalid && !accepted) begin
@@ -344,6 +355,7 @@ module sme_tb;
   realtime     first_time[int];
   longint      last_cycle[int];
   longint      verdict_cycle[int];
+  longint      present_cycle[int];
   int          length_of[int];
   group_sum_t  partial_set[int];
   group_sum_t  partial_change[int];
@@ -479,7 +491,7 @@ module sme_tb;
     verdict_ready = 1'b1;
     forever begin
       @(posedge core_clk);
-      #DRIVE;
+      #core_drive;
       case (knobs.ready_mode)
         READY_HIGH:   verdict_ready = 1'b1;
         READY_LOW:    verdict_ready = 1'b0;
@@ -552,6 +564,7 @@ module sme_tb;
       // because its last pair entered the partition after its last beat.
       if (verdict_valid === 1'b1 && !(last_core_rst_n && last_verdict_valid && !last_verdict_ready)) begin
         if (last_cycle.exists(verdict_data[14:0]) && expected.exists(verdict_data[14:0])) begin
+          present_cycle[verdict_data[14:0]] = cycle;
           if (cycle - last_cycle[verdict_data[14:0]] > port_latency_max) begin
             port_latency_max = cycle - last_cycle[verdict_data[14:0]];
           end
@@ -573,8 +586,8 @@ module sme_tb;
     last_core_rst_n    = core_rst_n;
   end
 
-  // The driver changes its inputs DRIVE after each edge, so a change of
-  // s_axis_tready away from a core edge means a path from the inputs.
+  // The driver changes its inputs at the falling edge, so a change of
+  // s_axis_tready away from a rising core edge means a path from the inputs.
   realtime core_edge_time;
 
   always @(posedge core_clk) core_edge_time = $realtime;
@@ -611,6 +624,7 @@ module sme_tb;
   } ahb_t;
 
   ahb_t    ahb_list[$];
+  int      ahb_bounded_max;
   bit      ahb_through_reset;
   bit      data_phase_ours;
   int      ahb_transfers;
@@ -636,6 +650,16 @@ module sme_tb;
     ahb_hsize  = t.size;
     ahb_address_time = $realtime;
   endtask
+
+  // Wait states that the interface note allows an OKAY transfer, or -1 for
+  // the rule and node tables, whose shared ports can add more.
+  function automatic int stated_waits(bit [18:0] address);
+    place_t p;
+    p = decode(address);
+    if (p.area inside {AREA_RULE, AREA_NODE}) return -1;
+    if (p.partition < 0) return 12;
+    return 12 + int'($ceil((2 * p.partition + 1) * core_period / fabric_period));
+  endfunction
 
   // Runs ahb_list with each address phase overlapping the previous data
   // phase. A fabric reset ends the list, leaving the rest not done.
@@ -677,9 +701,18 @@ module sme_tb;
           ahb_list[data_index].rdata    = ahb_hrdata;
           ahb_list[data_index].end_time = $realtime;
           if (ahb_list[data_index].select && ahb_list[data_index].trans[1]) begin
+            int bound;
             ahb_transfers++;
             if (ahb_list[data_index].waits < ahb_min_waits) ahb_min_waits = ahb_list[data_index].waits;
             if (ahb_list[data_index].waits > ahb_max_waits) ahb_max_waits = ahb_list[data_index].waits;
+            bound = stated_waits(ahb_list[data_index].address);
+            if (!ahb_hresp && bound >= 0) begin
+              if (ahb_list[data_index].waits > ahb_bounded_max) ahb_bounded_max = ahb_list[data_index].waits;
+              if (ahb_list[data_index].waits > bound) begin
+                fail($sformatf("%s %05h took %0d wait states, %0d are allowed", ahb_list[data_index].write ? "write" : "read",
+                               ahb_list[data_index].address, ahb_list[data_index].waits, bound));
+              end
+            end
           end
         end
         data_index = (address_index < ahb_list.size()) ? address_index : -1;
@@ -1029,13 +1062,13 @@ module sme_tb;
       end
     endtask
 
-    task automatic core_reset(int core_edges = 16, int fabric_edges = 6);
+    task automatic core_reset(int core_edges = CORE_RESET_CORE, int fabric_edges = CORE_RESET_FABRIC);
       @(posedge core_clk);
       #DRIVE;
       reset_pulse(1'b1, 1'b0, core_edges, fabric_edges, 0, 0);
     endtask
 
-    task automatic fabric_reset(int fabric_edges = 6, int core_edges = 10);
+    task automatic fabric_reset(int fabric_edges = FABRIC_RESET_FABRIC, int core_edges = FABRIC_RESET_CORE);
       reset_pulse(1'b0, 1'b1, 0, 0, core_edges, fabric_edges);
     endtask
 
@@ -1388,11 +1421,11 @@ module sme_tb;
     // The workload's own configuration, written in place of the common one.
     // Only the 16 classes of the payload get class-table entries and masks,
     // because a write takes about 12 ns and all 64 classes would take most of
-    // the run. The tree is full down to the eighth level, so that every walk
-    // reads the node table at all eight levels.
+    // the run. Every walk reads the node table at all eight levels.
     task automatic configure_load();
       int        picked[$];
       bit [31:0] drawn[$];
+      int        level_base;
 
       pause_partitions(4'hF);
 
@@ -1419,32 +1452,43 @@ module sme_tb;
       end
 
       // TREE
-      // Node n tests and goes on to node 2n + 1, or 2n + 2 when the test
-      // holds, so levels 1 to 7 take nodes 0 to 126 and the leaves are nodes
-      // 127 to 254.
+      // Every walk reads eight levels. Levels 4 to 8 hold eight nodes each,
+      // node i of a level going on to pair i % 4 of the next, so the tree
+      // takes 47 nodes where a full one would take 255, and each of the
+      // eight leaves at the last level can still be reached.
       load_rules.delete();
       while (load_rules.size() < N_LOAD_RULES) begin
         int index;
         index = random_range(0, N_RULES - 1);
         if (!(index inside {load_rules})) load_rules.push_back(index);
       end
-      for (int n = 0; n < 255; n++) begin
-        bit [38:0] entry;
-        bit [7:0]  key_mask;
-        bit [7:0]  key_value;
-        if (n >= 127) begin
-          entry = make_leaf(8'(load_rules[random_range(0, load_rules.size() - 1)]));
-          entry[37:8] = 30'($urandom);
-        end else if (chance(50)) begin
-          key_mask  = 8'h01 << random_range(0, 7);
-          key_value = chance(50) ? key_mask : 8'h00;
-          entry = make_test(4'($urandom), 1'b0, key_mask, key_value, 11'(2 * n + 1));
-        end else begin
-          key_value = load_values[random_range(0, N_LOAD_CLASSES - 1)];
-          entry = make_test(4'($urandom), 1'b1, 8'hFF, key_value, 11'(2 * n + 1));
+      level_base = 0;
+      for (int level = 1; level <= TREE_LEVELS; level++) begin
+        int width;
+        int next_width;
+        width      = (level < 4) ? 1 << (level - 1) : 8;
+        next_width = (level < 3) ? 1 << level : 8;
+        for (int i = 0; i < width; i++) begin
+          bit [38:0] entry;
+          bit [7:0]  key_mask;
+          bit [7:0]  key_value;
+          bit [10:0] child;
+          child = 11'(level_base + width + 2 * (i % (next_width / 2)));
+          if (level == TREE_LEVELS) begin
+            entry = make_leaf(8'(load_rules[i]));
+            entry[37:8] = 30'($urandom);
+          end else if (chance(50)) begin
+            key_mask  = 8'h01 << random_range(0, 7);
+            key_value = chance(50) ? key_mask : 8'h00;
+            entry = make_test(4'($urandom), 1'b0, key_mask, key_value, child);
+          end else begin
+            key_value = load_values[random_range(0, N_LOAD_CLASSES - 1)];
+            entry = make_test(4'($urandom), 1'b1, 8'hFF, key_value, child);
+          end
+          queue_write(node_address(level_base + i, 0), entry[31:0]);
+          queue_write(node_address(level_base + i, 1), {25'($urandom), entry[38:32]});
         end
-        queue_write(node_address(n, 0), entry[31:0]);
-        queue_write(node_address(n, 1), {25'($urandom), entry[38:32]});
+        level_base += width;
       end
 
       // RULE VECTORS
@@ -1721,6 +1765,7 @@ module sme_tb;
             fail($sformatf("LAT_MAX after a lone %0d-byte packet in partition %0d is %0d (error %0d), expected 9",
                            lengths[i], k, latency, error));
           end
+          if (lengths[i] == HELD_LENGTH) lead_in[k] = verdict_cycle[s] - last_cycle[s] - 9;
           if (latency[7:0] > worst) worst = latency[7:0];
           if (verdict_cycle[s] - last_cycle[s] > worst_port) worst_port = verdict_cycle[s] - last_cycle[s];
           // Tree walk of about 20 cycles, the drain and the 9 of the partition.
@@ -1732,6 +1777,169 @@ module sme_tb;
       end
       $display("longest lone packet from last beat to verdict: %0d cycles", worst_port);
       $display("FIGURE latency_cycles %0d", worst);
+
+      // HELD VERDICTS
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        held_behind(k, (k % 2 == 0) ? 60 : 200);
+      end
+      for (int i = 0; i < 2 * N_PARTITIONS; i++) begin
+        held_in_partition(i / 2, i % 2);
+      end
+      for (int k = 0; k < N_PARTITIONS; k++) begin
+        held_past_saturation(k);
+      end
+      knobs.ready_mode = READY_HIGH;
+
+      // FLOW STATES IN THE OTHER GROUPS
+      // This run's layout gives partitions 1 to 3 the two groups that the
+      // flows run leaves unused.
+      flow_sequences('{"000", "01010", "0120120", "3313223"}, 4, 1'b1);
+    endtask
+
+    // Cycles from a lone packet's last beat to its last pair entering the
+    // partition, from the lone packets above, whose latency is 9.
+    longint lead_in[N_PARTITIONS];
+
+    // A lone packet's latency from the port: its wait from last beat to
+    // first presentation, less the lead-in. The rule table's turns move the
+    // lead-in by up to 3 cycles.
+    function automatic void latency_window(int s, int partition, ref longint low, ref longint high);
+      longint port_wait;
+      port_wait = present_cycle[s] - last_cycle[s];
+      if (port_wait - lead_in[partition] - 4 > low) low = (port_wait - lead_in[partition] - 4 > 255) ? 255 : port_wait - lead_in[partition] - 4;
+      if (port_wait > high) high = (port_wait > 255) ? 255 : port_wait;
+    endfunction
+
+    task automatic wait_presented(int s);
+      longint start;
+      start = cycle;
+      while (!present_cycle.exists(s) && cycle - start < 400) @(posedge core_clk);
+      if (!present_cycle.exists(s)) begin
+        fail($sformatf("the verdict of packet %0d was not presented within 400 cycles", s));
+      end
+    endtask
+
+    // LAT_MAX must lie between the latencies of the lone packets, as seen
+    // from the port, and the longest wait from a last beat to its verdict.
+    task automatic check_held_latency(string what, longint low, longint high);
+      bit [31:0] latency;
+      bit        error;
+      read_word(ADDR_LAT_MAX, latency, error);
+      note($sformatf("LAT_MAX %0d after %s, %0d to %0d expected", latency, what, low, high));
+      if (error || latency < low || latency > high) begin
+        fail($sformatf("LAT_MAX is %0d (error %0d) after %s, expected %0d to %0d", latency, error, what, low, high));
+      end
+    endtask
+
+    // With verdict_ready low, the verdict of a lone packet of the next
+    // partition waits at the port, and one of the given partition waits
+    // behind it in the output queue for the given number of cycles.
+    task automatic held_behind(int partition, int hold);
+      int     ahead;
+      int     s;
+      int     other;
+      longint low;
+      longint high;
+
+      ahead = (partition + 1) % N_PARTITIONS;
+      knobs.ready_mode = READY_LOW;
+      write_word(ADDR_LAT_MAX, 32'h0);
+      low  = 9;
+      high = 0;
+      other = next_sequence;
+      send(random_bytes(HELD_LENGTH), context_of(ahead, random_flow(ahead)));
+      wait_presented(other);
+      s = next_sequence;
+      send(random_bytes(HELD_LENGTH), context_of(partition, random_flow(partition)));
+      wait_sent();
+      wait_cycles(hold);
+      knobs.ready_mode = READY_HIGH;
+      drain();
+      latency_window(other, ahead, low, high);
+      latency_window(s, partition, low, high);
+      check_held_latency($sformatf("a verdict of partition %0d held %0d cycles behind another", partition, hold),
+                         low, high);
+    endtask
+
+    // With the port and the output queue full, a lone packet's verdict waits
+    // in its partition's encode stage until its latency has passed 255. One
+    // cycle of verdict_ready moves it into the output queue, and LAT_MAX is
+    // cleared before it reaches the port, so that its own saturated latency
+    // is the only one that LAT_MAX can show.
+    task automatic held_past_saturation(int partition);
+      int     ahead[2];
+      int     s;
+      longint low;
+      longint high;
+
+      knobs.ready_mode = READY_LOW;
+      for (int i = 0; i < 2; i++) begin
+        int k;
+        k = (partition + 1 + i) % N_PARTITIONS;
+        ahead[i] = next_sequence;
+        send(random_bytes(HELD_LENGTH), context_of(k, random_flow(k)));
+        if (i == 0) wait_presented(ahead[0]);
+      end
+      wait_sent();
+      wait_cycles(50);
+      s = next_sequence;
+      send(random_bytes(HELD_LENGTH), context_of(partition, random_flow(partition)));
+      wait_sent();
+      wait_cycles(300);
+
+      @(posedge core_clk);
+      knobs.ready_mode = READY_HIGH;
+      @(posedge core_clk);
+      knobs.ready_mode = READY_LOW;
+      wait_cycles(2);
+      write_word(ADDR_LAT_MAX, 32'h0);
+      knobs.ready_mode = READY_HIGH;
+      drain();
+      low  = 0;
+      high = 0;
+      latency_window(s, partition, low, high);
+      check_held_latency($sformatf("a verdict of partition %0d held past 255 cycles in the partition", partition),
+                         low, high);
+    endtask
+
+    // With the port and the output queue full, three lone packets of one
+    // partition wait in its encode and AND stages and, the last, with its
+    // hits captured. The port frees at an even or odd cycle, so that the
+    // last packet's hits wait an even or odd number of cycles.
+    task automatic held_in_partition(int partition, int parity);
+      int     first;
+      int     ahead[2];
+      longint low;
+      longint high;
+
+      knobs.ready_mode = READY_LOW;
+      write_word(ADDR_LAT_MAX, 32'h0);
+      low  = 9;
+      high = 0;
+      for (int i = 0; i < 2; i++) begin
+        int k;
+        k = (partition + 1 + i) % N_PARTITIONS;
+        ahead[i] = next_sequence;
+        send(random_bytes(HELD_LENGTH), context_of(k, random_flow(k)));
+        if (i == 0) wait_presented(ahead[0]);
+      end
+      wait_sent();
+      wait_cycles(50);
+      first = next_sequence;
+      for (int i = 0; i < 3; i++) begin
+        send(random_bytes(HELD_LENGTH), context_of(partition, random_flow(partition)));
+      end
+      wait_sent();
+      wait_cycles(100);
+      while (cycle % 2 != parity) @(posedge core_clk);
+      knobs.ready_mode = READY_HIGH;
+      drain();
+      foreach (ahead[i]) latency_window(ahead[i], (partition + 1 + i) % N_PARTITIONS, low, high);
+      latency_window(first, partition, low, high);
+      for (int s = first + 1; s < first + 3; s++) begin
+        if (present_cycle[s] - last_cycle[s] > high) high = present_cycle[s] - last_cycle[s];
+      end
+      check_held_latency($sformatf("three verdicts of partition %0d held in the partition", partition), low, high);
     endtask
 
     // Queues FRAME_ROUNDS rounds of each size in turn, one frame per
@@ -2002,10 +2210,11 @@ module sme_tb;
       foreach (flow_state[g]) flow_state[g] = '0;
     endfunction
 
-    // Sends a flow sequence back to back in one partition. Each packet is
+    // Sends a flow sequence back to back in one partition, once the caller
+    // has waited for every queued packet to be accepted. Each packet is
     // chosen so that starting from the wrong state would change its verdict:
-    // the previous packet's state when the flow changes, the state from before
-    // the flow's last packet when it repeats.
+    // the previous packet's state when the flow changes, the state from
+    // before the flow's last packet when it repeats.
     task automatic flow_sequence(int partition, string pattern, int length);
       group_state_t shadow[N_FLOWS];
       group_state_t stale[N_FLOWS];
@@ -2018,7 +2227,6 @@ module sme_tb;
       int           previous;
       int           flow;
 
-      wait_sent();
       model.get_all_states(partition, shadow);
       stale    = shadow;
       previous = -1;
@@ -2044,6 +2252,44 @@ module sme_tb;
       end
     endtask
 
+    // Runs every flow sequence in every partition, the partitions taking
+    // each sequence in turn from the stream. The stream runs four times
+    // faster than a partition, so each partition still gets its packets back
+    // to back.
+    task automatic flow_sequences(string sequences[$], int length, bit read_back = 1'b0);
+      foreach (sequences[i]) begin
+        wait_sent();
+        wait_cycles(1);
+        for (int k = 0; k < N_PARTITIONS; k++) begin
+          flow_sequence(k, sequences[i], length);
+        end
+        if (read_back) begin
+          drain();
+          check_flow_states();
+        end
+      end
+      drain();
+    endtask
+
+    // Reads back the used words of the test flows' states in every partition.
+    task automatic check_flow_states();
+      bit [18:0] addresses[$];
+      for (int i = 0; i < N_PARTITIONS * N_GROUPS * 8 * N_TEST_FLOWS; i++) begin
+        int k;
+        int g;
+        int w;
+        int f;
+        k = i / (N_GROUPS * 8 * N_TEST_FLOWS);
+        g = (i / (8 * N_TEST_FLOWS)) % N_GROUPS;
+        w = (i / N_TEST_FLOWS) % 8;
+        f = i % N_TEST_FLOWS;
+        if (active_words[k][g][w]) addresses.push_back(state_address(k, g, flows[k][f], w));
+      end
+      pause_partitions(4'hF);
+      check_tables(addresses);
+      pause_partitions(4'h0, 1'b0);
+    endtask
+
     task automatic test_flows();
       string        sequences[$];
       group_state_t other;
@@ -2055,16 +2301,15 @@ module sme_tb;
       knobs.ready_mode    = READY_HIGH;
       knobs.valid_percent = 100;
 
-      // A-A, A-B-A, A-B-C-A at 64, 2 and 1 bytes, partitions 0 and 3
+      // A-A, A-B-A, A-B-C-A at 64, 4, 2 and 1 bytes in every partition. The
+      // flow states are read back after each sequence of 4-byte packets,
+      // which follow one another at once and leave a wrong starting state in
+      // their write-back before later packets can wash it out.
       sequences = '{"000", "01010", "0120120", "3313223"};
-      for (int i = 0; i < 2 * 3 * sequences.size(); i++) begin
-        int partition;
-        int length;
-        partition = (i < 3 * sequences.size()) ? 0 : 3;
-        length    = (i / sequences.size()) % 3 == 0 ? 64 : (i / sequences.size()) % 3 == 1 ? 2 : 1;
-        flow_sequence(partition, sequences[i % sequences.size()], length);
-      end
-      drain();
+      flow_sequences(sequences, 64);
+      flow_sequences(sequences, 4, 1'b1);
+      flow_sequences(sequences, 2);
+      flow_sequences(sequences, 1);
 
       // One-pair packet of one flow directly followed by another flow
       for (int i = 0; i < 8; i++) begin
@@ -2075,20 +2320,6 @@ module sme_tb;
         send(random_bytes(2), context_of(k, flows[k][0]));
       end
       drain();
-
-      // Flow state read back against the model
-      for (int i = 0; i < N_GROUPS * 8 * N_TEST_FLOWS; i++) begin
-        int g;
-        int w;
-        g = i / (8 * N_TEST_FLOWS);
-        w = (i / N_TEST_FLOWS) % 8;
-        if (active_words[0][g][w]) begin
-          addresses.push_back(state_address(0, g, flows[0][i % N_TEST_FLOWS], w));
-        end
-      end
-      pause_partitions(4'h1);
-      check_tables(addresses);
-      pause_partitions(4'h0, 1'b0);
 
       $display("flow sequences: %0d of %0d packets tell a wrong starting state apart", telling_found, telling_wanted);
       if (6 * telling_found < telling_wanted) begin
@@ -2425,7 +2656,7 @@ module sme_tb;
             wait_fabric_cycles(2);
             ahb_single(ahb_transfer(ADDR_PAUSE, 1'b1, 32'h5), result);
             wait_fabric_cycles(3);
-            wait_cycles(10);
+            wait_cycles(FABRIC_RESET_CORE);
             #0.3;
             fabric_rst_n = 1'b1;
             ahb_through_reset = 1'b0;
@@ -2442,6 +2673,60 @@ module sme_tb;
       end
       knobs.traffic_on = 1'b0;
       drain();
+
+      reset_in_window(3);
+      reset_in_window(0);
+    endtask
+
+    // Reads from one partition's window cut by a fabric reset of exactly the
+    // minimum length, in every cycle of a transfer that takes as long as
+    // the interface note allows. From the first cycle after the slave leaves
+    // reset, reads of both end partitions, a key offset and STATUS return
+    // their data.
+    task automatic reset_in_window(int partition);
+      ahb_t      result;
+      bit [18:0] near;
+      bit [18:0] far;
+      bit [18:0] addresses[$];
+      int        positions;
+
+      pause_partitions(4'h9);
+      near = class_address(partition, alphabet[1]);
+      far  = mask_address(3 - partition, active_group(3 - partition, 0), class_list[3 - partition][0],
+                          active_word(3 - partition, active_group(3 - partition, 0)));
+      addresses = '{near, far, vector_address(partition, active_group(partition, 0), AREA_START,
+                                              active_word(partition, active_group(partition, 0))),
+                    key_address(4), ADDR_STATUS};
+      positions = stated_waits(near) + 3;
+
+      for (int at = 0; at < positions; at++) begin
+        fork
+          ahb_single(ahb_transfer(near, 1'b0), result);
+          begin
+            @(posedge fabric_clk);
+            #DRIVE;
+            repeat (at) @(posedge fabric_clk);
+            #0.3;
+            fabric_reset();
+          end
+        join
+        if (result.done) begin
+          check_transfer(result, 1'b0, 1'b1, model.read_word(near));
+        end
+
+        @(posedge fabric_clk);
+        #DRIVE;
+        ahb_list.delete();
+        foreach (addresses[i]) begin
+          ahb_list.push_back(ahb_transfer(addresses[i], 1'b0));
+        end
+        ahb_issue();
+        foreach (ahb_list[i]) begin
+          check_transfer(ahb_list[i], 1'b0, 1'b1,
+                         (ahb_list[i].address == ADDR_STATUS) ? 32'h9 : model.read_word(ahb_list[i].address));
+        end
+      end
+      pause_partitions(4'h0, 1'b0);
     endtask
 
     // Both resets together in mid-traffic, at their minimum lengths; the run
@@ -2458,8 +2743,13 @@ module sme_tb;
       wait_cycles(900);
       @(posedge core_clk);
       #DRIVE;
-      reset_pulse(1'b1, 1'b1, 16, 6, 10, 6);
-      released = $realtime;
+      reset_pulse(1'b1, 1'b1, CORE_RESET_CORE, CORE_RESET_FABRIC, FABRIC_RESET_CORE, FABRIC_RESET_FABRIC);
+      released = core_release_time;
+
+      // The fabric reset ends last at these lengths. The slave leaves it at
+      // the second fabric edge, and the first transfer goes in the cycle after.
+      wait_fabric_cycles(2);
+      #DRIVE;
       recover_after_core_reset(released, addresses);
       wait_cycles(900);
       knobs.traffic_on = 1'b0;
@@ -2800,7 +3090,7 @@ module sme_tb;
       fabric_rst_n = 1'b0;
       knobs.core_clock_on   = 1'b1;
       knobs.fabric_clock_on = 1'b1;
-      reset_pulse(1'b1, 1'b1, 16, 6, 10, 6);
+      reset_pulse(1'b1, 1'b1, CORE_RESET_CORE, CORE_RESET_FABRIC, FABRIC_RESET_CORE, FABRIC_RESET_FABRIC);
       wait_core_ready();
 
       // RESET VALUES
@@ -2976,6 +3266,7 @@ module sme_tb;
     ahb_transfers    = 0;
     ahb_min_waits    = 1000;
     ahb_max_waits    = 0;
+    ahb_bounded_max  = 0;
     last_error_first = 1'b0;
     last_fabric_rst_n = 1'b0;
     fabric_reset_edges   = 0;
@@ -3024,7 +3315,7 @@ module sme_tb;
     // Both resets at their minimum lengths from time zero for the reset run,
     // a longer start for the others.
     if (test_name == "both_resets") begin
-      bench.reset_pulse(1'b1, 1'b1, 16, 6, 10, 6);
+      bench.reset_pulse(1'b1, 1'b1, CORE_RESET_CORE, CORE_RESET_FABRIC, FABRIC_RESET_CORE, FABRIC_RESET_FABRIC);
     end else begin
       bench.reset_pulse(1'b1, 1'b1, 32, 12, 32, 12);
     end
@@ -3062,9 +3353,9 @@ module sme_tb;
 
     rules = 0;
     foreach (rule_seen[i]) rules += rule_seen[i];
-    $display("packets %0d, verdicts %0d, matches %0d on %0d rules, bytes %0d, AHB transfers %0d (waits %0d to %0d)",
+    $display("packets %0d, verdicts %0d, matches %0d on %0d rules, bytes %0d, AHB transfers %0d (waits %0d to %0d, at most %0d outside the rule and node tables)",
              accepted_packets, verdicts_seen, matches_seen, rules, accepted_bytes, ahb_transfers, ahb_min_waits,
-             ahb_max_waits);
+             ahb_max_waits, ahb_bounded_max);
     $display("FIGURE cycles %0d", cycle);
     if (verdicts_seen == 0) begin
       fail("no verdict was checked");
