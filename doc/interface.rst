@@ -251,10 +251,14 @@ The slave serves single 32-bit transfers (``HSIZE`` 3'b010) at word-aligned
 addresses. A transfer starts with an address phase in which ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are high. IDLE and BUSY transfers get a
 zero-wait OKAY. Bursts are served as consecutive single transfers. The data
-phase has wait states while the access crosses into the core domain and back,
-usually 8 to 12 fabric cycles, and 2k + 1 core cycles more for an access to
-partition k's window. It ends with OKAY, or with the two-cycle ERROR
-response of AHB-Lite in these cases, without any effect:
+phase has wait states while the access crosses into the core domain and back:
+at most 12 fabric cycles, and 2k + 1 core cycles more (rounded up to fabric
+cycles) for an access to partition k's window. Accesses to the rule and
+node tables have no stated bound, since a write there reads, merges and
+writes a whole entry. The first transfer after a fabric reset can wait up to
+12 fabric cycles more, while the core half finishes an access that the reset
+cut short. The data phase ends with OKAY, or with the two-cycle ERROR response
+of AHB-Lite in these cases, without any effect:
 
 - another size, or an address with bits 1:0 not zero;
 - an address outside the map below, or a write to a read-only register;
