@@ -24,7 +24,7 @@ module sme_tb;
   localparam int      CORE_RESET_CORE = 16;
   localparam int      CORE_RESET_FABRIC = 6;
   localparam int      FABRIC_RESET_FABRIC = 6;
-  localparam int      FABRIC_RESET_CORE = 20;
+  localparam int      FABRIC_RESET_CORE = 10;
 
   // RUN SETTINGS
   string   test_name;
