@@ -168,6 +168,29 @@ if {$mode eq "func"} {
 }
 set_propagated_clock [all_clocks]
 
+# In shift mode every scan flop takes SI, because scan_en is held at 1, so
+# its D input is not observed. The cells' timing arcs do not depend on SE,
+# and case analysis cannot remove the D checks, so they are left out here,
+# for each flop whose SE pin is found at logic 1.
+if {$mode eq "shift"} {
+  sta::find_logic_constants
+  set scan_data_pins {}
+  set not_held {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    set enable [get_pins -of_objects $cell -filter "name == SE"]
+    if {[sta::pin_sim_logic_value $enable] ne "1"} {
+      lappend not_held [get_full_name $cell]
+      continue
+    }
+    lappend scan_data_pins [get_pins -of_objects $cell -filter "name == D"]
+  }
+  verdict scan_enable/$session [expr {![llength $not_held] && [llength $scan_data_pins]}] \
+    [format "%d scan flops with SE at 1, %d not: %s" [llength $scan_data_pins] [llength $not_held] [lrange $not_held 0 4]]
+  if {[llength $scan_data_pins]} {
+    set_false_path -to $scan_data_pins
+  }
+}
+
 # SLACK
 set setup_ends [find_timing_paths -path_delay max -group_path_count 1]
 set hold_ends [find_timing_paths -path_delay min -group_path_count 1]
