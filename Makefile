@@ -165,7 +165,8 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
 $(BUILD)/$(1)/6_route.def: $(BUILD)/$(1)/6_route.odb
 
 $(BUILD)/$(1)/7_eco.stamp: FORCE | $(BUILD)/$(1)/6_route.odb
-	@$$(stamp) $$@ --files $(BUILD)/$(1)/6_route.odb $$($(1)_LATE_INPUTS) flow/7_eco.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl
+	@$$(stamp) $$@ --files $(BUILD)/$(1)/6_route.odb $$($(1)_LATE_INPUTS) flow/7_eco.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl \
+	  $$(wildcard flow/$(1)/shift_rebalance.tcl)
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.stamp
 	@echo "7_eco of $(1)"
 	@$$($(1)_CORNER_ENV) $$(call PNR_RUN,$(1)) flow/7_eco.tcl > $(BUILD)/$(1)/logs/7_eco.log 2>&1 \

@@ -46,7 +46,8 @@ puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps, %d ports without 
 # One round on the extracted wires, routed incrementally. Extraction has
 # dropped the router's patches, so a layout that meets timing goes on as
 # routed, and a changed one is routed once more before it is written.
-if {$setup_wns >= $ECO_SETUP_MARGIN && $hold_wns >= 0 && ![llength $unbuffered]} {
+set rebalance flow/$level/shift_rebalance.tcl
+if {$setup_wns >= $ECO_SETUP_MARGIN && $hold_wns >= 0 && ![llength $unbuffered] && ![file exists $rebalance]} {
   file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
   file copy -force $build_dir/6_route.drc.rpt $build_dir/7_eco.drc.rpt
 } else {
@@ -67,6 +68,12 @@ if {$setup_wns >= $ECO_SETUP_MARGIN && $hold_wns >= 0 && ![llength $unbuffered]}
     }
   }
   puts "eco: [llength $unbuffered] ports given a port buffer"
+
+  # A level whose shift clocks were balanced by hand is balanced again on
+  # the routed wires.
+  if {[file exists $rebalance]} {
+    source $rebalance
+  }
 
   # Repair runs even where only port buffers were missing, since those
   # buffers can cost a path its margin (the top's verdict_ready went from
