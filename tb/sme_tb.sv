@@ -625,6 +625,7 @@ module sme_tb;
 
   ahb_t    ahb_list[$];
   int      ahb_bounded_max;
+  int      ahb_after_reset_max;
   bit      ahb_through_reset;
   bit      data_phase_ours;
   int      ahb_transfers;
@@ -659,6 +660,36 @@ module sme_tb;
     if (p.area inside {AREA_RULE, AREA_NODE}) return -1;
     if (p.partition < 0) return 12;
     return 12 + int'($ceil((2 * p.partition + 1) * core_period / fabric_period));
+  endfunction
+
+  // First transfer after a fabric reset
+  localparam int AFTER_FABRIC_RESET_WAITS = 12;
+
+  bit      fabric_was_reset;
+  bit      first_after_fabric_reset;
+  realtime fabric_release_time;
+
+  // The release is taken at the first fabric edge that samples
+  // fabric_rst_n high, because a transfer driven before that edge is
+  // sampled while the slave is still in reset.
+  always @(posedge fabric_clk) begin
+    if (fabric_rst_n !== 1'b1) begin
+      fabric_was_reset         = 1'b1;
+      first_after_fabric_reset = 1'b0;
+    end else if (fabric_was_reset) begin
+      fabric_was_reset         = 1'b0;
+      first_after_fabric_reset = 1'b1;
+      fabric_release_time      = $realtime;
+    end
+  end
+
+  // The allowance goes to the first transfer whose address phase is driven
+  // after the release, whatever its response. Transfers ignored during the
+  // reset do not take it.
+  function automatic int reset_allowance(ahb_t t);
+    if (!first_after_fabric_reset || t.start_time <= fabric_release_time) return 0;
+    first_after_fabric_reset = 1'b0;
+    return AFTER_FABRIC_RESET_WAITS;
   endfunction
 
   // Runs ahb_list with each address phase overlapping the previous data
@@ -702,10 +733,14 @@ module sme_tb;
           ahb_list[data_index].end_time = $realtime;
           if (ahb_list[data_index].select && ahb_list[data_index].trans[1]) begin
             int bound;
+            int extra;
             ahb_transfers++;
             if (ahb_list[data_index].waits < ahb_min_waits) ahb_min_waits = ahb_list[data_index].waits;
             if (ahb_list[data_index].waits > ahb_max_waits) ahb_max_waits = ahb_list[data_index].waits;
             bound = stated_waits(ahb_list[data_index].address);
+            extra = reset_allowance(ahb_list[data_index]);
+            if (extra > 0 && ahb_list[data_index].waits > ahb_after_reset_max) ahb_after_reset_max = ahb_list[data_index].waits;
+            if (bound >= 0) bound += extra;
             if (!ahb_hresp && bound >= 0) begin
               if (ahb_list[data_index].waits > ahb_bounded_max) ahb_bounded_max = ahb_list[data_index].waits;
               if (ahb_list[data_index].waits > bound) begin
@@ -3267,6 +3302,7 @@ module sme_tb;
     ahb_min_waits    = 1000;
     ahb_max_waits    = 0;
     ahb_bounded_max  = 0;
+    ahb_after_reset_max = 0;
     last_error_first = 1'b0;
     last_fabric_rst_n = 1'b0;
     fabric_reset_edges   = 0;
@@ -3353,9 +3389,9 @@ module sme_tb;
 
     rules = 0;
     foreach (rule_seen[i]) rules += rule_seen[i];
-    $display("packets %0d, verdicts %0d, matches %0d on %0d rules, bytes %0d, AHB transfers %0d (waits %0d to %0d, at most %0d outside the rule and node tables)",
+    $display("packets %0d, verdicts %0d, matches %0d on %0d rules, bytes %0d, AHB transfers %0d (waits %0d to %0d, at most %0d outside the rule and node tables, %0d on a first transfer after a fabric reset)",
              accepted_packets, verdicts_seen, matches_seen, rules, accepted_bytes, ahb_transfers, ahb_min_waits,
-             ahb_max_waits, ahb_bounded_max);
+             ahb_max_waits, ahb_bounded_max, ahb_after_reset_max);
     $display("FIGURE cycles %0d", cycle);
     if (verdicts_seen == 0) begin
       fail("no verdict was checked");
