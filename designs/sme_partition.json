@@ -44,7 +44,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=long", "+test=frames", "+test=backpressure", "+test=flows", "+test=core_reset", "+test=fabric_reset", "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7", "+test=config", "+test=random +seed=11", "+test=shift"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=long", "+test=frames", "+test=backpressure +seed=2", "+test=flows +seed=3", "+test=core_reset", "+test=fabric_reset", "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7", "+test=config", "+test=random +seed=11", "+test=shift"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sme_model_pkg.sv",
