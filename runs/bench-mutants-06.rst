@@ -56,7 +56,7 @@ Output              Level     Groups and bench                  Result
 ``mut-top.first``   top       up to mutants, first version      bench failed, mutants stopped
 ``mut-top``         top       up to mutants, ``bec1677``        every group passed
 ``mut-part``        partition up to mutants, ``bec1677``        backpressure failed, nothing judged
-``mut-part2``       partition up to mutants, ``8661efe``        see Not checked
+``mut-part2``       partition up to mutants, ``8661efe``        bench, coverage passed, stopped
 =================== ========= ================================= ==================================
 
 The partition's first run failed its bench in the backpressure run, which
@@ -114,9 +114,11 @@ the logic behind them.
 Not checked
 -----------
 
-- The partition's second run (``build/mut-part2``) was still running when
-  this record was written, so the partition's bench, coverage and mutant
-  scores are not given here.
+- The partition's second run (``build/mut-part2``) passed its bench (15 of
+  15) and coverage (3 of 3). Its mutant check was stopped after about 16
+  of the 50 mutants to keep to the time for this work, so the partition
+  has no mutant score. Of the mutants judged, 0 and 6 passed their last run
+  and may be survivors, and the rest were caught.
 - The flows and backpressure runs still fail at some seeds, because their
   telling packets are built from random tables. Changing the seed is a
   workaround, and the construction should be made independent of the draw.
