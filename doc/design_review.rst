@@ -274,9 +274,9 @@ covers it.
    * - F4
      - Partition setup -26.9 ps on port paths that have 12 ps or more flat.
      - high
-     - Budgets derived from the far copy's flat arrivals (runs/flat-timing-03), with the reference-register derate left inside the partition's share.
-     - slack of runs/signoff-02, runs/flat-timing-04
-     - open: the feedthroughs close, -13.8 ps remains on the configuration edge register
+     - Budgets derived from the far copy's flat arrivals (runs/flat-timing-03), with the reference-register derate left inside the partition's share. The configuration request and response, whose window stayed too narrow, are registered at every hop (rows C1 to C6).
+     - slack of runs/signoff-03, runs/flat-timing-05
+     - fixed
    * - F5
      - Shift hold -75 ps (SS) and -35 ps (FF) at the top on scan hops into the fabric-domain flops, never repaired.
      - high
@@ -298,9 +298,9 @@ covers it.
    * - F8
      - Partition hold -2.4 ps (SS) and -1.7 ps (FF) on ``cfg_west_wdata``.
      - medium
-     - The flow read the constraints before the parasitics, so its reference register was not the one sign-off takes, and the window between the setup and hold budgets was too narrow for the spread of clock arrival at the edge registers. Constraints are now read after the parasitics, and inputs carry a 25 ps minimum.
-     - slack of runs/signoff-02
-     - open: -7.1 ps on the same edge register
+     - The flow read the constraints before the parasitics, so its reference register was not the one sign-off takes, and the window between the setup and hold budgets was too narrow for the spread of clock arrival at the edge registers. Constraints are now read after the parasitics, inputs carry a 25 ps minimum, and the configuration buses are registered at every hop, which leaves hold repair the setup slack it needs.
+     - slack of runs/signoff-03
+     - fixed
    * - F9
      - Top IR 2.05% (VDD) and 1.76% (VSS) against its 1.6% share.
      - high

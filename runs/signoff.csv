@@ -1,27 +1,27 @@
 name,figure,value
-sme_partition,bench_cycles,62116
+sme_partition,bench_cycles,72822
 sme_partition,bench_gbps,100
 sme_partition,bench_gbps_max_frame,100
 sme_partition,bench_latency_cycles,9
-sme_partition,bench_load_end_ns,39645.1
-sme_partition,bench_load_start_ns,38354.9
-sme_partition,bench_partial_change_pct,34.6
-sme_partition,bench_partial_match_pct,51.7
+sme_partition,bench_load_end_ns,46495.7
+sme_partition,bench_load_start_ns,45205.4
+sme_partition,bench_partial_change_pct,34.4
+sme_partition,bench_partial_match_pct,51.9
 sme_partition,bench_shift_end_ns,552.87
 sme_partition,bench_shift_start_ns,52.87
-sme_partition,cell_area_um2,8802.21
-sme_partition,core_area_um2,16504.6
-sme_partition,die_area_um2,40479.7
+sme_partition,cell_area_um2,8889.16
+sme_partition,core_area_um2,16585.2
+sme_partition,die_area_um2,40581.6
 sme_partition,excepted_endpoints,260
 sme_partition,exceptions,7
-sme_partition,hold_slack_ns,-0.007147
+sme_partition,hold_slack_ns,0.002609
 sme_partition,multicycles,3
 sme_partition,period_ns,0.64
-sme_partition,power_mw,69.2872
-sme_partition,setup_slack_ns,-0.013819
-sme_partition,synth_cells,34251
-sme_partition,timed_endpoints,46666
-sme_partition,wire_length_um,814165
+sme_partition,power_mw,71.0097
+sme_partition,setup_slack_ns,0.002718
+sme_partition,synth_cells,34989
+sme_partition,timed_endpoints,46810
+sme_partition,wire_length_um,810580
 sme_slice,bench_cycles,9373
 sme_slice,bench_gbps,100
 sme_slice,bench_latency_cycles,9
