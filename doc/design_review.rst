@@ -232,9 +232,9 @@ reset behaviour sound.
    * - C6
      - In shift mode the new hops are register-to-register paths on one shift clock into D pins, a class that already misses flat.
      - low
-     - Timed like every other path in shift mode, at both levels and flat.
-     - flat timing, shift mode
-     - open until the flat run
+     - Timed like every other path in shift mode, at both levels and flat. Flat, the D inputs of scan flops are left out in shift mode once the run has found their SE pins at 1, since a scan flop then takes SI.
+     - runs/flat-timing-05
+     - fixed
 
 First full pass
 ---------------
@@ -281,8 +281,8 @@ covers it.
      - Shift hold -75 ps (SS) and -35 ps (FF) at the top on scan hops into the fabric-domain flops, never repaired.
      - high
      - Every stage from the tree on times both modes at both corners, so hold repair pads the shift paths; no lockup latch was needed.
-     - slack of runs/signoff-02 (top hold passes in both modes), runs/flat-timing-04
-     - fixed at the top; flat timing still misses on functional inputs into D pins while ``scan_en`` is 1
+     - slack of runs/signoff-03 (top hold passes in both modes), runs/flat-timing-05
+     - fixed at the top. Flat, the top's ports now count from the top's own reference registers, the shift trunks are balanced again on the routed wires, and D inputs of scan flops are left out while SE is held at 1; shift hold passes at SS and misses by 29.4 ps at FF on three scan outputs of partition chains, which the top's run cannot time
    * - F6
      - Flat setup -23.1 ps on ``word_select_q`` to ``u_rsp_reg`` in each partition copy.
      - medium
@@ -293,8 +293,8 @@ covers it.
      - Top setup -5.8 ps from ``s_axis_tvalid`` into the skid buffer's 162 entry enables.
      - medium
      - Skid entries load on the buffer's own state; ``tvalid`` drives only the pointers, count and ready register.
-     - all bench runs; slack of runs/signoff-02
-     - fixed for ``tvalid``; -0.4 ps remains on two ``tdata`` entries
+     - all bench runs; slack of runs/signoff-03 (+0.7 ps at SS)
+     - fixed; the two ``tdata`` entries that missed by 0.4 ps in signoff-02 pass on the current layout
    * - F8
      - Partition hold -2.4 ps (SS) and -1.7 ps (FF) on ``cfg_west_wdata``.
      - medium
@@ -304,9 +304,9 @@ covers it.
    * - F9
      - Top IR 2.05% (VDD) and 1.76% (VSS) against its 1.6% share.
      - high
-     - Not yet redesigned. On the dense load the top reads 2.40% (VDD) and 2.02% (VSS), and the partition 0.96% against its 0.8%.
-     - ir of runs/signoff-02
-     - open
+     - Grids designed for the dense load (runs/grid-01): the partition's M5 straps at 2.7 um, which puts a strap pair over the west row ends, and at the top M5 at 2.7 um with M8 and M9 at 2.0 and 4.0 um. The top reads 1.14% / 0.97% and the partition 0.38% / 0.37%, 1.90% / 1.68% for the slice at 1.25 times the power.
+     - ir of runs/signoff-03
+     - fixed for the functional load; the shift windows were not rerun
    * - F10
      - The phase 3 window reads no shift in the sign-off command's simulation.
      - medium

@@ -58,13 +58,13 @@ Clocks
 All six clocks enter at the south-west corner, beside the MAC and the test
 controller. The core clock tree is balanced over both levels, so the chip
 sees one insertion delay at ``core_clk``. Flat over both levels, on the
-route-04 layouts (runs/flat-timing-02):
+layouts of runs/signoff-03 (runs/flat-timing-05):
 
 ================================ ========= ========= =======
 Figure                           SS        FF        Limit
 ================================ ========= ========= =======
-core clock insertion             569.6 ps  372.6 ps  650 ps
-core clock skew over the flops   33.5 ps   30.8 ps   120 ps
+core clock insertion             566.4 ps  370.3 ps  650 ps
+core clock skew over the flops   56.7 ps   53.7 ps   120 ps
 ================================ ========= ========= =======
 
 The port budgets below count from the mean clock arrival at the slice's
@@ -211,7 +211,7 @@ Power
 The bumps stand on a 50 um grid over the whole slice, VDD and VSS in a
 checkerboard, with a VDD bump at (25, 25) um from the south-west corner: 13
 columns and 6 rows, 39 bumps for each rail. Each bump's pad is taken as 20 um
-square, covering two M9 straps of its net. The M9 straps are 1.6 um wide,
+square, covering two M9 straps of its net. The M9 straps are 4.0 um wide,
 in pairs 10 um apart, and run the full height of the block.
 
 The rails are VDD and VSS, at 0.70 V in the power and IR analysis (TT). The
@@ -226,14 +226,15 @@ the chip's budget.
 Load                             Power     Current a rail Current a rail   Run
                                  (mW)      (mA)           at 1.25 x (mA)
 ================================ ========= ============== ================ ===================
-functional workload              147.6     211            264              signoff-01
+functional dense load            326.8     467            584              signoff-03
 worst shift window (phase 1)     100.3     143            179              ir-windows-01
-one partition, workload          30.4      43             54               signoff-01
+one partition, dense load        71.0      101            127              signoff-03
 ================================ ========= ============== ================ ===================
 
-The slice's figures include its four partitions. Per bump that is about
-5.4 mA at the workload, or 6.8 mA at 1.25 times the power. The figures come
-from the route-04 layouts under the workload of that time, and the SRAM
+The slice's functional figure is the top's own 42.8 mW and four partitions
+at 71.0 mW each, over the back-to-back window of the dense load. Per bump
+that is about 12.0 mA, or 15.0 mA at 1.25 times the power. The shift window
+comes from the route-04 layouts and was not measured again. The SRAM
 figures rest on typical-only views, so they are estimates. Phase 3's window
 has not been measured (see Open items). ``make ir-table`` writes the drop of
 each load into the specification once the sign-off runs of the current
@@ -273,17 +274,15 @@ Open items
 Each miss stands in ``signoff/pending`` with its figure. The ones that
 concern the chip are:
 
-- Timing. Setup at SS misses by up to 26.9 ps in the partition and 5.8 ps at
-  the top on port paths (runs/signoff-01). Shift hold misses by up to
-  75.0 ps at SS at the top, on chain hops from core registers into the AHB
-  read data registers on ``shift_clk3``, which the flow does not repair.
-- Slew. At the top, 804 pins at partition 3's tied east inputs are over the
-  slew limit (signoff-01).
-- IR drop. The top drops 2.05% on VDD at the workload against its 1.6%, so
-  the slice reaches 3.31% at 1.25 times the power, against 3% (ir-windows-01).
-  Phase 3's window has no figure, because the sign-off simulation does not
-  shift that phase.
-- The IR table of the specification is not written yet, since no sign-off run
-  of the current layouts exists.
-- These figures come from the route-04 layouts. The layouts of the current
-  views have not been signed off.
+- Sign-off. Every check of the partition passed in runs/signoff-03, but that
+  run ended FAIL on two stale rows of the pending list and was not repeated.
+  The top passed timing in both modes, IR drop, slew, LVS and routing there;
+  its bench checks were rerun only outside a whole sign-off.
+- Flat shift hold at FF misses by up to 29.4 ps on three scan outputs of
+  partition chains (``scan_out[67]``, ``scan_out[19]``, ``scan_out[24]``),
+  which the top's own timing cannot see (runs/flat-timing-05).
+- IR drop. The top's analysis carries no current into the partitions, so the
+  drop of their 284 mW in the top's M7 to M9 grid is not in the 1.14% (VDD)
+  and 0.97% (VSS) of runs/signoff-03. The shift windows were not measured
+  again on these layouts, and phase 3's window has no sign-off figure.
+- The IR table of the specification is not written yet.

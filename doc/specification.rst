@@ -21,9 +21,9 @@ Levels and sizes
 Level        Module            Instances   SRAMs                          Cells, plan Cells,
                                                                                       measured
 ============ ================= =========== ============================== =========== ===========
-top          ``sme_slice``     1           4 x 128x64 regfile, 2048x39,   30,000 own  35,378 own
+top          ``sme_slice``     1           4 x 128x64 regfile, 2048x39,   30,000 own  35,396 own
                                            256x256
-partition    ``sme_partition`` 4           12 x 64x256 (3 per group)      34,000 each 34,251 each
+partition    ``sme_partition`` 4           12 x 64x256 (3 per group)      34,000 each 34,989 each
 ============ ================= =========== ============================== =========== ===========
 
 ``N_GROUPS`` (matcher groups per partition) is 4, which gives the stated 54
@@ -31,12 +31,14 @@ SRAMs. The requirements estimated 60,000 cells per partition. The first
 synthesis at SS gave 33,933 cells at four groups and 40,793 at five (10,323
 and 12,409 registers), so neither size comes near that estimate, and we keep
 four groups and correct the planned partition size to 34,000 cells. The
-group read registers of the response path added 128 flops, for 34,251 cells.
-The top's own logic came out at 35,378 cells, of which the overflow store
+group read registers of the response path added 128 flops and the
+configuration registers per hop 36 more, and with the hop budgets synthesis
+now gives 34,989 cells. The top's own
+logic came out at 35,396 cells, of which the overflow store
 takes about 6,000 (29,416 without it). That is above its estimate of 30,000,
 and it does not depend on the group count. A whole slice then holds about
-172,000 synthesized cells. The counts come from ``make counts`` and ``make synth``
-(runs/cell-counts.rst).
+175,000 synthesized cells. The counts come from ``make counts`` and ``make synth``
+(runs/cell-counts.rst, and the outline report of the current synthesis).
 
 Clocks and modes
 ----------------
@@ -485,13 +487,13 @@ Sizes
 ================= =========== ============ ========== ==========================
 Level             Cells       Cell area    SRAMs      Region
 ================= =========== ============ ========== ==========================
-partition         34,251      6,530 um2    18,673 um2 core 130.90 x 305.64 um,
-                                                      63.0% used
-column (top)      35,378      5,707 um2    7,304 um2  66.58 x 316.71 um, 61.7% used
+partition         34,989      6,574 um2    18,673 um2 core 131.11 x 305.91 um,
+                                                      62.9% used
+column (top)      35,396      5,692 um2    7,304 um2  66.42 x 316.98 um, 61.7% used
 ================= =========== ============ ========== ==========================
 
-- The cell area includes 762 um2 (partition) and 647 um2 (top) for the swap
-  of 10,458 and 8,860 flops to SDFH. The 8 flops of the top's two-flop
+- The cell area includes 765 um2 (partition) and 647 um2 (top) for the swap
+  of 10,494 and 8,860 flops to SDFH. The 8 flops of the top's two-flop
   synchronisers stay plain. A placed cell takes 0.17 um2 in the
   partition and 0.14 um2 at the top, not the 0.155 um2 of the plan.
 - At five groups the partition has 40,793 cells. The top's own logic does not
@@ -509,8 +511,7 @@ The RTL was frozen at commit ``8da5ba9`` after the first full pass. Four
 findings of that pass changed it since, each with its reason in the design
 review: the overflow store (F1), the skid buffer's load enables (F7), the
 group read registers (F6) and the configuration registers per hop (F4 and
-F8). The sizes above are those of the RTL before the last change, which adds
-36 flops to each partition (0.03% of its area), and
+F8). The sizes above are those of the changed RTL, and
 with 63% in the partitions, 62% in the column, a 2:1 die, 10 um channels and
 the east strip they give the outline below, whose area the locked limits now
 bound (201,000 to 210,000 um2 for the die, 40,000 to 41,800 um2 for a
@@ -531,16 +532,16 @@ this gives:
 ================= ============================================================
 Item              Size
 ================= ============================================================
-die               642.06 x 321.03 um (206,121 um2)
-partition         131.98 x 306.72 um (40,480 um2), origins at x = 78.72,
-                  220.61, 362.50 and 504.38 um, y = 12.10 um
-column            x from 2.16 to 68.74 um
-east strip        x from 636.36 to 639.90 um, beside the last partition
+die               642.60 x 321.30 um (206,467 um2)
+partition         132.19 x 306.99 um (40,582 um2), origins at x = 78.53,
+                  220.61, 362.69 and 504.77 um, y = 12.10 um
+column            x from 2.16 to 68.58 um
+east strip        x from 636.96 to 640.42 um, beside the last partition
 ================= ============================================================
 
 Partition origins lie on a 0.192 um grid, which is a multiple of the M4 to M7
 track pitches, so that the partition pins and supply straps stay on the top's
-tracks. The far partition's west edge is 502 um from the column's west edge.
+tracks. The far partition's west edge is 503 um from the column's west edge.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -634,9 +635,11 @@ stagger interval (runs/ir-windows-01). ``make ir-table`` writes the table
 below from the sign-off reports of the functional run and the four window
 runs of each level, as ``doc/ir_drop.rst``. The window runs have not yet
 been repeated on the current layouts, so that table is not yet written. On
-the dense functional load runs/signoff-02 reads 0.96% (VDD) and 0.87% (VSS)
-in the partition and 2.40% and 2.02% at the top, 4.20% and 3.61% for the
-slice at 1.25 times the power.
+the dense functional load runs/signoff-03 reads 0.38% (VDD) and 0.37% (VSS)
+in the partition and 1.14% and 0.97% at the top, 1.90% and 1.68% for the
+slice at 1.25 times the power. The top's run carries no current into the
+partitions, so the drop of their current in the top's upper straps is not
+in its figure.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -694,8 +697,9 @@ register at each hop the edge register gets about 160 ps of window instead
 of about 25 (465 - 330 more). The hold side is unchanged (F8), and the
 flow's hold repair now has the setup slack to pad those inputs. These
 budgets are the partition's ``[[timing.port]]`` entries. Flat timing on the
-same layouts keeps at least 12 ps of setup on every path into or out of a
-copy, so the split holds at both levels and flat.
+layouts of runs/signoff-03 keeps at least 24.0 ps of setup on every path
+into or out of a copy (runs/flat-timing-05), so the split holds at both
+levels and flat.
 
 For hold, the inputs carry a minimum delay of 25 ps. Flat timing at FF keeps
 at least 15.7 ps of hold on every path into a copy when the inputs change 15
