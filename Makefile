@@ -264,6 +264,11 @@ picture-$(1): $(BUILD)/$(1)/4_place.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LEFS="$$(CELL_LEFS)" \
 	MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
 	PICTURE=doc/$(1)_placed.png $$(VIEW_RUN) scripts/picture.tcl
+
+picture-routed-$(1): $(BUILD)/$(1)/8_final.def
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LEFS="$$(CELL_LEFS)" STAGE=8_final \
+	MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
+	PICTURE=doc/$(1)_routed.png $$(VIEW_RUN) scripts/picture.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

@@ -6,7 +6,8 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def $build_dir/4_place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+read_def $build_dir/$stage.def
 
 # The supply straps of the upper layers would hide the cells.
 set options {}
