@@ -22,21 +22,26 @@ sme_partition,setup_slack_ns,0.002718
 sme_partition,synth_cells,34989
 sme_partition,timed_endpoints,46810
 sme_partition,wire_length_um,810580
-sme_slice,bench_cycles,9373
+sme_slice,bench_cycles,66877
 sme_slice,bench_gbps,100
+sme_slice,bench_gbps_max_frame,100
 sme_slice,bench_latency_cycles,9
+sme_slice,bench_load_end_ns,42691.5
+sme_slice,bench_load_start_ns,41401.3
+sme_slice,bench_partial_change_pct,34.1
+sme_slice,bench_partial_match_pct,50.3
 sme_slice,bench_shift_end_ns,552.87
 sme_slice,bench_shift_start_ns,52.87
-sme_slice,cell_area_um2,5555.74
-sme_slice,core_area_um2,198902
-sme_slice,die_area_um2,203012
-sme_slice,excepted_endpoints,208
+sme_slice,cell_area_um2,6938.33
+sme_slice,core_area_um2,202322
+sme_slice,die_area_um2,206467
+sme_slice,excepted_endpoints,256
 sme_slice,exceptions,13
-sme_slice,hold_slack_ns,-0.074959
+sme_slice,hold_slack_ns,0.006741
 sme_slice,max_delays_ns,0.64
 sme_slice,period_ns,0.64
-sme_slice,power_mw,147.585
-sme_slice,setup_slack_ns,-0.005775
-sme_slice,synth_cells,29406
-sme_slice,timed_endpoints,30355
-sme_slice,wire_length_um,355630
+sme_slice,power_mw,42.7761
+sme_slice,setup_slack_ns,0.000675
+sme_slice,synth_cells,35396
+sme_slice,timed_endpoints,36767
+sme_slice,wire_length_um,428999
