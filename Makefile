@@ -62,6 +62,10 @@ stamp = python3 scripts/stamp.py
 VIEW_CORNERS = SS TT FF
 PARTITION_VIEWS = $(PARTITION)/views
 PARTITION_ROUTED_LIBS = $(PARTITION_VIEWS)/sme_partition_SS.lib $(PARTITION_VIEWS)/sme_partition_FF.lib
+# The partition's timing views carry the shift clocks' arcs of its scan ports
+# beside the functional arcs, so that the top times its chains in shift mode.
+TIMING_MODES_sme_partition = func shift
+TIMING_MODES_sme_slice = func
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # SRAM VIEWS
@@ -205,13 +209,19 @@ $(1)_VIEW_FILES = $$($(1)_VIEWS)/$(1).gds $$($(1)_VIEWS)/$(1).lef $$($(1)_VIEWS)
 $(1)_view_env = $$($(1)_ENV) VIEW_DIR=$$($(1)_VIEWS) CELL_LIBS="$$(call cell_libs,$$(1))" \
   MACRO_LIBS="$$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_VIEWS)/sme_partition_$$(1).lib)"
 
-$$(filter-out %.gds %_chains.txt,$$($(1)_VIEW_FILES)) &: $(BUILD)/$(1)/8_final.odb flow/views.tcl $$($(1)_SDC) \
+$$(filter-out %.gds %_chains.txt,$$($(1)_VIEW_FILES)) &: $(BUILD)/$(1)/8_final.odb flow/views.tcl scripts/scan_arcs.py $$($(1)_SDC) \
     $$(if $$(filter sme_slice,$(1)),$$(PARTITION_ROUTED_LIBS) $(PARTITION_VIEWS)/sme_partition_TT.lib)
 	@mkdir -p $$($(1)_VIEWS)
 	@echo "hand-off views of $(1)"
-	@$$(foreach corner,$$(VIEW_CORNERS), \
-	  $$(call $(1)_view_env,$$(corner)) CORNER=$$(corner) $$(call PNR_RUN,$(1)) flow/views.tcl \
-	  > $(BUILD)/$(1)/logs/views_$$(corner).log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/views_$$(corner).log; exit 1);)
+	@mkdir -p $$($(1)_VIEWS)/timing
+	@$$(foreach corner,$$(VIEW_CORNERS),$$(foreach mode,$$(TIMING_MODES_$(1)), \
+	  $$(call $(1)_view_env,$$(corner)) CORNER=$$(corner) TIMING_MODE=$$(mode) \
+	    TIMING_VIEW=$$($(1)_VIEWS)/timing/$(1)_$$(corner)_$$(mode).lib $$(call PNR_RUN,$(1)) flow/views.tcl \
+	  > $(BUILD)/$(1)/logs/views_$$(corner)_$$(mode).log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/views_$$(corner)_$$(mode).log; exit 1);) \
+	  python3 scripts/scan_arcs.py --func $$($(1)_VIEWS)/timing/$(1)_$$(corner)_func.lib \
+	    $$(if $$(filter shift,$$(TIMING_MODES_$(1))),--shift $$($(1)_VIEWS)/timing/$(1)_$$(corner)_shift.lib) \
+	    --out $$($(1)_VIEWS)/$(1)_$$(corner).lib || exit 1;)
 	@$$(foreach mode,func shift, \
 	  $$(call $(1)_view_env,SS) CORNER=SS MODE=$$(mode) $$(call PNR_RUN,$(1)) flow/views.tcl \
 	  > $(BUILD)/$(1)/logs/views_$$(mode).log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/views_$$(mode).log; exit 1);)

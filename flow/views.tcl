@@ -17,13 +17,17 @@ if {[info exists ::env(MODE)]} {
 } else {
   # TIMING VIEW
   # The partition's constraints leave out the driving cell and the derates
-  # under timing_model_view, which the top applies itself.
+  # under timing_model_view, which the top applies itself. A shift session
+  # writes the arcs of the shift clocks, which scripts/scan_arcs.py adds to
+  # the functional view.
   set ::timing_model_view 1
-  read_sdc constraints/$level/func.sdc
-  write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+  set timing_mode $::env(TIMING_MODE)
+  read_sdc constraints/$level/$timing_mode.sdc
+  write_timing_model -library_name ${level}_$corner -cell_name $level \
+    $::env(TIMING_VIEW)
 
   # LAYOUT VIEWS
-  if {$corner eq "SS"} {
+  if {$corner eq "SS" && $timing_mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
     write_verilog $view_dir/$level.v
   }
