@@ -1,12 +1,12 @@
 name,figure,value
-sme_partition,bench_cycles,72822
+sme_partition,bench_cycles,66877
 sme_partition,bench_gbps,100
 sme_partition,bench_gbps_max_frame,100
 sme_partition,bench_latency_cycles,9
-sme_partition,bench_load_end_ns,46495.7
-sme_partition,bench_load_start_ns,45205.4
-sme_partition,bench_partial_change_pct,34.4
-sme_partition,bench_partial_match_pct,51.9
+sme_partition,bench_load_end_ns,42691.5
+sme_partition,bench_load_start_ns,41401.3
+sme_partition,bench_partial_change_pct,34.1
+sme_partition,bench_partial_match_pct,50.3
 sme_partition,bench_shift_end_ns,552.87
 sme_partition,bench_shift_start_ns,52.87
 sme_partition,cell_area_um2,8889.16
@@ -17,7 +17,7 @@ sme_partition,exceptions,7
 sme_partition,hold_slack_ns,0.002609
 sme_partition,multicycles,3
 sme_partition,period_ns,0.64
-sme_partition,power_mw,71.0097
+sme_partition,power_mw,70.9031
 sme_partition,setup_slack_ns,0.002718
 sme_partition,synth_cells,34989
 sme_partition,timed_endpoints,46810
