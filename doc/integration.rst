@@ -274,15 +274,16 @@ Open items
 Each miss stands in ``signoff/pending`` with its figure. The ones that
 concern the chip are:
 
-- Sign-off. Every check of the partition passed in runs/signoff-03, but that
-  run ended FAIL on two stale rows of the pending list and was not repeated.
-  The top passed timing in both modes, IR drop, slew, LVS and routing there;
-  its bench checks were rerun only outside a whole sign-off.
+- Sign-off. The partition has a SIGNOFF PASS (runs/signoff-04). The top
+  passed timing in both modes, LVS, routing and the bench at the RTL and
+  gate level in its last runs, but not in one whole passing run.
 - Flat shift hold at FF misses by up to 29.4 ps on three scan outputs of
   partition chains (``scan_out[67]``, ``scan_out[19]``, ``scan_out[24]``),
   which the top's own timing cannot see (runs/flat-timing-05).
-- IR drop. The top's analysis carries no current into the partitions, so the
-  drop of their 284 mW in the top's M7 to M9 grid is not in the 1.14% (VDD)
-  and 0.97% (VSS) of runs/signoff-03. The shift windows were not measured
-  again on these layouts, and phase 3's window has no sign-off figure.
+- IR drop. With each partition drawing the 70.9 mW of its own run, the
+  top's static drop is 2.15% (VDD) and 1.70% (VSS) against its 1.6%, at the
+  partitions' supply pins (runs/signoff-04, on a trial top with the same
+  grid). The top's grid needs redesigning for the partitions' current. The
+  shift windows of phases 0 to 2 pass at both levels (runs/ir-windows-03);
+  phase 3's window has no sign-off figure.
 - The IR table of the specification is not written yet.

@@ -56,3 +56,27 @@ their inputs 21.0 ps.
 The closest functional paths are now those out of the partition copies at
 SS (+1.9 to +3.1 ps), against 24.0 ps in flat-timing-05: the top's rebuild
 moved its side of those hops, and they still pass.
+
+Withdrawn
+---------
+
+The views with shift arcs are switched off again
+(``TIMING_MODES_sme_partition = func`` in the Makefile), so the top that the
+files build is again that of runs/signoff-03, and its flat shift hold at FF
+misses as in flat-timing-05. Two things stopped this change:
+
+- With shift arcs on the partition's pins, the sign-off command's
+  ``constrained`` check of the top fails in functional mode: the four
+  shift clock inputs now reach the partitions' register clock pins, with
+  no input delay and no clock there (``make early``, and the whole top run
+  of runs/signoff-04). A copy of the views without the ``clock`` attribute
+  on the shift clock pins failed in the same way.
+- Holding the shift clocks at 0 in the top's functional constraints would
+  answer that check, but the top's shift balance measures its trunks in
+  functional mode. With the clocks held and the hold lifted around each
+  measurement, the balance came out 140 to 210 ps short, and the top's
+  clock tree stage read -116.1 ps of shift hold at FF. The rebuild was
+  stopped there.
+
+The script and the two-session views stay, so that the arcs can be turned
+on once the balance measures in shift mode.

@@ -41,3 +41,31 @@ and its registers 0.02 mW, so phase 3 still does not shift in the command's
 simulation (runs/ir-windows-02 has the cause and the smallest case). The
 ``windows`` row stays in ``signoff/pending`` as a fault of the command, and
 ``make ir-window3`` remains the stand-in for the partition's phase 3 figure.
+
+Top
+---
+
+Each top run gives every partition instance the power of the partition's
+run of the same phase (``macro_mw.sme_partition`` from that run's report),
+so the partitions' current flows through the top's grid to their pins::
+
+    level          phase   power_mW  flops_mW rail   drop_pct  limit  verdict
+    sme_slice      p0       102.274     5.206 VDD     0.66757    1.6  PASS
+    sme_slice      p0       102.274     5.206 VSS     0.52343    1.6  PASS
+    sme_slice      p1       105.623      5.03 VDD     0.70257    1.6  PASS
+    sme_slice      p1       105.623      5.03 VSS     0.55343    1.6  PASS
+    sme_slice      p2        99.959     5.163 VDD     0.66143    1.6  PASS
+    sme_slice      p2        99.959     5.163 VSS     0.52029    1.6  PASS
+    sme_slice      p3         8.746     0.016 VDD     0.13671    1.6  FAIL (no shift)
+    sme_slice      p3         8.746     0.016 VSS     0.11829    1.6  FAIL (no shift)
+
+In phases 0 to 2 the worst point on VDD is partition 0's supply pins at
+(144.6, 164.7) um, and on VSS partition 3's at (570.9, 164.3) um: the
+partitions' current dominates the window. Phase 3 does not shift here
+either. The four runs took 16 minutes for power and 26 for IR each, four at
+a time on seven cores.
+
+These windows are those of the top layout of runs/signoff-04, built on the
+partition views with shift arcs. That option was then switched off
+(runs/flat-timing-06, Withdrawn), so the files build the top of
+runs/signoff-03 again, with the same grid; its windows were not rerun.

@@ -26,11 +26,11 @@ The run took 97 minutes on eight cores, beside other runs::
 
 Every check passes; this is the partition's first SIGNOFF PASS.
 
-============================ ========================================================
-Figure                       signoff-04
-============================ ========================================================
+============================= ========================================================
+Figure                        signoff-04
+============================= ========================================================
 setup WNS, func, SS / TT / FF +2.7 / +56.0 / +81.4 ps
-hold WNS, func, SS / TT / FF +2.6 / +5.1 / +3.3 ps
+hold WNS, func, SS / TT / FF  +2.6 / +5.1 / +3.3 ps
 setup WNS, shift, SS          +178.6 ps
 hold WNS, shift, SS / TT / FF +20.7 / +12.7 / +5.3 ps
 static drop, VDD / VSS        0.384% / 0.361% (at most 0.8%), at clock leaf buffers
@@ -38,7 +38,7 @@ power, dense load             70.9 mW (TT, over the line-rate window of the work
 mutants                       90% (27 of 30), control 95% (19 of 20)
 gate-level bench              24 of 24 runs
 die area                      40,582 um2
-============================ ========================================================
+============================= ========================================================
 
 The workload's figures differ slightly from signoff-03 (power 70.9 against
 71.0 mW, partial matches 50.3% against 51.9%, 66,877 against 72,822 bench
@@ -49,3 +49,48 @@ Top
 
 The top's run was started once the partition's had passed, since its
 levels check and the partitions' share of its power read that run.
+The top's run read the top rebuilt on the partition's views with shift arcs
+(runs/flat-timing-06), whose files were then switched back. Its figures are
+those of that layout; the grid is the same as the shipped top's. It was
+started at 14:05 on eight cores, and the lines below are those printed
+before this record was written::
+
+    PASS  slack        39 of 39 items passed, 1422 s
+    PASS  crossings    8 of 8 items passed, 1764 s
+    PASS  bench        16 of 16 items passed, 2203 s
+    PASS  coverage     3 of 3 items passed, 2611 s
+    PASS  routing      5 of 5 items passed, 2757 s
+    PASS  power        4 of 4 items passed, 2876 s
+            note: each sme_partition counts with the 70.9 mW of its own run
+    FAIL  exceptions   2 of 3 items passed, 3573 s
+            fail reasons: 1 of 13 exceptions have no reason (a comment of three words or more right above or after it, or -comment): set_max_delay at constraints/sme_slice/func.sdc:36
+    FAIL  constrained  17 of 19 items passed, 3575 s
+            fail input_delay/func: 4 inputs have no set_input_delay: shift_clk0, shift_clk1, shift_clk2, shift_clk3
+            fail clock/func: 16 register clock pins have no clock: u_part0/shift_clk0, u_part0/shift_clk1, u_part0/shift_clk2, u_part0/shift_clk3, u_part1/shift_clk0 and 11 more
+    FAIL  ir           0 of 2 items passed, 3595 s
+            fail drop/VDD: 2.1529 % (at most 1.6), 15.1 mV at u_part0 (144.624, 164.733)
+            fail drop/VSS: 1.6959 % (at most 1.6), 11.9 mV at u_part3 (570.864, 164.349)
+    FAIL  gatesim      24 of 25 items passed, 4277 s
+            fail pending/*: nothing fails under the pending row sme_slice:gatesim: remove the row
+
+Lock, placement, size, structure, design, grid, equivalence, RTL, LVS,
+electrical, parasitics, slack, corners, crossings, macros, bench, coverage,
+routing, power, clocks and SDC pass.
+
+- Gate level: every bench run passes on the synthesized and final netlists
+  with the corrected bench. The ``sme_slice:gatesim`` row is removed.
+- Power: with the partition's passing run on record, each partition
+  instance now draws its 70.9 mW in the top's power and IR runs (0 W in
+  signoff-03).
+- IR drop: with that current the top's grid drops 2.15% (VDD) and 1.70%
+  (VSS) against its 1.6%, at the partitions' supply pins. The grid of
+  runs/grid-01 was designed for the top's own current; the partitions'
+  current through the top's M7 to M9 straps needs a grid designed for it.
+  This is the ``sme_slice:ir`` row, and the slice's sum at 1.25 times the
+  power is not met either until it is.
+- Constrained: the failure comes from the shift arcs in the partition's
+  views (runs/flat-timing-06, Withdrawn); the top of runs/signoff-03, which
+  the files build again, passed this check.
+- Exceptions: the constraints file was edited for a trial while the run
+  went on, which moved the line that the check read; the file is back as it
+  was, and signoff-03 passed this check on it.
