@@ -75,7 +75,9 @@ before this record was written::
 
 Lock, placement, size, structure, design, grid, equivalence, RTL, LVS,
 electrical, parasitics, slack, corners, crossings, macros, bench, coverage,
-routing, power, clocks and SDC pass.
+routing, power, clocks and SDC pass. DRC, mutants and levels had not
+reported after 100 minutes, and the run was stopped with the session, so
+it has no verdict.
 
 - Gate level: every bench run passes on the synthesized and final netlists
   with the corrected bench. The ``sme_slice:gatesim`` row is removed.
