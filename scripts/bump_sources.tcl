@@ -18,6 +18,7 @@ foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
+        set strap_width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
         dict lappend straps $name [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
           [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
@@ -25,8 +26,12 @@ foreach name {VDD VSS} {
   }
 }
 
+set along [expr {int(($pad_size - $strap_width) / $strap_width / 2)}]
+
 # BUMPS IN A CHECKERBOARD
-# Each bump feeds every M9 strap of its own net under its 20 um pad.
+# Each bump feeds every M9 strap of its own net under its 20 um pad, over the
+# whole length that the pad covers. The sign-off solver feeds a 4 um square at
+# each point, so the points stand one strap width (4 um) apart along it.
 set points {VDD {} VSS {}}
 set columns [expr {int(([$die dx] / $dbu - ($bump_pitch + $pad_size) / 2) / $bump_pitch) + 1}]
 set rows [expr {int(([$die dy] / $dbu - ($bump_pitch + $pad_size) / 2) / $bump_pitch) + 1}]
@@ -37,8 +42,10 @@ for {set column 0} {$column < $columns} {incr column} {
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     foreach strap [dict get $straps $net] {
       lassign $strap strap_x low high
-      if {abs($strap_x - $x) <= $pad_size / 2 && $y >= $low && $y <= $high} {
-        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+      if {abs($strap_x - $x) <= $pad_size / 2 && $y - $pad_size / 2 >= $low && $y + $pad_size / 2 <= $high} {
+        for {set step [expr {-$along}]} {$step <= $along} {incr step} {
+          dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step * $strap_width}]]
+        }
       }
     }
   }

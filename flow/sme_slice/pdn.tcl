@@ -26,9 +26,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-# The M7 straps land on the partitions' M6 supply pins.
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells sme_partition -grid_over_pg_pins
+# Over a partition each net's M7 straps repeat every 5.4 um, in place of the
+# core grid's 10.8, and land on the partition's M6 supply pins. A partition
+# draws 70.9 mW through those pins, and at 10.8 um half of the top's drop lay
+# in the pins between two M7 straps (runs/grid-02). The column keeps its M7
+# tracks for its long wires.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells sme_partition
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
 
 # SRAM GRID
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
