@@ -281,8 +281,8 @@ covers it.
      - Shift hold -75 ps (SS) and -35 ps (FF) at the top on scan hops into the fabric-domain flops, never repaired.
      - high
      - Every stage from the tree on times both modes at both corners, so hold repair pads the shift paths; no lockup latch was needed.
-     - slack of runs/signoff-03 (top hold passes in both modes), runs/flat-timing-05
-     - fixed at the top. Flat, the top's ports now count from the top's own reference registers, the shift trunks are balanced again on the routed wires, and D inputs of scan flops are left out while SE is held at 1; shift hold passes at SS and misses by 29.4 ps at FF on three scan outputs of partition chains, which the top's run cannot time
+     - slack of runs/signoff-05 (top hold passes in both modes), runs/flat-timing-07
+     - fixed at the top. Flat, the top's ports now count from the top's own reference registers, the shift trunks are balanced again on the routed wires, and D inputs of scan flops are left out while SE is held at 1; shift hold passes at SS and misses by 27.7 ps at FF on three scan outputs of partition chains, which the top's run cannot time; three attempts are recorded in runs/flat-timing-07
    * - F6
      - Flat setup -23.1 ps on ``word_select_q`` to ``u_rsp_reg`` in each partition copy.
      - medium
@@ -304,9 +304,9 @@ covers it.
    * - F9
      - Top IR 2.05% (VDD) and 1.76% (VSS) against its 1.6% share.
      - high
-     - Grids designed for the dense load (runs/grid-01): the partition's M5 straps at 2.7 um, which puts a strap pair over the west row ends, and at the top M5 at 2.7 um with M8 and M9 at 2.0 and 4.0 um. The top reads 1.14% / 0.97% and the partition 0.38% / 0.37%, 1.90% / 1.68% for the slice at 1.25 times the power.
-     - ir of runs/signoff-03
-     - fixed for the functional load; the shift windows were not rerun
+     - Grids designed for the dense load (runs/grid-01): the partition's M5 straps at 2.7 um, which puts a strap pair over the west row ends, and at the top M5 at 2.7 um with M8 and M9 at 2.0 and 4.0 um. Once each partition instance drew its own run's 70.9 mW the top read 2.15% / 1.70%; each bump now feeds its M9 straps over the whole 20 um pad, and the top's M7 straps repeat every 5.4 um over the partitions (runs/grid-02). The top reads 1.30% / 0.85% and the partition 0.38% / 0.36%, 2.11% / 1.51% for the slice at 1.25 times the power.
+     - ir of runs/signoff-05 and runs/signoff-04
+     - fixed for the functional load; the top's shift windows of phases 0 to 2 pass on the new grid (runs/ir-windows-04)
    * - F10
      - The phase 3 window reads no shift in the sign-off command's simulation.
      - medium

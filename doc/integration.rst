@@ -58,13 +58,13 @@ Clocks
 All six clocks enter at the south-west corner, beside the MAC and the test
 controller. The core clock tree is balanced over both levels, so the chip
 sees one insertion delay at ``core_clk``. Flat over both levels, on the
-layouts of runs/signoff-03 (runs/flat-timing-05):
+layouts of runs/signoff-05 (runs/flat-timing-07):
 
 ================================ ========= ========= =======
 Figure                           SS        FF        Limit
 ================================ ========= ========= =======
-core clock insertion             566.4 ps  370.3 ps  650 ps
-core clock skew over the flops   56.7 ps   53.7 ps   120 ps
+core clock insertion             565.3 ps  369.5 ps  650 ps
+core clock skew over the flops   53.2 ps   50.1 ps   120 ps
 ================================ ========= ========= =======
 
 The port budgets below count from the mean clock arrival at the slice's
@@ -226,19 +226,19 @@ the chip's budget.
 Load                             Power     Current a rail Current a rail   Run
                                  (mW)      (mA)           at 1.25 x (mA)
 ================================ ========= ============== ================ ===================
-functional dense load            326.8     467            584              signoff-03
-worst shift window (phase 1)     100.3     143            179              ir-windows-01
-one partition, dense load        71.0      101            127              signoff-03
+functional dense load            326       466            583              signoff-05
+worst shift window (phase 0)     102.1     146            182              ir-windows-04
+one partition, dense load        70.9      101            127              signoff-04
 ================================ ========= ============== ================ ===================
 
-The slice's functional figure is the top's own 42.8 mW and four partitions
-at 71.0 mW each, over the back-to-back window of the dense load. Per bump
-that is about 12.0 mA, or 15.0 mA at 1.25 times the power. The shift window
-comes from the route-04 layouts and was not measured again. The SRAM
+The slice's functional figure is the top's own 42.4 mW and four partitions
+at 70.9 mW each, over the back-to-back window of the dense load. Per bump
+that is about 12.0 mA, or 15.0 mA at 1.25 times the power. The top's static
+drop is 1.30% (VDD) and 0.85% (VSS), and a partition's own 0.384% and
+0.361%, which sum to 2.11% and 1.51% at 1.25 times the power. The SRAM
 figures rest on typical-only views, so they are estimates. Phase 3's window
-has not been measured (see Open items). ``make ir-table`` writes the drop of
-each load into the specification once the sign-off runs of the current
-layouts exist.
+has no sign-off figure at the top (see Open items). ``make ir-table`` writes
+the drop of each load into ``doc/ir_drop.rst`` from the sign-off runs.
 
 Views
 -----
@@ -275,15 +275,12 @@ Each miss stands in ``signoff/pending`` with its figure. The ones that
 concern the chip are:
 
 - Sign-off. The partition has a SIGNOFF PASS (runs/signoff-04). The top
-  passed timing in both modes, LVS, routing and the bench at the RTL and
-  gate level in its last runs, but not in one whole passing run.
-- Flat shift hold at FF misses by up to 29.4 ps on three scan outputs of
+  passed every check that reported in its whole run of runs/signoff-05,
+  IR drop included, but that run has no passing verdict (see the README).
+- Flat shift hold at FF misses by up to 27.7 ps on three scan outputs of
   partition chains (``scan_out[67]``, ``scan_out[19]``, ``scan_out[24]``),
-  which the top's own timing cannot see (runs/flat-timing-05).
-- IR drop. With each partition drawing the 70.9 mW of its own run, the
-  top's static drop is 2.15% (VDD) and 1.70% (VSS) against its 1.6%, at the
-  partitions' supply pins (runs/signoff-04, on a trial top with the same
-  grid). The top's grid needs redesigning for the partitions' current. The
-  shift windows of phases 0 to 2 pass at both levels (runs/ir-windows-03);
-  phase 3's window has no sign-off figure.
+  which the top's own timing cannot see (runs/flat-timing-07).
+- IR drop. The shift windows of phases 0 to 2 pass at both levels
+  (runs/ir-windows-03, runs/ir-windows-04); phase 3's window has no sign-off
+  figure, since it does not shift in the sign-off command's simulation.
 - The IR table of the specification is not written yet.

@@ -610,14 +610,20 @@ Power grid of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top has straps on M5 (pitch 2.7 um) and M6 (pitch 5.4 um) over the
-column and the channels, and M7 to M9 over the whole die. M7 straps (0.544
-um, pitch 10.8 um) meet the partitions' M6 supply pins through vias with a
-cut pitch of 0.078 um. M8 straps (2.0 um) and M9 straps (4.0 um) are in pairs
-at a pitch of 10 um. Nothing routes above M7 at the top, so the wide M8 and
-M9 cost no tracks; they took the top's drop on the dense load from 2.36% to
-1.98% in the grid study (runs/grid-01), and the M5 pitch took it to 1.14%. The bumps lie on a 50 um
-grid, VDD and VSS alternating, and each is modelled as a 20 um pad, which
-covers two M9 straps of its own net.
+column and the channels, and M7 to M9 over the whole die. M7 straps are
+0.544 um wide, with each net's straps every 10.8 um over the column and
+every 5.4 um over a partition, where they meet the partition's M6 supply
+pins through vias with a cut pitch of 0.078 um. M8 straps (2.0 um) and M9
+straps (4.0 um) are in pairs at a pitch of 10 um. Nothing routes above M7
+at the top, so the wide M8 and M9 cost no tracks; they took the top's drop
+on the dense load from 2.36% to 1.98% in the grid study (runs/grid-01), and
+the M5 pitch took it to 1.14%, with the top's own current only. With each
+partition's 70.9 mW the drop lay half in the partitions' M6 pins between two
+M7 straps, and the denser M7 over the partitions took it from 1.74% to 1.30%
+(runs/grid-02). The bumps lie on a 50 um grid, VDD and VSS alternating, and
+each is modelled as a 20 um pad, which covers two M9 straps of its own net
+over 20 um of their length: the sign-off's feed points stand every 4 um
+along that length.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -633,13 +639,11 @@ these shares.
 A shift window is measured with one phase shifting alone at the 1.25 ns
 stagger interval (runs/ir-windows-01). ``make ir-table`` writes the table
 below from the sign-off reports of the functional run and the four window
-runs of each level, as ``doc/ir_drop.rst``. The window runs have not yet
-been repeated on the current layouts, so that table is not yet written. On
-the dense functional load runs/signoff-03 reads 0.38% (VDD) and 0.37% (VSS)
-in the partition and 1.14% and 0.97% at the top, 1.90% and 1.68% for the
-slice at 1.25 times the power. The top's run carries no current into the
-partitions, so the drop of their current in the top's upper straps is not
-in its figure.
+runs of each level, as ``doc/ir_drop.rst``. On the dense functional load
+runs/signoff-04 reads 0.384% (VDD) and 0.361% (VSS) in the partition, and
+runs/signoff-05 reads 1.30% and 0.85% at the top with each partition instance
+drawing its own run's 70.9 mW, which is 2.11% and 1.51% for the slice at
+1.25 times the power.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
