@@ -304,7 +304,7 @@ covers it.
    * - F9
      - Top IR 2.05% (VDD) and 1.76% (VSS) against its 1.6% share.
      - high
-     - Grids designed for the dense load (runs/grid-01): the partition's M5 straps at 2.7 um, which puts a strap pair over the west row ends, and at the top M5 at 2.7 um with M8 and M9 at 2.0 and 4.0 um. Once each partition instance drew its own run's 70.9 mW the top read 2.15% / 1.70%; each bump now feeds its M9 straps over the whole 20 um pad, and the top's M7 straps repeat every 5.4 um over the partitions (runs/grid-02). The top reads 1.30% / 0.85% and the partition 0.38% / 0.36%, 2.11% / 1.51% for the slice at 1.25 times the power.
+     - Grids designed for the dense load (runs/grid-01): the partition's M5 straps at 2.7 um, which puts a strap pair over the west row ends, and at the top M5 at 2.7 um with M8 and M9 at 2.0 and 4.0 um. Once each partition instance drew its own run's 70.9 mW the top read 2.15% / 1.70%; each bump now feeds its M9 straps over the whole 20 um pad, and the top's M7 straps repeat every 5.4 um over the partitions (runs/grid-02). The top reads 1.30% / 0.85% and the partition 0.38% / 0.36%, 2.11% / 1.52% for the slice at 1.25 times the power.
      - ir of runs/signoff-05 and runs/signoff-04
      - fixed for the functional load; the top's shift windows of phases 0 to 2 pass on the new grid (runs/ir-windows-04)
    * - F10

@@ -235,7 +235,7 @@ The slice's functional figure is the top's own 42.4 mW and four partitions
 at 70.9 mW each, over the back-to-back window of the dense load. Per bump
 that is about 12.0 mA, or 15.0 mA at 1.25 times the power. The top's static
 drop is 1.30% (VDD) and 0.85% (VSS), and a partition's own 0.384% and
-0.361%, which sum to 2.11% and 1.51% at 1.25 times the power. The SRAM
+0.361%, which sum to 2.11% and 1.52% at 1.25 times the power. The SRAM
 figures rest on typical-only views, so they are estimates. Phase 3's window
 has no sign-off figure at the top (see Open items). ``make ir-table`` writes
 the drop of each load into ``doc/ir_drop.rst`` from the sign-off runs.

@@ -77,7 +77,7 @@ VSS    1.70%            1.52%            0.85% (6.0 mV)  ``u_part0`` (144.6,
 
 Both rails are within the top's 1.6%. With the partition's own 0.384% and
 0.361% (runs/signoff-04), the sum is 1.68% (VDD) and 1.21% (VSS), or 2.11%
-and 1.51% at 1.25 times the power, within the 3% of the requirements. The
+and 1.52% at 1.25 times the power, within the 3% of the requirements. The
 top's shift window of phase 0 on this grid reads 0.403% (``make
 window-sme_slice-p0``).
 
