@@ -2245,12 +2245,13 @@ module sme_tb;
       foreach (flow_state[g]) flow_state[g] = '0;
     endfunction
 
-    // Sends a flow sequence back to back in one partition, once the caller
-    // has waited for every queued packet to be accepted. Each packet is
+    // Sends a flow sequence in one partition, back to back or with the given
+    // idle beats before every packet but the first, once the caller has
+    // waited for every queued packet to be accepted. Each packet is
     // chosen so that starting from the wrong state would change its verdict:
     // the previous packet's state when the flow changes, the state from
     // before the flow's last packet when it repeats.
-    task automatic flow_sequence(int partition, string pattern, int length);
+    task automatic flow_sequence(int partition, string pattern, int length, int gap = 0);
       group_state_t shadow[N_FLOWS];
       group_state_t stale[N_FLOWS];
       group_state_t other;
@@ -2282,7 +2283,7 @@ module sme_tb;
         end
         stale[flow]  = shadow[flow];
         shadow[flow] = own;
-        send(bytes, context_of(partition, flow));
+        send(bytes, context_of(partition, flow), (i == 0) ? 0 : gap);
         previous = flow;
       end
     endtask
@@ -2421,7 +2422,33 @@ module sme_tb;
         end
       end
       drain();
+      gap_sequences();
       walk_positions();
+    endtask
+
+    // Short packets of partitions 0 and 1 with 0 to 11 idle beats before
+    // each, so that the slot stands empty for a varying number of cycles
+    // between two packets. A packet of the flow that ran last must carry its
+    // state on, and a packet of another flow must start from its own entry.
+    task automatic gap_sequences();
+      int found;
+      int wanted;
+
+      found  = telling_found;
+      wanted = telling_wanted;
+      for (int gap = 0; gap < 12; gap++) begin
+        wait_sent();
+        wait_cycles(1);
+        for (int k = 0; k < 2; k++) begin
+          flow_sequence(k, "0010110", 1 + gap % 4, gap);
+        end
+      end
+      drain();
+      $display("gap sequences: %0d of %0d packets tell a wrong starting state apart",
+               telling_found - found, telling_wanted - wanted);
+      if (4 * (telling_found - found) < telling_wanted - wanted) begin
+        fail("fewer than a quarter of the packets of the gap sequences can tell a wrong starting state apart");
+      end
     endtask
 
     // Walks one state bit through positions 1 to 255 of every group of every
