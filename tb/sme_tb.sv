@@ -2661,6 +2661,86 @@ module sme_tb;
       wait_cycles(600);
       knobs.traffic_on = 1'b0;
       drain();
+      reset_in_flight();
+    endtask
+
+    // A short packet of partition 0 cut by a core reset at every third cycle
+    // of its way from its last beat to its verdict. A packet that lost its
+    // verdict must leave each group's entry of its flow as it was before or
+    // after the packet, one that got it must leave the entry after it, and
+    // another flow of the partition keeps its entry.
+    task automatic reset_in_flight();
+      group_state_t old_state;
+      group_state_t new_state;
+      group_state_t kept;
+      bit [18:0]    others[$];
+      int           flow;
+      int           lost;
+      int           offsets;
+
+      knobs.ready_mode    = READY_HIGH;
+      knobs.valid_percent = 100;
+      flow = flows[0][0];
+      for (int g = 0; g < N_GROUPS; g++) begin
+        for (int w = 0; w < 8; w++) begin
+          if (active_words[0][g][w]) others.push_back(state_address(0, g, flows[0][1], w));
+        end
+      end
+      lost    = 0;
+      offsets = 0;
+
+      for (int offset = 0; offset < 45; offset += 3) begin
+        int packets;
+
+        // PACKET AND RESET
+        drain();
+        model.get_state(0, flow, old_state);
+        packets = accepted_packets;
+        send(random_bytes(random_range(1, 6)), context_of(0, flow));
+        while (accepted_packets == packets) @(posedge core_clk);
+        model.get_state(0, flow, new_state);
+        wait_cycles(offset);
+        core_reset();
+        wait_core_ready();
+        offsets++;
+        if (uncertain[0][flow]) lost++;
+
+        // FLOW ENTRIES
+        pause_partitions(4'h1);
+        kept = new_state;
+        for (int g = 0; g < N_GROUPS; g++) begin
+          bit as_before;
+          bit as_after;
+          as_before = 1'b1;
+          as_after  = 1'b1;
+          for (int w = 0; w < 8; w++) begin
+            bit [31:0] data;
+            bit        error;
+            if (!active_words[0][g][w]) continue;
+            read_word(state_address(0, g, flow, w), data, error);
+            if (error) fail($sformatf("flow-state read %05h refused after the core reset", state_address(0, g, flow, w)));
+            if (data !== old_state[g][32 * w +: 32]) as_before = 1'b0;
+            if (data !== new_state[g][32 * w +: 32]) as_after = 1'b0;
+          end
+          if (!as_after && !(uncertain[0][flow] && as_before)) begin
+            string what;
+            what = uncertain[0][flow] ? "neither the state before the packet nor after it"
+                                      : "not the state after the packet, whose verdict was given";
+            fail($sformatf("group %0d entry of flow %0d after a core reset %0d cycles past the last beat is %s",
+                           g, flow, offset, what));
+          end
+          if (!as_after) kept[g] = old_state[g];
+        end
+        model.set_state(0, flow, kept);
+        uncertain[0][flow] = 1'b0;
+        check_tables(others);
+        pause_partitions(4'h0, 1'b0);
+      end
+
+      $display("reset in flight: %0d of %0d packets lost their verdict", lost, offsets);
+      if (lost == 0 || lost == offsets) begin
+        fail("the resets in flight did not fall both before and after a verdict");
+      end
     endtask
 
     // Fabric resets in every cycle of a transfer, after odd and even counts.
