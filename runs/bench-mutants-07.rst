@@ -144,7 +144,7 @@ Not checked
   and the bar of the top's check allows them.
 - The sign-off command's bench group and its mutant check were not run on
   these commits, so the new runs' times in the sign-off's own Verilator
-  build are not known. On our build the twelve runs take 454 s together,
+  build are not known. On our build the twelve runs take 456 s together,
   and the workload alone takes 104 s, far above the 40 s aim.
 - The flows run at seed 3 was not seen to pass on our build.
 - Gate-level simulation was not run.
