@@ -2675,8 +2675,8 @@ module sme_tb;
       group_state_t kept;
       bit [18:0]    others[$];
       int           flow;
+      bit           lost_verdict[$];              // one entry a reset, set when the verdict was lost
       int           lost;
-      int           offsets;
 
       knobs.ready_mode    = READY_HIGH;
       knobs.valid_percent = 100;
@@ -2686,8 +2686,6 @@ module sme_tb;
           if (active_words[0][g][w]) others.push_back(state_address(0, g, flows[0][1], w));
         end
       end
-      lost    = 0;
-      offsets = 0;
 
       for (int offset = 0; offset < 45; offset += 3) begin
         int packets;
@@ -2702,8 +2700,7 @@ module sme_tb;
         wait_cycles(offset);
         core_reset();
         wait_core_ready();
-        offsets++;
-        if (uncertain[0][flow]) lost++;
+        lost_verdict.push_back(uncertain[0][flow]);
 
         // FLOW ENTRIES
         pause_partitions(4'h1);
@@ -2737,8 +2734,13 @@ module sme_tb;
         pause_partitions(4'h0, 1'b0);
       end
 
-      $display("reset in flight: %0d of %0d packets lost their verdict", lost, offsets);
-      if (lost == 0 || lost == offsets) begin
+      // The outcomes are kept in a queue and counted here, not in counters
+      // raised in the loop. Verilator 5.046 replaces a variable that was set
+      // to a constant before a loop whose body calls a timed task by that
+      // constant after the loop, which printed 0 of 0 here.
+      lost = lost_verdict.sum() with (int'(item));
+      $display("reset in flight: %0d of %0d packets lost their verdict", lost, lost_verdict.size());
+      if (lost == 0 || lost == lost_verdict.size()) begin
         fail("the resets in flight did not fall both before and after a verdict");
       end
     endtask
