@@ -137,14 +137,67 @@ passed this run in signoff-05, and the telling packets come from random
 tables (bench-mutants-06). The gap sequences run after it and pass in the
 same run, 51 of 168 packets telling.
 
+The sign-off's bench
+--------------------
+
+The sign-off's bench group builds the bench with Verilator 5.046 and its
+own options. There the flows run passed, but the core_reset run failed at
+the end of the new part::
+
+    reset in flight: 0 of 0 packets lost their verdict
+    BENCH FAIL 11833000000 ps: the resets in flight did not fall both before and after a verdict
+
+The loop did run, since the run ended at 11.8 us against 11.5 us on our
+build. The generated C++ shows the cause. Verilator had printed the
+constant text ``0 of 0`` and made the self-check unconditional. Its
+lifetime optimization replaced ``lost`` and ``offsets`` after the loop by
+the constants they were set to before it. The loop body raises both, but
+it calls timed tasks and holds no event control of its own. With
+``-fno-life`` the generated code prints both counters. A short bench
+shows the fault with ``verilator --binary --timing`` alone: a class task
+that sets ``total = 0``, then runs five times ``total++`` and a call to a
+task holding ``@(posedge clk)``, prints ``total 0``. A counter declared in the
+class instead of the task is folded too. A queue is not.
+
+We keep one entry a reset in a queue (``lost_verdict``) and count it after
+the loop with ``sum()``. The check and its self-check are unchanged. In
+the new code the entry checks (``as_before`` and ``as_after``) and the
+final condition are still read from variables, which we confirmed in the
+generated C++.
+
+========================================== ===================== ======================
+Run                                        Before (``570ac23``)  After (``8d3951d``)
+========================================== ===================== ======================
+sign-off bench group                       15 of 16 items        16 of 16 items, 387 s
+core_reset, sign-off's Verilator build     0 of 0, fail          12 of 15 lost, pass
+core_reset, our build                      12 of 15 lost, pass   12 of 15 lost, pass
+flows seed 3, sign-off's Verilator build   82 of 168, pass       82 of 168, pass
+========================================== ===================== ======================
+
+We applied the seeded reset fault (zeros written into the flow's entry
+during a core reset) again, with the new bench:
+
+- In the simulator's Verilator front end, with the bench copy that runs
+  the new part alone, the first failing line is the same as above, after
+  18.7 s.
+- In the sign-off's Verilator build, the whole core_reset run first fails
+  an older check (``verdict of packet 14 is 0000000e``) and then the new
+  one, ``group 0 entry of flow 0 after a core reset 0 cycles past the last
+  beat is neither the state before the packet nor after it``, and stops
+  after 5 errors.
+- In the simulator's Verilator front end, the whole core_reset run fails
+  the same way (packet 32 first, then offset 6).
+
 Not checked
 -----------
 
 - No mutant was killed. The three stay survivors for the reasons above,
   and the bar of the top's check allows them.
-- The sign-off command's bench group and its mutant check were not run on
-  these commits, so the new runs' times in the sign-off's own Verilator
-  build are not known. On our build the twelve runs take 456 s together,
-  and the workload alone takes 104 s, far above the 40 s aim.
+- The sign-off's mutant check was not run on these commits. On our build
+  the twelve runs take 456 s together, and the workload alone takes 104 s.
+  In the sign-off's own build the runs took 106 s, still far above the
+  40 s aim.
+- The seeded reset fault was run in the sign-off's Verilator build only as
+  the whole core_reset run, where an older check fails first.
 - The flows run at seed 3 was not seen to pass on our build.
 - Gate-level simulation was not run.
