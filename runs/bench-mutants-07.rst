@@ -166,7 +166,7 @@ final condition are still read from variables, which we confirmed in the
 generated C++.
 
 ========================================== ===================== ======================
-Run                                        Before (``570ac23``)  After (``8d3951d``)
+Run                                        Before (``8878a7b``)  After (``8d3951d``)
 ========================================== ===================== ======================
 sign-off bench group                       15 of 16 items        16 of 16 items, 387 s
 core_reset, sign-off's Verilator build     0 of 0, fail          12 of 15 lost, pass
