@@ -62,12 +62,9 @@ stamp = python3 scripts/stamp.py
 VIEW_CORNERS = SS TT FF
 PARTITION_VIEWS = $(PARTITION)/views
 PARTITION_ROUTED_LIBS = $(PARTITION_VIEWS)/sme_partition_SS.lib $(PARTITION_VIEWS)/sme_partition_FF.lib
-# TIMING_MODES_sme_partition = func shift gives the partition's timing views
-# the shift clocks' arcs of its scan ports, so that the top times its chains
-# in shift mode. It is off: the top's functional constraints would then have
-# to hold the shift clocks, and with them held the top's shift balance failed
-# (runs/flat-timing-06).
-TIMING_MODES_sme_partition = func
+# The partition's timing views carry the shift clocks' arcs of its scan
+# ports, so that the top times and repairs its chains in shift mode.
+TIMING_MODES_sme_partition = func shift
 TIMING_MODES_sme_slice = func
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 

@@ -14,6 +14,8 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan shifting is off.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the tester holds the shift clocks low.
+set_case_analysis 0 [get_ports {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

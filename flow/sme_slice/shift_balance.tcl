@@ -39,6 +39,11 @@ proc functional_twin {pin} {
   return [list $twin $clock]
 }
 
+# The functional constraints hold the shift clocks low. The hold is lifted
+# while they are balanced, and set again at the end.
+set shift_ports [get_ports {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+unset_case_analysis $shift_ports
+
 # SHIFT CLOCK TRUNKS
 # Repair's buffer strings come off, and each shift clock gets a trunk of
 # strong buffers along the south channel, one under each partition's pin,
@@ -174,3 +179,4 @@ for {set phase 0} {$phase < 4} {incr phase} {
   }
 }
 puts "cts: $kept shift clock nets kept out of repair"
+set_case_analysis 0 $shift_ports

@@ -4,6 +4,11 @@
 # partition 3 lagged the column by about 100 ps and partition 0 led it by
 # 76 ps in the routed top. On the extracted wires each sink that lags less
 # than the latest gets more delay buffers at its pin.
+# The functional constraints hold the shift clocks low. The hold is lifted
+# while they are balanced, and set again at the end.
+set shift_ports [get_ports {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+unset_case_analysis $shift_ports
+
 proc routed_arrival {pin clock} {
   with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -88,3 +93,4 @@ for {set phase 0} {$phase < 4} {incr phase} {
   delete_clock [get_clocks shift_probe]
 }
 puts "eco: $added shift balance buffers added"
+set_case_analysis 0 $shift_ports
