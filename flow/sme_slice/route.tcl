@@ -5,7 +5,7 @@ set ROUTE_SETUP_FLOOR -65          ;# ps; the two halves of the scan port budget
 set ROUTE_HOLD_FLOOR -10
 
 # ECO
-set ECO_SETUP_MARGIN 3               ;# sign-off read setup 1.5 ps worse than the flow on the same layout
+set ECO_SETUP_MARGIN 12              ;# the ECO's routing took 4.5 to 6.4 ps from repaired paths, and sign-off reads 1.5 ps worse
 set ECO_HOLD_MARGIN 5
 set PORT_BUFFER_CELL BUFx6f_ASAP7_75t_SL
 set PORT_BUFFER_SKIP {core_clk fabric_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
