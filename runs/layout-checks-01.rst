@@ -19,8 +19,9 @@ Check               Result                                                  Verd
                     phase spread 0.5% over the slice
 ``check-flow``      top setup +11.2 ps, hold +7.1 ps, no router or wiring   PASS
                     fault; partition +2.7 / +4.6 ps
-``check-floorplan`` column utilization 63.1% (target 62%), widest channel    PASS
-                    9.95 um, every chain on its own phase
+``check-floorplan`` utilization 64.2% (partition, target 63%) and 63.1%     PASS
+                    (column, target 62%), widest channel 9.95 um, every
+                    chain on its own phase
 =================== ======================================================= =======
 
 Excerpts::
