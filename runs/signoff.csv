@@ -32,16 +32,16 @@ sme_slice,bench_partial_change_pct,34.1
 sme_slice,bench_partial_match_pct,50.3
 sme_slice,bench_shift_end_ns,552.87
 sme_slice,bench_shift_start_ns,52.87
-sme_slice,cell_area_um2,6880.72
+sme_slice,cell_area_um2,7111.73
 sme_slice,core_area_um2,202322
 sme_slice,die_area_um2,206467
 sme_slice,excepted_endpoints,256
-sme_slice,exceptions,13
-sme_slice,hold_slack_ns,0.007837
+sme_slice,exceptions,14
+sme_slice,hold_slack_ns,0.007013
 sme_slice,max_delays_ns,0.64
 sme_slice,period_ns,0.64
-sme_slice,power_mw,326.054
-sme_slice,setup_slack_ns,0.000317
+sme_slice,power_mw,328.392
+sme_slice,setup_slack_ns,0.010305
 sme_slice,synth_cells,35396
-sme_slice,timed_endpoints,36767
-sme_slice,wire_length_um,427589
+sme_slice,timed_endpoints,36895
+sme_slice,wire_length_um,432523
