@@ -641,12 +641,12 @@ stagger interval (runs/ir-windows-01). ``make ir-table`` writes the table
 below from the sign-off reports of the functional run and the four window
 runs of each level, as ``doc/ir_drop.rst``. On the dense functional load
 runs/signoff-04 reads 0.384% (VDD) and 0.361% (VSS) in the partition, and
-runs/signoff-05 reads 1.30% and 0.85% at the top with each partition instance
+runs/signoff-07 reads 1.30% and 0.85% at the top with each partition instance
 drawing its own run's 70.9 mW, which is 2.11% and 1.52% for the slice at
 1.25 times the power.
 The table below is that of runs/signoff-04 (partition, functional),
-runs/signoff-05 (top, functional), runs/ir-windows-03 (partition windows)
-and runs/ir-windows-04 (top windows). Phase 3 does not shift in the sign-off
+runs/signoff-07 (top, functional), runs/ir-windows-03 (partition windows)
+and runs/ir-windows-05 (top windows). Phase 3 does not shift in the sign-off
 command's simulation, so its rows read no shift (runs/ir-windows-02 has the
 cause, and ``make ir-window3`` our own figure for the partition).
 
