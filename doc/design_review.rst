@@ -281,8 +281,8 @@ covers it.
      - Shift hold -75 ps (SS) and -35 ps (FF) at the top on scan hops into the fabric-domain flops, never repaired.
      - high
      - Every stage from the tree on times both modes at both corners, so hold repair pads the shift paths; no lockup latch was needed.
-     - slack of runs/signoff-05 (top hold passes in both modes), runs/flat-timing-07
-     - fixed at the top. Flat, the top's ports now count from the top's own reference registers, the shift trunks are balanced again on the routed wires, and D inputs of scan flops are left out while SE is held at 1; shift hold passes at SS and misses by 27.7 ps at FF on three scan outputs of partition chains, which the top's run cannot time; three attempts are recorded in runs/flat-timing-07
+     - slack of runs/signoff-07 (top hold passes in both modes), runs/flat-timing-08
+     - fixed at the top. Flat, the top's ports now count from the top's own reference registers, the shift trunks are balanced again on the routed wires, and D inputs of scan flops are left out while SE is held at 1; the partition's timing views carry the shift clocks' arcs of its scan ports while the top's functional constraints hold the shift clocks low, so the top's hold repair also pads the partitions' chains; flat shift hold passes at SS and FF (+19.5 / +7.1 ps), after three earlier attempts recorded in runs/flat-timing-07
    * - F6
      - Flat setup -23.1 ps on ``word_select_q`` to ``u_rsp_reg`` in each partition copy.
      - medium

@@ -12,7 +12,7 @@ What the ports and registers do is given in *Eidsvoll-SME interface*, and the
 floorplan, clocking and budgets are derived in *Eidsvoll-SME specification*.
 These notes give what the chip needs to place, connect, time and feed a
 slice. A figure names the run in ``runs/`` that measured it. The block is
-not signed off yet (see Open items).
+signed off at both levels, and not yet released (see Open items).
 
 Outline and pins
 ----------------
@@ -58,13 +58,13 @@ Clocks
 All six clocks enter at the south-west corner, beside the MAC and the test
 controller. The core clock tree is balanced over both levels, so the chip
 sees one insertion delay at ``core_clk``. Flat over both levels, on the
-layouts of runs/signoff-05 (runs/flat-timing-07):
+layouts of runs/signoff-07 (runs/flat-timing-08):
 
 ================================ ========= ========= =======
 Figure                           SS        FF        Limit
 ================================ ========= ========= =======
-core clock insertion             565.3 ps  369.5 ps  650 ps
-core clock skew over the flops   53.2 ps   50.1 ps   120 ps
+core clock insertion             569.9 ps  370.6 ps  650 ps
+core clock skew over the flops   59.6 ps   56.8 ps   120 ps
 ================================ ========= ========= =======
 
 The port budgets below count from the mean clock arrival at the slice's
@@ -226,12 +226,12 @@ the chip's budget.
 Load                             Power     Current a rail Current a rail   Run
                                  (mW)      (mA)           at 1.25 x (mA)
 ================================ ========= ============== ================ ===================
-functional dense load            326       466            583              signoff-05
-worst shift window (phase 0)     102.1     146            182              ir-windows-04
+functional dense load            328       469            586              signoff-07
+worst shift window (phase 1)     106.1     152            190              ir-windows-05
 one partition, dense load        70.9      101            127              signoff-04
 ================================ ========= ============== ================ ===================
 
-The slice's functional figure is the top's own 42.4 mW and four partitions
+The slice's functional figure is the top's own 44.8 mW and four partitions
 at 70.9 mW each, over the back-to-back window of the dense load. Per bump
 that is about 12.0 mA, or 15.0 mA at 1.25 times the power. The top's static
 drop is 1.30% (VDD) and 0.85% (VSS), and a partition's own 0.384% and
@@ -263,24 +263,23 @@ File                      Content
 ========================= ====================================================================
 
 Note that the SRAMs of the kit have no layout, so they are empty cells in
-the GDS, and the chip must bring their layout. The timing models are written
-from the functional constraints. Flat timing across the slice also needs the
+the GDS, and the chip must bring their layout. The slice's timing models are
+written from the functional constraints, with the shift clocks held low. The
+partition's models also carry the shift clocks' arcs of its scan ports, so
+that the top times its chains in shift mode. Flat timing across the slice also needs the
 partition's netlist and parasitics (``build/sme_partition/views``), read into
 each of the four instances, as ``make flat-timing`` does.
 
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. The ones that
-concern the chip are:
+Both levels have a SIGNOFF PASS (runs/signoff-04 for the partition,
+runs/signoff-07 for the top), and flat timing passes in both modes at SS and
+FF (runs/flat-timing-08). What stays open for the chip:
 
-- Sign-off. The partition has a SIGNOFF PASS (runs/signoff-04). The top
-  passed every check that reported in its whole run of runs/signoff-05,
-  IR drop included, but that run has no passing verdict (see the README).
-- Flat shift hold at FF misses by up to 27.7 ps on three scan outputs of
-  partition chains (``scan_out[67]``, ``scan_out[19]``, ``scan_out[24]``),
-  which the top's own timing cannot see (runs/flat-timing-07).
 - IR drop. The shift windows of phases 0 to 2 pass at both levels
-  (runs/ir-windows-03, runs/ir-windows-04); phase 3's window has no sign-off
-  figure, since it does not shift in the sign-off command's simulation.
-- The IR table of the specification is not written yet.
+  (runs/ir-windows-03, runs/ir-windows-05). Phase 3's window has no sign-off
+  figure, since it does not shift in the sign-off command's simulation. It
+  stands in ``signoff/pending``.
+- Release 1.0, a whole ``make signoff`` from a clean checkout, has not been
+  run yet.
