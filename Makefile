@@ -15,7 +15,6 @@ export PLATFORM_DIR
 all: place
 
 # LIBRARIES
-# Slow corner for synthesis and placement; every view is read in place.
 VTS = LVT RVT SLVT
 cell_libs = $(foreach vt,$(VTS), \
   $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -47,8 +46,7 @@ BLACKBOX_sme_slice = sme_partition
 SYNTH_DONT_USE = DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 SYNTH_EFFORT = 2
 
-# The partition enters the top as a hard macro, by its abstract and its
-# timing views, which are written from its placed database.
+# PARTITION AS A MACRO
 ABSTRACT = $(PARTITION)/abstract
 ABSTRACT_CORNERS = SS TT FF
 PARTITION_LEF = $(ABSTRACT)/sme_partition.lef
@@ -58,7 +56,7 @@ SYNTH_VIEW_sme_slice = $(SYNTH_VIEW)
 
 stamp = python3 scripts/stamp.py
 
-# The top's tree, routing and sign-off take the views of the routed partition.
+# Views of the routed partition
 VIEW_CORNERS = SS TT FF
 PARTITION_VIEWS = $(PARTITION)/views
 PARTITION_ROUTED_LIBS = $(PARTITION_VIEWS)/sme_partition_SS.lib $(PARTITION_VIEWS)/sme_partition_FF.lib
@@ -74,8 +72,7 @@ $(SRAM_LIB_DIR)/sram.stamp: FORCE
 $(SRAM_LIBS) &: $(SRAM_LIB_DIR)/sram.stamp
 	python3 scripts/sram_liberty.py $(KIT_LIB) $(SRAM_LIB_DIR)
 
-# OUTLINE
-# Both levels are sized together, from the measured cell areas.
+# OUTLINE OF BOTH LEVELS
 $(BUILD)/outline.stamp: FORCE | $(PARTITION)/1_synth.v $(TOP)/1_synth.v
 	@$(stamp) $@ --files scripts/outline.py $(PARTITION)/1_synth.v $(TOP)/1_synth.v
 $(BUILD)/outline.tcl: $(BUILD)/outline.stamp
@@ -95,7 +92,7 @@ $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) \
   MACRO_LIBS="$$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(ABSTRACT)/sme_partition_SS.lib)" \
   MACRO_LEFS="$$(call macro_lefs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_LEF))" \
   PNR_HOOKS=$$(PNR_HOOKS)
-# From the clock tree on, the stages read both corners themselves.
+# Both corners from the clock tree on
 $(1)_CORNER_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LIBS= MACRO_LIBS= \
   LIBS_SS="$$(CELL_LIBS_SS) $$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_VIEWS)/sme_partition_SS.lib)" \
   LIBS_FF="$$(CELL_LIBS_FF) $$(call macro_libs,$(1)) $$(if $$(filter sme_slice,$(1)),$$(PARTITION_VIEWS)/sme_partition_FF.lib)" \
@@ -187,8 +184,7 @@ $(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.stamp
 $(BUILD)/$(1)/8_final.def $(BUILD)/$(1)/8_final.v: $(BUILD)/$(1)/8_final.odb
 
 # GDS
-# The kit's cells and, at the top, the partition's own GDS fill the routed
-# DEF. The SRAMs have no layout and stay empty cells.
+# The SRAMs have no layout and stay empty cells.
 $(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/8_final.def scripts/gds_merge.py \
     $$(if $$(filter sme_slice,$(1)),$(PARTITION)/8_final.gds)
 	@echo "GDS of $(1)"
@@ -229,8 +225,7 @@ $$($(1)_VIEWS)/$(1).gds: $(BUILD)/$(1)/8_final.gds
 	@mkdir -p $$($(1)_VIEWS)
 	cp $$< $$@
 
-# Scan chains as the nets of the final layout run, the partitions' chains
-# included at the top.
+# Scan chains of the final layout
 $$($(1)_VIEWS)/$(1)_chains.txt: $(BUILD)/$(1)/8_final.odb scripts/scan_chains.tcl \
     $$(if $$(filter sme_slice,$(1)),$(PARTITION_VIEWS)/sme_partition_chains.txt)
 	@mkdir -p $$($(1)_VIEWS) $(BUILD)/$(1)/logs
@@ -252,10 +247,10 @@ final-$(1): $(BUILD)/$(1)/8_final.odb
 gds-$(1): $(BUILD)/$(1)/8_final.gds
 views-$(1): $$($(1)_VIEW_FILES)
 
-# The whole sign-off of a level, on its final layout and views.
-# SIGNOFF_ARGS=--record renews the level's row of runs/signoff.csv.
+# SIGN-OFF OF ONE LEVEL
+SIGNOFF_JOBS ?= 8
 signoff-$(1): $(BUILD)/$(1)/8_final.gds $$($(1)_VIEW_FILES) $$(if $$(filter sme_slice,$(1)),$(TOP)/power_sources.toml)
-	$$(call SIGNOFF_RUN,$(1)) run signoff/$(1).toml -j 4 $$(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
+	$$(call SIGNOFF_RUN,$(1)) run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
 
 early-$(1): $(BUILD)/$(1)/4_place.def
 	$$(call SIGNOFF_RUN,$(1)) run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/signoff_early/$(1)
@@ -285,8 +280,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # PARTITION VIEWS FOR THE TOP
 # Each corner's timing view is written in a session of its own, from
 # constraints without the driving cell, which would add its delay to every arc.
-# The top's synthesis takes a view of the synthesized partition, and its
-# layout the abstract and views of the placed one.
 view_env = $(sme_partition_ENV) CORNER=$(1) CELL_LIBS="$(call cell_libs,$(1))" VIEW_SOURCE=$(2) VIEW_DIR=$(3)
 
 $(PARTITION)/synth_view.stamp: FORCE | $(PARTITION)/1_synth.v
@@ -307,7 +300,6 @@ $(PARTITION_LEF) $(PARTITION_LIBS) &: $(ABSTRACT)/abstract.stamp
 	  > $(PARTITION)/logs/abstract_$(corner).log 2>&1 || (tail -30 $(PARTITION)/logs/abstract_$(corner).log; exit 1);)
 
 # SUPPLY FEED POINTS OF THE TOP
-# One point per M9 strap under each bump's pad, for the sign-off IR check.
 $(TOP)/power_sources.toml: $(TOP)/4_place.def scripts/bump_sources.tcl
 	@LEVEL=sme_slice BUILD_DIR=$(TOP) CELL_LEFS="$(CELL_LEFS)" \
 	MACRO_LEFS="$(call macro_lefs,sme_slice) $(PARTITION_LEF)" \
@@ -327,16 +319,39 @@ eco: $(foreach level,$(LEVELS),eco-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
 views: $(foreach level,$(LEVELS),views-$(level))
-# The partition is signed off first, since the top's check of levels reads
-# its run. The project's own checks follow, and every part runs even when an
-# earlier one fails.
-SIGNOFF_SCRIPTS = check-floorplan check-flow equiv scan-sim fourstate targets flat-timing windows ir-table
+
+# WHOLE SIGN-OFF
+# The top's sign-off waits for the partition's, because its check of levels
+# reads the partition's run. Every lane runs to its end when another fails.
+SIGNOFF_SCRIPTS = check-floorplan check-flow equiv scan-sim fourstate targets flat-timing windows
+SIGNOFF_STATUS = $(BUILD)/signoff_status
+record_status = echo $$? > $(SIGNOFF_STATUS)/$(1)
+
+.PHONY: signoff-lane-partition signoff-lane-top signoff-lane-checks signoff-top-build
+signoff-top-build: $(TOP)/8_final.gds $(sme_slice_VIEW_FILES) $(TOP)/power_sources.toml
+
+signoff-lane-partition: $(PARTITION)/8_final.gds $(sme_partition_VIEW_FILES)
+	@mkdir -p $(SIGNOFF_STATUS)
+	-@$(MAKE) --no-print-directory signoff-sme_partition; $(call record_status,sme_partition)
+
+signoff-lane-top: signoff-lane-partition signoff-top-build
+	@mkdir -p $(SIGNOFF_STATUS)
+	-@$(MAKE) --no-print-directory signoff-sme_slice CPUS_sme_slice=$(CPUS_sme_partition); \
+	  $(call record_status,sme_slice)
+
+signoff-lane-checks: signoff-top-build
+	@mkdir -p $(SIGNOFF_STATUS)
+	-@$(MAKE) --no-print-directory -j 1 -k $(SIGNOFF_SCRIPTS) WINDOW_CPUS=$(CPUS_sme_slice); \
+	  $(call record_status,checks)
+
 signoff:
-	@status=0; \
-	$(MAKE) signoff-sme_partition || status=1; \
-	$(MAKE) signoff-sme_slice || status=1; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STATUS)
+	-@$(MAKE) --no-print-directory -k -j 3 signoff-lane-top signoff-lane-checks
+	-@$(MAKE) --no-print-directory ir-table; $(call record_status,ir-table)
+	@status=0; for part in sme_partition sme_slice checks ir-table; do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
+	  echo "signoff part $$part: exit $$result"; test "$$result" = 0 || status=1; \
+	done; exit $$status
 abstract: $(PARTITION_LEF)
 early: $(foreach level,$(LEVELS),early-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
@@ -344,7 +359,6 @@ check-flow: $(foreach level,$(LEVELS),check-flow-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
 # CELL COUNTS AT FOUR AND FIVE GROUPS
-# Only the count is taken at five groups; the design keeps four.
 counts: | $(SRAM_LIBS)
 	@mkdir -p $(BUILD)/counts
 	$(foreach groups,4 5, \

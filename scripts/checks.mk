@@ -3,8 +3,6 @@ include tools/checks.mk
 .PHONY: scan-sim fourstate equiv targets
 
 # NETLIST OF THE LAST LAYOUT STAGE
-# Each level's checks read the DEF of the last stage that the level reaches
-# (FLOW_STAGE_LEVEL in the Makefile), unless CHECK_STAGE names another.
 CHECK_STAGE ?=
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODEL_FILES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
@@ -28,11 +26,8 @@ $(foreach level,$(LEVELS),netlist-$(level)):
 	$(call check_netlist,$(@:netlist-%=%))
 
 # SCAN SHIFT
-# The bench takes the chains, their ports and phases from the level's chain
-# file and simulates the level's netlist, at the top with the partitions'
-# netlists inside. SCAN_BREAK=chain:flop simulates a copy of the netlist in
-# which that chain skips that flop, and SCAN_SWAP=chain:flop a copy of the
-# chain file in which that flop and the next change places.
+# SCAN_BREAK=chain:flop drops that flop from a copy of the netlist, and
+# SCAN_SWAP=chain:flop swaps it with the next one in a copy of the chain file.
 SCAN_SEED ?= 1
 SCAN_BREAK ?=
 SCAN_SWAP ?=
@@ -64,8 +59,6 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 scan-sim: $(foreach level,$(LEVELS),scan-sim-$(level))
 
 # FOUR-STATE RESET
-# The RTL of the slice from an unknown state, both resets at their minimum
-# lengths. FOURSTATE_ARGS passes plusargs, such as a shorter reset.
 FOURSTATE_ARGS ?=
 fourstate:
 	@mkdir -p $(BUILD)/fourstate
@@ -75,7 +68,6 @@ fourstate:
 	  test $$status -eq 0 && grep -q "^fourstate: PASS" $(BUILD)/fourstate/sim.log
 
 # EQUIVALENCE
-# The last layout netlist against the RTL, with scan_en and test_mode held at 0.
 # The scan outputs come off both sides, because the RTL ties them low. The
 # checker refuses paths through the build link and inputs in its own folder,
 # so it runs in the real folder with its inputs one folder below.
@@ -138,9 +130,6 @@ targets: $(foreach level,$(LEVELS),targets-$(level))
 	  --top $(call check_dir,sme_slice)/targets.rpt
 
 # FLAT TIMING
-# Both levels in one session for each mode and corner, with the partition's
-# netlist and parasitics in each of its copies. The four sessions run side by
-# side on one thread each. FLAT_* names other inputs, such as another SPEF.
 FLAT_DIR = $(BUILD)/flat_timing
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
@@ -174,10 +163,8 @@ flat-timing:
 	done; exit $$status
 
 # SHIFT WINDOWS
-# Each phase shifts alone at the 1.25 ns stagger interval in a variant of the
-# level's sign-off configuration, whose power and IR checks give that window's
-# drop. Two runs share four CPUs. The top's runs read each partition's power
-# from the partition's run of the same phase, so the partition goes first.
+# The top's runs read each partition's power from the partition's run of the
+# same phase, so the partition goes first.
 WINDOW_DIR = $(BUILD)/windows
 WINDOW_PHASES = 0 1 2 3
 WINDOW_RAILS = VDD VSS
@@ -231,8 +218,6 @@ windows-table:
 	done; exit $$status
 
 # IR TABLE
-# The functional run and the four window runs of each level, with the slice
-# summed at the requirements' 1.25 times the power against their 3%.
 IR_TABLE = doc/ir_drop.rst
 IR_SCALE = 1.25
 IR_SLICE_LIMIT_PCT = 3
@@ -244,12 +229,8 @@ ir-table:
 	  --scale $(IR_SCALE) --slice-limit $(IR_SLICE_LIMIT_PCT) --out $(IR_TABLE)
 
 # IR DROP OF ONE SHIFT WINDOW
-# Our own stand-in for the sign-off command's window runs. The simulator runs
-# the bench's shift of one phase with the partition's layout netlist in every
-# partition, and the layout tool takes partition 0's activity over the window
-# into a static IR analysis of the final layout. Registers start at 0, as in
-# the command's own simulation, so that the two agree on the other phases.
-# IR_WINDOW_VCD names another activity file and skips the simulation.
+# Registers start at 0, as in the sign-off command's own simulation, so that
+# the two agree on the other phases.
 IR_WINDOW_FROM_NS = 52.87
 IR_WINDOW_TO_NS = 552.87
 IR_WINDOW_VCD ?=
