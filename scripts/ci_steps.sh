@@ -25,8 +25,8 @@ step() {
 }
 
 # FUNCTION
-# The bench and its mutants run on cores of their own beside the
-# partition's layout, which is pinned to cores 0 to 7.
+# Run the bench and its mutants on cores 8 to 14, because the partition's
+# layout is pinned to cores 0 to 7.
 function_lane() {
   step lock signoff lock
   step bench-sme_partition taskset -c 8-14 signoff run signoff/sme_partition.toml \
@@ -46,7 +46,7 @@ step flow-reports make check-flow
 step early make early
 step floorplan make check-floorplan
 
-# OWN CHECKS ON THE LAST NETLIST
+# CHECKS ON THE LAST NETLIST
 step equiv make equiv
 step scan-sim make scan-sim
 step fourstate make fourstate

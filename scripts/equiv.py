@@ -15,7 +15,7 @@ def main():
     with open(args.netlist) as handle:
         text = handle.read()
 
-    # PORT LIST OF THE TOP MODULE
+    # TOP MODULE PORTS
     header = re.search(rf"^module {re.escape(args.top)} ?\((.*?)\);", text, re.S | re.M)
     if header is None:
         sys.exit(f"equiv: no module {args.top} in {args.netlist}")
@@ -23,7 +23,7 @@ def main():
     ports = [port.strip() for port in header.group(1).split(",")]
     body = text[header.end():body_end]
 
-    # The removed outputs stay as wires, so that their drivers keep a net.
+    # Keep each removed output as a wire, so that its driver still has a net.
     for port in args.remove_port:
         if port not in ports:
             sys.exit(f"equiv: {args.top} has no port {port}")

@@ -15,8 +15,8 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # ROUTED DESIGN
-# Cells take no geometry from their LEF. They stay empty until a GDS file
-# fills them, so that a missing layout shows below and not in the decks.
+# Take no cell geometry from the LEF files. A cell stays empty until a GDS
+# file fills it, so that a missing layout is caught below and not in the decks.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
@@ -27,14 +27,14 @@ layout.read(args.def_file, options)
 top = layout.top_cell()
 
 # CELL LAYOUTS
-# A block's GDS holds the kit's cells too. Cells that are already filled keep
-# their first layout, so that no shape is doubled.
+# Keep the first layout of a cell that is already filled, because a block's
+# GDS also contains the kit's cells and their shapes would be doubled.
 gds_options = db.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in args.gds:
     layout.read(path, gds_options)
 
-# Cells of the libraries that the design does not use.
+# Unused library cells
 used = set(top.called_cells()) | {top.cell_index()}
 for cell in list(layout.each_cell()):
     if cell.cell_index() not in used:

@@ -64,9 +64,9 @@ def read_run(folder, window):
             "rails": rails}
 
 
-# A phase group shifts alone in its window, and the groups are equal within
-# 5%, so a window whose registers draw under half of the busiest one did not
-# shift and its drop is no measurement.
+# Mark a window as not shifted when its registers draw less than half of the
+# busiest window. The phase groups are equal within 5% and each shifts alone
+# in its window, so such a drop is no measurement.
 def mark_shifted(runs):
     busiest = max(run["flops"] for run in runs[1:])
     runs[0]["shifted"] = True

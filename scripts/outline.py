@@ -90,15 +90,16 @@ top_macro_area = sum(sizes[m][0] * sizes[m][1] * n for m, n in top["macros"].ite
 top["macro_area"] = top_macro_area
 
 # REGION AREAS
-# Placed cells count with their scan twins; taps and repair buffers come on top.
+# Count every flop at the area of its scan twin. Taps and repair buffers are
+# not included and come on top.
 partition_need = (partition["cell_area"] + partition["scan_area"] + partition["macro_area"]) / PARTITION_UTIL
 column_need = (top["cell_area"] + top["scan_area"] + top["macro_area"]) / COLUMN_UTIL
 
 
 # OUTLINE
-# The die is twice as wide as high. The core holds the column, a channel, and
-# four partitions with channels between them, flush with the north and east
-# core edges above a south channel.
+# Bisect for the lowest core height at which a die twice as wide as high
+# holds the column and the four partitions with their channels. The partitions
+# sit at the north core edge, above a south channel.
 def width_needed(core_height):
     partition_core_height = core_height - CHANNEL - 2 * PARTITION_MARGIN
     partition_width = partition_need / partition_core_height + 2 * PARTITION_MARGIN

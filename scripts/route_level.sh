@@ -6,8 +6,8 @@ level="$1"
 log="build/ci/route-$level.make.log"
 mkdir -p build/ci
 
-# A level whose global route misses the timing gate stops there by design;
-# that counts only while the pending list names the miss.
+# Accept a stop at the global route timing gate only while signoff/pending
+# lists that miss for the level.
 if make "final-$level" >"$log" 2>&1; then
   grep -h "router_violations\|wiring_faults\|setup_wns_ps\|hold_wns_ps" "build/$level/8_final.summary.rpt"
   echo "route: $level routed"

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Add the shift clocks' arcs of a block's scan ports to its functional timing view.
-
-The functional view has no arcs from the shift clocks, so a top that reads it
-cannot time the block's chains in shift mode. The shift session's view has
-them. Each timing group of a scan port whose related pin is a shift clock is
-copied from the shift view into the functional one, with the table templates
-that it names (renamed, so that they cannot clash), and each shift clock that
-the shift view marks as a clock is marked so in the output.
-"""
+"""Add the shift clocks' arcs of a block's scan ports to its functional timing view."""
 import argparse
 import fnmatch
 import re
@@ -102,6 +94,9 @@ def main():
     func_pins = pins(func_cell)
     shift_pins = pins(shift_cell)
 
+    # SHIFT ARCS
+    # Copy them from the shift view, because the functional view has no arcs
+    # from the shift clocks and a top that reads it could not time the chains.
     templates = {g.name: g for g in shift_library.children if g.kind == 'lu_table_template'}
     used = {}
     inserts = {}
@@ -128,6 +123,7 @@ def main():
                     template = match.group(2)
                     if template not in templates:
                         sys.exit(f'{args.shift}:{number + 1}: template {template} is not defined')
+                    # Rename the template so that it cannot clash with a functional one.
                     used[template] = 'shift_' + template
                     line = f'{match.group(1)}(shift_{template}){match.group(3)}'
                 arcs.append(line)
@@ -138,6 +134,7 @@ def main():
     if not copied:
         sys.exit(f'{args.shift}: no arc of {args.clocks} on {args.ports}')
 
+    # SHIFT CLOCK PINS
     for name, shift_pin in shift_pins.items():
         if any(fnmatch.fnmatchcase(name, p) for p in clock_patterns) and is_clock(shift_lines, shift_pin):
             if name not in func_pins:
@@ -145,6 +142,7 @@ def main():
             if not is_clock(func_lines, func_pins[name]):
                 func_lines[func_pins[name].start] += '\n      clock : true;'
 
+    # TEMPLATES AND OUTPUT
     last_template = max(g.end for g in func_library.children if g.kind == 'lu_table_template')
     definitions = []
     for template in sorted(used):

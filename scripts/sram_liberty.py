@@ -3,7 +3,7 @@ import os
 import re
 import sys
 
-# pJ per clock edge, rise and fall alike
+# Clock energy in pJ per edge, rise and fall alike
 CLOCK_ENERGY = {
     "fakeram7_64x256": 0.96,
     "fakeram7_256x256": 1.92,
@@ -44,7 +44,6 @@ def main():
             text = handle.read()
         clocks = len(re.findall(r"pin\s*\(\s*[rw]?clk\s*\)", text))
         text, changed = rewrite(text, energy)
-        # Each clock pin has one rise and one fall table.
         if clocks == 0 or changed != 2 * clocks:
             sys.exit(f"{macro}: {changed} clock power tables changed for {clocks} clock pins")
         with open(os.path.join(out_dir, f"{macro}.lib"), "w") as handle:

@@ -21,8 +21,8 @@ for setting in args.settings:
     digest.update(b"setting\0" + setting.encode() + b"\0")
 line = digest.hexdigest() + "\n"
 
-# The stamp keeps its date unless the content changed, so make redoes a stage
-# only when an input's content or a setting differs.
+# Rewrite the stamp only when its content changes, so that make redoes a stage
+# only when an input or a setting differs.
 old = None
 if os.path.exists(args.stamp):
     with open(args.stamp) as handle:

@@ -51,8 +51,8 @@ def main():
     failures += not ok
     print(f"{'PASS' if ok else 'FAIL'} slice_chain_count      {len(lengths)} chains")
 
-    # The 10% rule over all 72 chains holds only where the top has half the
-    # flops of a partition, so it is reported and not judged.
+    # Report the 10% spread over all 72 chains without judging it, because it
+    # can hold only where the top has half the flops of a partition.
     spread = spread_pct(lengths)
     ratio = sum(top["chain_lengths"]) / sum(partition["chain_lengths"])
     print(f"NOTE slice_chain_spread     {min(lengths)} to {max(lengths)} flops, {spread:.1f}% of the shortest; "

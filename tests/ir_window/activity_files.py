@@ -35,8 +35,9 @@ def main():
     flat = Flat(modules, "sme_partition")
     used = {master for master, name, pins in flat.cells if base_name(master) in cells}
 
-    # CELLS, STUBS AND THE NETLIST COPY
-    # The SRAMs keep their bench models, so only taps and fill become empty modules.
+    # CELLS, STUBS AND NETLIST COPY
+    # Drop the stubs of SRAMs that have a bench model, so that only taps and
+    # fill become empty modules.
     modelled = {os.path.splitext(os.path.basename(path))[0] for path in args.macro_model}
     stubs, stubbed = stub_modules(flat, cells, modules)
     stubs = re.sub(r"^module (%s)\b.*?^endmodule\n" % "|".join(modelled), "", stubs, flags=re.S | re.M) \
@@ -52,7 +53,7 @@ def main():
         handle.write(timed.sub(r"\1\2_timed ", source.read()))
 
     # FILE LIST
-    # The slice and the bench stay RTL, and every partition instance takes the netlist.
+    # Keep the slice and the bench in RTL and give every partition instance the netlist.
     with open(args.design) as handle:
         design = json.load(handle)
     sources = [path for path in design["files"] + design["bench"]["files"] if not path.endswith("/sme_partition.sv")]

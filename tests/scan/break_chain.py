@@ -13,7 +13,6 @@ def escaped(name):
 
 
 def si_argument(text, instance):
-    """Span of the SI connection inside one instance statement."""
     start = text.find(f" {escaped(instance)} (")
     if start < 0:
         raise SystemExit(f"break: instance {instance} not found")
@@ -33,9 +32,9 @@ def find_chain(chains, index, position):
     raise SystemExit(f"break: no chain {index}")
 
 
-# NETLIST
-# The flop after the skipped one takes the skipped one's SI net, so the chain
-# is one flop shorter and the skipped flop hangs off it.
+# NETLIST BREAK
+# Move the SI net of the skipped flop to the flop after it. The chain becomes
+# one flop shorter and the skipped flop hangs off it.
 def break_netlist(args, chain):
     skipped = chain["flops"][args.flop - 1]
     following = chain["flops"][args.flop]
@@ -53,9 +52,8 @@ def break_netlist(args, chain):
           f"{source.strip()}, skipping {skipped}")
 
 
-# CHAIN FILE
-# Flops at the given position and the next change places in a copy of the
-# chain file, and nothing else changes.
+# ORDER BREAK
+# Swap the names of the flop at the given position and the next one.
 def break_order(args):
     with open(args.chain_file) as handle:
         lines = handle.readlines()

@@ -56,7 +56,7 @@ class Parser:
         return high, low
 
     def expression(self, module):
-        # A list of bits, most significant first.
+        # Bits, most significant first
         item = self.peek()
         if item == "{":
             self.take("{")
@@ -233,7 +233,6 @@ class Flat:
                 self.cells.append((master, prefix + name, pins))
 
     def index(self, directions):
-        """Map each net to its driving and loading cell pins."""
         for position, (master, name, pins) in enumerate(self.cells):
             known = directions.get(base_name(master))
             for pin, bits in pins.items():

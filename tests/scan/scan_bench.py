@@ -62,7 +62,7 @@ def read_chains(path):
         if chain["clock"] != f"shift_clk{chain['phase']}":
             sys.exit(f"scan: chain {chain['index']} is on {chain['clock']} but phase {chain['phase']}")
 
-        # Q of flop k after edge e is scan_in before edge e - k, XOR its parity.
+        # Q of flop k after edge e is the scan_in bit before edge e - k, XOR its parity.
         parity = []
         for position, wire in enumerate(chain["wires"]):
             parity.append(wire % 2 if position == 0 else (parity[-1] + 1 + wire) % 2)
@@ -141,7 +141,7 @@ def bench_text(top, chains, cycles, samples, seed):
     lines.append("  };")
     lines.append("")
 
-    # Bit k of a chain's state is the QN of its flop k + 1, in the file's order.
+    # Bit k of a chain's state is the QN of flop k + 1 in the file's order.
     lines.append("  // STATE OF ONE CHAIN")
     lines.append("  task automatic sample(int chain, output logic [WIDEST-1:0] state);")
     lines.append("    state = '0;")
@@ -292,8 +292,9 @@ def cell_wrappers(used, cells):
             outputs = [pin for pin, direction in pins.items() if direction == "output"]
             for pin in outputs:
                 lines.append(f"  wire {pin}_model;")
-            # A zero-delay flop can pass its new value to the next flop of a chain
-            # before that flop's own clock edge arrives through more buffers.
+            # Delay every flop output, because a zero delay flop can pass its new
+            # value to the next flop of a chain before that flop's clock edge
+            # arrives through more buffers.
             for pin in outputs:
                 lines.append(f"  assign #{FLOP_OUTPUT_DELAY_PS} {pin} = {pin}_model;")
             binding = ", ".join(f".{p}({p}_model)" if d == "output" else f".{p}({p})" for p, d in pins.items())
@@ -338,7 +339,7 @@ def main():
     flat = Flat(modules, args.top)
     top = modules[args.top]
 
-    # THE FILE'S FLOPS AGAINST THE NETLIST
+    # CHAIN FILE AGAINST NETLIST
     scan_flops = {name for master, name, pins in flat.cells if SCAN_FLOP.match(base_name(master))}
     listed = [name for chain in chains for name in chain["flops"]]
     errors = []
