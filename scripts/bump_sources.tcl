@@ -29,9 +29,9 @@ foreach name {VDD VSS} {
 set along [expr {int(($pad_size - $strap_width) / $strap_width / 2)}]
 
 # BUMPS IN A CHECKERBOARD
-# Each bump feeds every M9 strap of its own net under its 20 um pad, over the
-# whole length that the pad covers. The sign-off solver feeds a 4 um square at
-# each point, so the points stand one strap width (4 um) apart along it.
+# Feed every M9 strap of the bump's net under its 20 um pad, with points one
+# strap width (4 um) apart along the pad. The sign-off solver feeds a 4 um
+# square at each point.
 set points {VDD {} VSS {}}
 set columns [expr {int(([$die dx] / $dbu - ($bump_pitch + $pad_size) / 2) / $bump_pitch) + 1}]
 set rows [expr {int(([$die dy] / $dbu - ($bump_pitch + $pad_size) / 2) / $bump_pitch) + 1}]
@@ -51,6 +51,7 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
+# FEED POINT FILE
 set out [open $build_dir/power_sources.toml w]
 dict for {net list} $points {
   puts $out "sources.$net = \[[join $list {, }]\]"

@@ -45,7 +45,7 @@ proc is_filler_kind {master} {
 }
 
 lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
-# The DEF gives no core, so the sized one stands for it.
+# Take the core from the sizing, because the DEF gives none.
 lassign [expr {$level eq "sme_partition" ? $partition_core : $core_area}] core_lx core_ly core_ux core_uy
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set tolerance 0.01
@@ -106,7 +106,8 @@ lassign $region rlx rly rux ruy
 set region_area [expr {($rux - $rlx) * ($ruy - $rly)}]
 set used [expr {[area_inside $cells $region] + [area_inside $region_macros $region]}]
 set utilization [expr {100.0 * $used / $region_area}]
-# Sized at the target from the synthesized cells; repair may add up to 8 points.
+# Allow 2 points below and 8 above the target. The outline is sized at the
+# target from the synthesized cells, and repair may add up to 8 points.
 result utilization [expr {$utilization >= $target - 2.0 && $utilization <= $target + 8.0}] \
   [format "%.1f%% of the %s (target %.0f%%, %.0f um2 of cells and macros)" $utilization \
     [expr {$level eq "sme_partition" ? "core" : "column"}] $target $used]
@@ -144,6 +145,7 @@ if {$level eq "sme_partition"} {
     "[llength $stray] logic cells outside the column[expr {[llength $stray] ? ", such as [lindex $stray 0]" : ""}]"
 }
 
+# CELLS OVER MACROS
 set overlaps 0
 foreach macro $macros {
   lassign [inst_box $macro] mlx mly mux muy
@@ -156,8 +158,9 @@ foreach macro $macros {
 }
 result macro-overlap [expr {$overlaps == 0}] "$overlaps cells over macros"
 
-# The top's grid must stay above M6 over the partitions, whose own grid
-# and wiring end there.
+# TOP GRID OVER PARTITIONS
+# The top's grid must stay above M6 over the partitions, whose own grid and
+# wiring end there.
 if {$level eq "sme_slice"} {
   set low_shapes 0
   set partition_boxes {}
@@ -199,7 +202,7 @@ if {$level eq "sme_partition"} {
     lassign [inst_box $inst] lx ly ux uy
     set west [expr {$ux < ($core_lx + $core_ux) / 2}]
     set orient [$inst getOrient]
-    # Pins face the strip: mirrored in the west column, as drawn in the east.
+    # Pins face the strip, mirrored in the west column and as drawn in the east.
     if {($west && $orient ne "MY") || (!$west && $orient ne "R0")} {
       lappend wrong "[$inst getName] $orient"
     }
@@ -234,7 +237,7 @@ if {$level eq "sme_partition"} {
       }
       fakeram7_2048x39 -
       fakeram7_256x256 {
-        # Pins on the east side: mirrored, or turned by 180 degrees.
+        # Pins east, mirrored or turned by 180 degrees
         set ok [expr {$orient in {MY R180} && $lx < $rlx + 10.0}]
       }
       fakeregfile_128x64 {
@@ -251,7 +254,7 @@ if {$level eq "sme_partition"} {
   result macro-orientation [expr {[llength $wrong] == 0}] \
     "[llength $macros] macros[expr {[llength $wrong] ? ", wrong: [lindex $wrong 0]" : ""}]"
 
-  # Partitions flush north, channels of at most 10 um, the east strip among them.
+  # Partitions flush north, channels at most 10 um
   set partitions [lsort -real -index 0 $partitions]
   set gaps [list [expr {[lindex $partitions 0 0] - $rux}]]
   for {set index 1} {$index < [llength $partitions]} {incr index} {
@@ -318,7 +321,7 @@ result pin-sides [expr {[llength $wrong] == 0}] \
   "[llength [$block getBTerms]] ports[expr {[llength $wrong] ? ", [llength $wrong] misplaced, such as [lindex $wrong 0]" : ""}]"
 
 if {$level eq "sme_partition"} {
-  # Each east pin stands level with its west partner.
+  # East pins level with west partners
   set unlevel 0
   set pairs 0
   foreach bterm [$block getBTerms] {
@@ -377,8 +380,6 @@ result routing-layers [expr {$MAX_ROUTING_LAYER eq $wanted && [llength $layer_fa
   "signals up to $MAX_ROUTING_LAYER (want $wanted), [llength $layer_faults] pins above it, supply up to M$supply_top (want M$supply_wanted)"
 
 # SCAN CHAINS
-# Each chain is traced back from its scan output through buffers to the first
-# flop. A flop's phase is the shift clock that reaches its clock pin.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -406,7 +407,7 @@ proc source_flop {net} {
   }
 }
 
-# The scan input behind any repair buffers at the chain's start.
+# Scan input behind repair buffers
 proc source_port {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     if {[llength [$net getBTerms]]} {

@@ -114,7 +114,6 @@ foreach {figure kind} {setup_wns_ps setup hold_wns_ps hold} {
 }
 
 # ROUTER COUNTS
-# A routed stage reports its router markers and wiring faults, and both must be zero.
 if {$stage ne "4_place"} {
   foreach figure {router_violations wiring_faults} {
     if {![dict exists $figures $figure]} {

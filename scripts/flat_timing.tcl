@@ -34,8 +34,7 @@ proc finish {} {
   exit 1
 }
 
-# Anything that cannot be read ends the session, so that no figure stands
-# on a partial design.
+# Stop on unreadable input
 proc give_up {text} {
   global failures checks
   incr failures
@@ -63,13 +62,12 @@ require_file $::env(TOP_NETLIST)
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 
-# The hierarchy is kept, so that each copy's SPEF also reads its port nets.
+# Keep the hierarchy, so that each copy's SPEF also reads its port nets.
 if {[catch {with_output_to_variable link_log { set linked [link_design -hier sme_slice] }} message] || !$linked} {
   give_up "link of sme_slice failed: $message"
 }
 
-# Fill, decap and tap cells have no Liberty and stay empty. Any other cell
-# without a library is a link error.
+# Cells without a library
 set missing {}
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical]} {
@@ -86,6 +84,7 @@ if {[dict size $missing]} {
   give_up "cells without a library: $missing"
 }
 
+# PARTITION COPIES
 set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == sme_partition" *] { get_full_name $cell }]]
 if {[llength $partitions] != 4} {
   give_up "found [llength $partitions] partition instances ($partitions), expected 4"
@@ -131,8 +130,8 @@ if {$unannotated > 0 || $partial > 0} {
 }
 
 # CONSTRAINTS
-# The port budgets count from the clock tree, as in sign-off.
-# The top's ports count from the reference registers of the top's own run.
+# Count the port budgets from the clock tree as in sign-off, and the top's
+# ports from the reference registers of the top's own run.
 set ::clock_tree_built 1
 require_file $::env(TOP_REFERENCES)
 source $::env(TOP_REFERENCES)
@@ -142,9 +141,9 @@ if {![array exists ::top_reference] || ![array size ::top_reference]} {
 require_file $::env(SDC)
 read_sdc $::env(SDC)
 
-# The top's constraints give the 10% SRAM derate to its own SRAMs only,
-# because its layout reads the partition's views, which carry it already.
-# Flat, the partition's SRAMs need it here.
+# Give the partition's SRAMs their 10% derate here. The top's constraints
+# derate only the top's own SRAMs, because its layout reads the partition's
+# views, which carry the derate already.
 set partition_srams [get_lib_cells -quiet */fakeram7_64x256]
 if {![llength $partition_srams]} {
   give_up "no Liberty cell fakeram7_64x256 for the partition's SRAMs"
@@ -152,9 +151,10 @@ if {![llength $partition_srams]} {
 set_timing_derate -early -cell_delay 0.90 $partition_srams
 set_timing_derate -late -cell_delay 1.10 $partition_srams
 
-# The partition's own two-cycle paths from the held request's read selects
-# to the group read registers hold in every copy (the partition's functional
-# constraints give the reason). The top's constraints cannot name them.
+# Repeat the partition's two-cycle paths from the read selects to the group
+# read registers in every copy, because the top's constraints cannot name
+# them. The selects come from the held request, which stays unchanged from
+# access step 1 until the read word is sampled at the end of step 3.
 if {$mode eq "func"} {
   foreach partition $partitions {
     set read_selects [get_cells "$partition/*u_group.word_select_q* $partition/*u_group.read_select_q*"]
@@ -168,10 +168,9 @@ if {$mode eq "func"} {
 }
 set_propagated_clock [all_clocks]
 
-# In shift mode every scan flop takes SI, because scan_en is held at 1, so
-# its D input is not observed. The cells' timing arcs do not depend on SE,
-# and case analysis cannot remove the D checks, so they are left out here,
-# for each flop whose SE pin is found at logic 1.
+# In shift mode, drop the D checks of each scan flop whose SE pin is found at
+# logic 1, because with scan_en held at 1 it takes SI. Case analysis cannot
+# remove these checks, since the cells' timing arcs do not depend on SE.
 if {$mode eq "shift"} {
   sta::find_logic_constants
   set scan_data_pins {}
@@ -296,8 +295,8 @@ if {$mode eq "func"} {
 }
 
 # CLOCK LATENCY
-# A register's latency is the midpoint of its early and late arrival, which
-# takes out the derates.
+# Take a register's latency midway between its early and late arrival,
+# which cancels the derates.
 proc register_latencies {clock_name} {
   set clock [lindex [get_clocks $clock_name] 0]
   set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
@@ -425,9 +424,8 @@ if {$mode eq "func"} {
   puts $clock_report "SRAM macros: [spread_text [spread $macros]]"
 
   # PORT ARRIVALS
-  # Each copy's port timing as the partition's budgets count it: an input's
-  # latest arrival, and an output's required time, against the copy's mean
-  # register latency. The partition's budgets are derived from these.
+  # Port timing of each copy against its mean register latency, from which the
+  # partition's budgets are derived.
   set period [sta::time_sta_ui [[lindex [get_clocks core_clk] 0] period]]
   set budget_report [open $report_dir/port_budgets.rpt w]
   puts $budget_report "port group, copy, worst input delay or output delay against the copy's mean latency (ps), pins"
@@ -513,8 +511,8 @@ if {$mode eq "func"} {
   puts $summary [format "insertion_ps %.1f" $insertion]
   puts $summary [format "skew_ps %.1f" $skew]
 } else {
-  # The core clock is held in shift mode, so its limits are judged in the
-  # functional sessions. The shift clocks are recorded without a limit.
+  # Record the shift clocks without a limit. The core clock is held in shift
+  # mode, and its limits are judged in the functional sessions.
   foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set measured [register_latencies $clock]
     set figures [spread [dict get $measured flops]]

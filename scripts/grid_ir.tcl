@@ -9,9 +9,9 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # OLD GRID OFF
-# The special wires, supply pins and signal routing go, as before the grid
-# was first built. Cells stay where they were placed, so the candidate grid is
-# judged on the same current map as the old one.
+# Remove the special wires, supply pins and signal routing but keep the
+# placement, so that the candidate grid is judged on the same current map as
+# the old one.
 proc via_count {} {
   global block
   set count 0
@@ -43,8 +43,8 @@ if {$::env(GRID_TCL) ne ""} {
     }
   }
 
-  # Routing obstructions made after the grid would keep its vias off the
-  # macros' pins.
+  # Remove the routing obstructions made after the old grid, which would keep
+  # the new grid's vias off the macros' pins.
   foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
@@ -59,8 +59,6 @@ foreach name {VDD VSS} {
 }
 
 # TRACK SHARE
-# Tracks of the preferred direction whose wire would come within the layer's
-# spacing of a strap, counted along one cut through the middle of the region.
 lassign $::env(REGION) region_x0 region_y0 region_x1 region_y1
 proc track_share {layer_name} {
   global block tech dbu region_x0 region_y0 region_x1 region_y1
@@ -119,8 +117,8 @@ foreach layer_name $::env(SHARE_LAYERS) {
 }
 
 # RESISTANCE
-# The platform gives ohms per micron for M1 to M7 at the default width and
-# nothing above, so M8 and M9 take M7's value per square and V9 takes V8's.
+# Give M8 and M9 the value per square of M7, and V9 that of V8, because the
+# platform gives ohms per micron only for M1 to M7 at the default width.
 set rc_file [open $platform_dir/setRC.tcl]
 set rc_text [read $rc_file]
 close $rc_file
@@ -164,8 +162,7 @@ foreach inst [$block getInsts] {
 puts [format "instance power: %.2f mW" [expr {1000 * $total_w}]]
 
 # SUPPLY POINTS
-# A partition is fed over its own M6 pins. The top is fed at its bumps, a
-# point on every M9 strap of the bump's net under its 20 um pad.
+# A partition is fed over its own M6 pins, the top at its bumps.
 set sources {}
 if {$::env(FEED) eq "bumps"} {
   set pitch 50.0

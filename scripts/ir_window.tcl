@@ -5,6 +5,7 @@ set supply_v $::env(SUPPLY_V)
 set limit_pct $::env(IR_LIMIT_PCT)
 file mkdir $report_dir
 
+# INPUT FILES
 foreach path [list $::env(LAYOUT_DEF) $::env(SPEF) $::env(VCD)] {
   if {![file exists $path]} {
     puts "FAIL ir window: $path is missing"
@@ -25,8 +26,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # GRID RESISTANCE
-# The technology LEF carries no resistance, so each layer takes the platform's
-# per-micron value times its own width, and each via its value per cut.
+# Give each layer the platform's value per micron times its width, and each
+# via its value per cut, because the technology LEF carries no resistance.
 set rc_file [open $platform_dir/setRC.tcl]
 set rc_text [read $rc_file]
 close $rc_file
@@ -53,8 +54,8 @@ report_activity_annotation > $report_dir/annotation.rpt
 report_power > $report_dir/power.rpt
 
 # SHIFT CHECK
-# A window counts only where the phase's clock mux passes the stagger
-# interval, so an activity file without the shift fails here.
+# Fail an activity file without the shift. A window counts only where the
+# phase's clock mux passes the stagger interval.
 set failures 0
 set period_s 1.25e-9
 set mux_out [get_pins -of_objects [get_cells "g_clock\\\[$phase\\\].u_clock_mux.u_select"] -filter "direction == output"]
@@ -90,7 +91,7 @@ foreach rail {VDD VSS} {
     exit 1
   }
 
-  # Worst node from the solver's own voltages
+  # Worst node
   set handle [open $voltage_file]
   gets $handle
   set worst 0.0

@@ -11,8 +11,6 @@ proc is_flop {master} {
 }
 
 # SCAN LOADS OF A NET
-# The walk passes buffers and inverters only. A chain element is a scan flop's
-# SI pin, a partition's scan input or a scan output port.
 proc scan_loads {start} {
   set found {}
   set queue [list [list $start 0]]
@@ -52,9 +50,9 @@ proc scan_loads {start} {
 }
 
 # PORTS BEHIND A CLOCK NET
-# Every input of a combinational driver is followed, and only CLK of a clock
-# gate, so the mux select and the functional clock show up beside the shift
-# clock and are filtered out by the caller.
+# Follow every input of a combinational driver but only CLK of a clock gate.
+# The mux select and the functional clock then show up beside the shift clock,
+# and the caller filters them out.
 proc clock_ports {net} {
   global clock_memo
   set key [$net getName]
@@ -99,8 +97,6 @@ proc shift_clock {net what} {
 }
 
 # PARTITION CHAINS
-# At the top each partition instance carries the partition's own chains, read
-# from the partition's chain file.
 set partition_chains {}
 if {[info exists ::env(PARTITION_CHAINS)] && $::env(PARTITION_CHAINS) ne ""} {
   set source [open $::env(PARTITION_CHAINS)]

@@ -6,7 +6,6 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(LAYOUT_DEF)
 
 # PHYSICAL-ONLY CELLS
-# Taps, fillers and decaps have no logic pins and stay out of the netlist.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -16,5 +15,6 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# NETLIST
 write_verilog -remove_cells $physical $::env(NETLIST)
 puts "netlist: [llength [[ord::get_db_block] getInsts]] instances written to $::env(NETLIST)"

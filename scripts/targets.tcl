@@ -35,7 +35,7 @@ proc spread_pct {values} {
 }
 
 # THRESHOLD VOLTAGE SHARES
-# Logic cells only: macros and the taps, fillers and decaps are left out.
+# Logic cells only, without macros, taps, fillers and decaps
 set counts [dict create R 0 L 0 SL 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -56,8 +56,6 @@ set slvt_pct [expr {100.0 * [dict get $counts SL] / $cells}]
 result slvt_share [expr {$slvt_pct <= 35.0}] [format "%.1f%% of %d cells, at most 35%%" $slvt_pct $cells]
 
 # CHAINS
-# A chain is followed from its scan input through the SI pins, and through any
-# buffers or inverters between a QN and the next SI.
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -119,8 +117,7 @@ proc trace_chain {port} {
 }
 
 # PHASE OF A FLOP
-# The shift clock that reaches the clock pin through the clock muxes, clock
-# gates and buffers. A clock gate is followed through its clock input only.
+# A clock gate is followed through its clock input only.
 proc clock_sources {net} {
   global sources_of
   set name [$net getName]

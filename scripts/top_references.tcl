@@ -2,7 +2,7 @@ set mode $::env(MODE)
 set out $::env(OUT)
 
 # DESIGN
-# The top alone, with the partition as its timing view, as in its own run.
+# The top alone with the partition's timing view, as in its own run
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }

@@ -1,7 +1,6 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-# Four shift clocks at 200 MHz, each rising 1.25 ns after the last.
 for {set phase 0} {$phase < 4} {incr phase} {
   set rise [expr {$phase * 1250}]
   create_clock -name shift_clk$phase -period 5000 -waveform [list $rise [expr {$rise + 2500}]] \
@@ -11,11 +10,10 @@ for {set phase 0} {$phase < 4} {incr phase} {
 }
 
 # MODE
-# Shift mode: the phase muxes pass the shift clocks and the SRAMs are held off.
+# In shift mode the phase muxes pass the shift clocks, the SRAMs are held off
+# and every scan flop takes SI. The tester holds the functional clocks low.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the tester holds the functional clocks low.
 set_case_analysis 0 [get_ports {core_clk}]
 
 # DERATES
@@ -24,13 +22,12 @@ if {![info exists ::timing_model_view]} {
   set_timing_derate -late -cell_delay 1.05
   set_timing_derate -early -net_delay 0.95
   set_timing_derate -late -net_delay 1.05
-  # The SRAM views are typical only, so they carry twice the derate of the cells.
+  # Double the derate on the SRAMs, whose views are typical only.
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 } else {
-  # The partition's timing views leave the 5% derates to the top, which
-  # applies them to the whole partition, so only the SRAMs' extra share is
-  # written into the views (0.90 / 0.95 and 1.10 / 1.05).
+  # Write only the SRAMs' extra share into the timing views (0.90 / 0.95 and
+  # 1.10 / 1.05). The top applies the 5% derates to the whole partition.
   set_timing_derate -early -cell_delay 0.947 [get_lib_cells */fakeram7_64x256]
   set_timing_derate -late -cell_delay 1.048 [get_lib_cells */fakeram7_64x256]
 }
@@ -42,7 +39,7 @@ if {![info exists ::timing_model_view]} {
 }
 
 # SCAN PORTS
-# Chain j of the partition shifts on shift_clk(j / 4).
+# Chain j shifts on shift_clk(j / 4)
 source /opt/signoff/sdc.tcl
 for {set chain 0} {$chain < 16} {incr chain} {
   set outside [at_mean_arrival shift_clk[expr {$chain / 4}]]
@@ -53,10 +50,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # FUNCTIONAL PORTS
-# The functional ports carry no data while the chains shift. They are timed
-# against the first shift clock with 500 ps, which leaves the 1.25 ns between
-# two phases for a path from such a port into a phase 1 flop, or from a
-# phase 3 flop to such a port.
+# Time the functional ports against shift_clk0 with 500 ps. That leaves the
+# 1.25 ns between two phases for a path from a port into a phase 1 flop or
+# from a phase 3 flop to a port. The ports carry no data while the chains shift.
 set outside [at_mean_arrival shift_clk0]
 set quiet {test_mode scan_en core_clk shift_clk* scan_in* scan_out*}
 proc functional_ports {ports quiet} {
@@ -78,8 +74,8 @@ proc functional_ports {ports quiet} {
 set functional_inputs [functional_ports [all_inputs] $quiet]
 set functional_outputs [functional_ports [all_outputs] $quiet]
 set_input_delay {*}$outside -max 500 $functional_inputs
-# As in functional mode, every input leaves a register at least 15 ps
-# after the mean clock arrival.
+# Every input leaves a register at least 15 ps after the mean clock arrival,
+# as in functional mode.
 set_input_delay {*}$outside -min 15 $functional_inputs
 set_output_delay {*}$outside -max 500 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

@@ -1,7 +1,6 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-# Four shift clocks at 200 MHz, each rising 1.25 ns after the last.
 for {set phase 0} {$phase < 4} {incr phase} {
   set rise [expr {$phase * 1250}]
   create_clock -name shift_clk$phase -period 5000 -waveform [list $rise [expr {$rise + 2500}]] \
@@ -11,11 +10,10 @@ for {set phase 0} {$phase < 4} {incr phase} {
 }
 
 # MODE
-# Shift mode: the phase muxes pass the shift clocks and the SRAMs are held off.
+# In shift mode the phase muxes pass the shift clocks, the SRAMs are held off
+# and every scan flop takes SI. The tester holds the functional clocks low.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the tester holds the functional clocks low.
 set_case_analysis 0 [get_ports {core_clk fabric_clk}]
 
 # DERATES
@@ -23,7 +21,7 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The SRAM views are typical only, so they carry twice the derate of the cells.
+# Double the derate on the SRAMs, whose views are typical only.
 set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeram7_2048x39 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
@@ -33,12 +31,11 @@ set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # ASYNCHRONOUS RESETS
-# The tester holds both resets inactive while the chains shift. They only
-# assert the reset synchronisers, which are not on any chain, so the inputs
-# are bounded as in functional mode and have no hold or removal check.
+# Bound the resets as in functional mode and drop their hold and removal
+# checks. The tester holds both inactive while the chains shift, and they only
+# assert the reset synchronisers, which are on no chain.
 set resets [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 640 -ignore_clock_latency -from $resets
-# The reset inputs are asynchronous and released by their synchronisers.
 set_false_path -hold -from $resets
 
 # SCAN PORTS
@@ -46,9 +43,9 @@ set_false_path -hold -from $resets
 # chain j of partition k, on shift_clk(j / 4).
 source /opt/signoff/sdc.tcl
 
-# Flat timing passes in the reference registers of this level's own run,
-# since a mean taken over the whole slice would include the partitions'
-# registers, which the shift trunks clock some 160 ps earlier.
+# Flat timing passes in the reference registers of this level's own run. A
+# mean over the whole slice would include the partitions' registers, which
+# the shift trunks clock some 160 ps earlier.
 proc port_reference {clock} {
   if {[info exists ::top_reference($clock)]} {
     return [list -clock $clock -reference_pin [get_pins $::top_reference($clock)]]
@@ -69,10 +66,9 @@ for {set chain 0} {$chain < 72} {incr chain} {
 }
 
 # FUNCTIONAL PORTS
-# The functional ports carry no data while the chains shift. They are timed
-# against the first shift clock with 500 ps, which leaves the 1.25 ns between
-# two phases for a path from such a port into a phase 1 flop, or from a
-# phase 3 flop to such a port.
+# Time the functional ports against shift_clk0 with 500 ps. That leaves the
+# 1.25 ns between two phases for a path from a port into a phase 1 flop or
+# from a phase 3 flop to a port. The ports carry no data while the chains shift.
 set outside [port_reference shift_clk0]
 set quiet {test_mode scan_en core_clk fabric_clk core_rst_n fabric_rst_n shift_clk* scan_in* scan_out*}
 proc functional_ports {ports quiet} {
