@@ -59,7 +59,7 @@ set_input_delay {*}$outside -min 25 $east_inputs
 set_output_delay {*}$outside -max 15 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
-# Reset at its first-pass budget
+# Reset
 set_input_delay {*}$outside -max 465 [get_ports rst_west_n]
 set_input_delay {*}$outside -min 25 [get_ports rst_west_n]
 
