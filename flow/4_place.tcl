@@ -4,18 +4,16 @@ load_design 3_pdn
 flow_hook place_start
 
 # TIE CELLS
-# Each tied pin gets a tie cell of its own, so that no shared tie net pulls
-# its loads together in placement.
 repair_tie_fanout
 if {$level eq "sme_slice"} {
   source flow/sme_slice/east_ties.tcl
 }
 
 # GLOBAL PLACEMENT
-# The placer and the repair's cell moves take a soft blockage as a preference
-# only, and with the column at its target they put some eighty logic cells
-# into the west channel. The channels are therefore hard through this stage,
-# and soft again for the clock tree and later repair buffers.
+# Hold the channel blockages hard through placement and make them soft again
+# for the clock tree and later repair buffers. The placer and repair take a
+# soft blockage as a preference only, and with the column at its target they
+# put some eighty logic cells into the west channel.
 proc set_blockages_soft {soft} {
   set block [ord::get_db_block]
   set boxes {}
@@ -38,12 +36,12 @@ global_placement -timing_driven -density $PLACE_DENSITY
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
-# The stitch adds output buffers, which join the supply nets here.
+# Supplies of the scan out buffers
 global_connect
 
 # REPAIR
-# scan_en is held by case analysis in the functional constraints, so it is
-# buffered explicitly to give it a tree.
+# Repair the ports held by case analysis as well, so that scan_en gets a
+# buffer tree although the functional constraints hold it constant.
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 0
@@ -61,8 +59,7 @@ estimate_parasitics -placement
 set report_file $build_dir/4_place.timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_file
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_file
-# Failing ends grouped by register or bus, so that the RTL paths at fault
-# stand out from the single bits.
+# Failing ends by register or bus
 set groups {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0] {
   regsub -all {\\?\[[0-9]+\\?\]} [get_full_name [$path_end pin]] {[*]} group
@@ -80,11 +77,13 @@ foreach entry [lsort -real -index 1 [lmap {group value} $groups { list $group {*
 }
 close $failing
 
+# Summary
 set summary [open $build_dir/4_place.summary.rpt w]
 puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 
+# Cells by threshold flavour
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set counts {}
 set cell_area 0.0

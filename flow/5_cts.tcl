@@ -3,13 +3,12 @@ source flow/corners.tcl
 load_design 4_place
 source flow/$level/cts.tcl
 
-# The platform's clock wire values are 51 ohm/um, nearly three times the M5
-# that carries the trunks.
+# Take the clock wire values from M5, which carries the trunks. The
+# platform's clock values are 51 ohm/um, nearly three times those of M5.
 set_wire_rc -clock -layer M5
 flow_hook cts_start
 
 # CLOCK ARRIVALS
-# Midway between early and late, as the port budgets count them.
 proc pin_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -33,9 +32,9 @@ proc driver_of {net} {
 }
 
 # SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, which
-# arrives far from the registers. Their pins leave their clock gates here and
-# return once the register tree stands, so that each gate is a plain sink.
+# Disconnect the SRAM clock pins from their gates until the register tree is
+# built, so that each gate is a plain sink. The tree builder would otherwise
+# put the SRAMs on a macro tree of their own, far from the registers.
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -52,7 +51,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off their gates"
 
-# TREE
+# CLOCK TREE
 set ::cts_tool_options {}
 flow_hook cts_options
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS {*}$::cts_tool_options
@@ -65,9 +64,8 @@ if {[file exists flow/$level/shift_balance.tcl]} {
 }
 
 # SRAM CLOCK GATES
-# An ICGx1 a few rows off took over 200 ps to drive an SRAM clock pin, so
-# each SRAM's gate gets a stronger cell and moves beside the pin, on the side
-# of the logic. Legalization then finds it a site.
+# Size each SRAM clock gate up and move it beside the SRAM clock pin, on the
+# side of the logic. An ICGx1 a few rows off took over 200 ps to drive the pin.
 set dbu [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster $SRAM_GATE_CELL]
 set moved 0
@@ -99,13 +97,12 @@ foreach pair $sram_clocks {
 puts "cts: $moved SRAM clock gates sized to $SRAM_GATE_CELL beside their pins"
 
 # SRAM CLOCK ADVANCE
-# Behind its gate an SRAM is clocked some 80 ps after the registers around
-# it, which read paths that hold a whole SRAM access cannot spare. Where
-# that is so, a gate takes its clock from one tree level higher up, for as
-# long as that brings the SRAM nearer the registers' mean, and at most
-# SRAM_CLOCK_ADVANCE levels. Without that bound the gates of the top went
-# four levels up and loaded the phase trunks, which then clocked the phase 3
-# registers some 190 ps after phase 2.
+# Move each SRAM gate up the tree one level at a time while that brings the
+# SRAM nearer the register mean, at most SRAM_CLOCK_ADVANCE levels. Behind its
+# gate an SRAM is clocked some 80 ps after the registers around it, which read
+# paths that hold a whole SRAM access cannot spare. Without the bound the top's
+# gates went four levels up and loaded the phase trunks, which then clocked
+# the phase 3 registers some 190 ps after phase 2.
 if {$SRAM_CLOCK_ADVANCE} {
   estimate_parasitics -placement
   set mean [register_mean SS]
@@ -139,7 +136,8 @@ if {$SRAM_CLOCK_ADVANCE} {
 report_cts -out_file $build_dir/5_cts.tree.rpt
 
 # CONSTRAINTS WITH THE TREE
-# Port budgets count from the mean register arrival, which exists only now.
+# Read the modes again, because the port budgets count from the mean register
+# arrival, which exists only once the tree is built.
 estimate_parasitics -placement
 load_modes
 estimate_parasitics -placement

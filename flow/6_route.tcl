@@ -29,9 +29,7 @@ check_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_route.congestion.rpt
 flow_hook global_route
 
-# JUDGE THE GLOBAL ROUTE
-# Detailed routing takes most of the flow, so it starts only from a global
-# route whose timing is close. global_route has already stopped on overflow.
+# GLOBAL ROUTE CHECK
 estimate_parasitics -global_routing
 stage_reports 6_groute
 set setup_wns [sta::worst_slack -max]
@@ -48,7 +46,7 @@ set violations [router_violations $build_dir/6_route.drc.rpt]
 puts "route: $violations router violations"
 flow_hook route
 
-# The database is written before extraction, which drops the router's patches.
+# Write the database before extraction, which drops the router's patches.
 save_stage 6_route 1
 
 # REPORTS

@@ -7,10 +7,7 @@ source flow/$level/cts.tcl
 source flow/$level/route.tcl
 flow_hook eco_start
 
-# PORT BUFFERS
-# Repair can take the buffer or inverter off a port, which then meets logic
-# straight from the pin. Such an input gets a buffer in front of all its
-# loads, and such an output one after its driver.
+# PORTS WITHOUT A BUFFER
 proc unbuffered_ports {} {
   global PORT_BUFFER_SKIP
   set found {}
@@ -33,7 +30,7 @@ proc unbuffered_ports {} {
   return $found
 }
 
-# TIMING ON THE ROUTED WIRES
+# ROUTED TIMING
 extract_for_timing 7_eco
 load_modes $build_dir/7_eco.spef
 set setup_wns [sta::worst_slack -max]
@@ -43,9 +40,8 @@ puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps, %d ports without 
   $setup_wns $hold_wns [llength $unbuffered]]
 
 # REPAIR ROUND
-# One round on the extracted wires, routed incrementally. Extraction has
-# dropped the router's patches, so a layout that meets timing goes on as
-# routed, and a changed one is routed once more before it is written.
+# Pass a layout that meets timing on as routed, since extraction has dropped
+# the router's patches. A changed layout is routed again before it is written.
 set rebalance flow/$level/shift_rebalance.tcl
 if {$setup_wns >= $ECO_SETUP_MARGIN && $hold_wns >= 0 && ![llength $unbuffered] && ![file exists $rebalance]} {
   file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
@@ -53,8 +49,7 @@ if {$setup_wns >= $ECO_SETUP_MARGIN && $hold_wns >= 0 && ![llength $unbuffered] 
 } else {
   global_route -start_incremental
 
-  # Each new port buffer stands at its pin and is kept out of the repair
-  # below, which would otherwise take it off again.
+  # Keep the new port buffers out of the repair below, which would remove them.
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach net $unbuffered {
     set bterm [lindex [[[ord::get_db_block] findNet $net] getBTerms] 0]
@@ -69,21 +64,19 @@ if {$setup_wns >= $ECO_SETUP_MARGIN && $hold_wns >= 0 && ![llength $unbuffered] 
   }
   puts "eco: [llength $unbuffered] ports given a port buffer"
 
-  # A level whose shift clocks were balanced by hand is balanced again on
-  # the routed wires.
+  # Shift clock rebalance
   if {[file exists $rebalance]} {
     source $rebalance
   }
 
-  # Repair runs even where only port buffers were missing, since those
-  # buffers can cost a path its margin (the top's verdict_ready went from
-  # +3.3 to -2.8 ps).
+  # Repair even when only port buffers were missing, because those buffers can
+  # cost a path its margin (the top's verdict_ready went from +3.3 to -2.8 ps).
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
 
-  # Setup repair rebuffers nets of the scan enable tree too. The functional
-  # constraints hold scan_en and test_mode constant, which hides the slews of
-  # their nets, so their case analysis is lifted while slew is repaired.
+  # Lift the case analysis on scan_en and test_mode while slew is repaired.
+  # Held constant, they hide the slews of the scan enable nets that setup
+  # repair has rebuffered.
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -case_ports
   set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -7,8 +7,6 @@ source flow/$level/route.tcl
 flow_hook final_start
 
 # FILL
-# Every row is filled, decap first, so that the wells run through for the
-# rule deck. Filler cells carry no metal but the rails.
 filler_placement $FILL_CELLS
 global_connect
 check_placement
@@ -19,8 +17,7 @@ puts "final: $violations router violations"
 flow_hook final
 
 # OUTPUTS
-# The database and DEF are written before extraction, which drops the
-# router's patches.
+# Write the database and DEF first, as extraction drops the router's patches.
 save_stage 8_final 1
 write_verilog $build_dir/8_final.v
 write_verilog -include_pwr_gnd -remove_cells $FILL_CELLS $build_dir/8_final.pg.v
@@ -32,8 +29,7 @@ stage_reports 8_final
 set summary [open $build_dir/8_final.summary.rpt a]
 puts $summary "router_violations $violations"
 
-# Register clock latency of each shift clock in shift mode, for the top's
-# shift balance, since a block's shift and functional paths differ inside.
+# Shift clock latency in shift mode
 set_mode shift
 foreach clock [lsort [lmap shift_clock [get_clocks -quiet shift_clk*] { get_name $shift_clock }]] {
   dict for {scene pins} [::clock_arrival::sinks $clock] {

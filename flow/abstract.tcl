@@ -4,8 +4,8 @@ set view_source $::env(VIEW_SOURCE)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
-# The timing view leaves out the driving cell and the derates, which the top
-# applies itself, so that neither is counted twice.
+# Leave the driving cell and the derates out of the timing view, because the
+# top applies both itself.
 set ::timing_model_view 1
 if {$view_source eq "1_synth"} {
   read_verilog $build_dir/1_synth.v

@@ -17,7 +17,7 @@ foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 
-# Run-time hooks of the layout tool, if the flow is given any.
+# HOOKS AND CHECKPOINTS
 proc flow_hook {stage} {
   if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)

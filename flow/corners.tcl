@@ -1,7 +1,6 @@
 # TIMING CORNERS
-# From the clock tree on, every stage times setup at SS and hold at FF in one
-# session. common.tcl is then given no libraries, since corners must be named
-# before the first one is read.
+# common.tcl is given no libraries in these stages, because the corners must
+# be defined before the first library is read.
 define_corners SS FF
 foreach corner {SS FF} {
   foreach lib $::env(LIBS_$corner) {
@@ -10,10 +9,9 @@ foreach corner {SS FF} {
 }
 
 # MODES
-# Repair times both modes at both corners, so that hold in shift mode is
-# repaired as well. Each mode's constraints are read once its scenes exist and
-# the parasitics are in, since the port budgets take their reference register
-# from the arrivals at that moment, as sign-off does.
+# Read each mode's constraints only after its scenes exist and the parasitics
+# are in, because the port budgets take their reference register from the
+# arrivals at that moment, as sign-off does.
 proc load_modes {{spef ""}} {
   global level
   set_mode func

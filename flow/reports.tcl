@@ -1,7 +1,4 @@
-# Shared reports of the stages from the clock tree on. The summary keeps the
-# names of 4_place.summary.rpt, so that the flow check reads every stage alike.
 # EXTRACTION
-# The timer takes the extracted parasitics through a SPEF of the stage.
 proc extract_for_timing {stage} {
   global build_dir platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -10,7 +7,6 @@ proc extract_for_timing {stage} {
 }
 
 # ROUTER CHECK
-# The layout tool's hook runs the router's checker afresh into the report.
 proc router_violations {report_file} {
   set ::route_check_report $report_file
   file delete $report_file
@@ -24,6 +20,7 @@ proc router_violations {report_file} {
   return $count
 }
 
+# STAGE REPORTS
 proc stage_reports {stage} {
   global build_dir
   set report_file $build_dir/$stage.timing.rpt
@@ -32,7 +29,7 @@ proc stage_reports {stage} {
   report_clock_skew >> $report_file
   report_clock_skew -hold >> $report_file
 
-  # Failing ends grouped by register or bus.
+  # Failing ends by register or bus
   set groups {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0] {
     regsub -all {\\?\[[0-9]+\\?\]} [get_full_name [$path_end pin]] {[*]} group
@@ -50,6 +47,8 @@ proc stage_reports {stage} {
   }
   close $failing
 
+  # The summary keys must match those of 4_place.summary.rpt, because the flow
+  # check reads every stage alike.
   set summary [open $build_dir/$stage.summary.rpt w]
   puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
   puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
@@ -66,8 +65,7 @@ proc stage_reports {stage} {
     }
   }
 
-  # Register clock latency of core_clk, midway between early and late, as
-  # the port budgets count it.
+  # Register latency of core_clk
   set arrivals [::clock_arrival::sinks core_clk]
   dict for {corner pins} $arrivals {
     set times [dict values $pins]
@@ -81,6 +79,7 @@ proc stage_reports {stage} {
     puts $summary [format "clock_%s_skew_ps %.1f" $corner [expr {$high - $low}]]
   }
 
+  # Cells by threshold flavour
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set counts {}

@@ -3,8 +3,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK PHASE OF A FLOP
-# A flop's phase is the clock mux whose output reaches its clock pin, through
-# any clock gates.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -42,8 +40,6 @@ proc net_phase {net} {
 }
 
 # FUNCTIONAL CLOCK OF A FLOP
-# The clock mux's A1 input carries the functional clock, traced back through
-# buffers to its port.
 proc net_port {net} {
   foreach bterm [$net getBTerms] {
     return [$bterm getName]
@@ -81,10 +77,10 @@ proc is_fabric {inst} {
   expr {[net_domain [[$inst findITerm CLK] getNet]] eq "fabric_clk"}
 }
 
-# In functional mode the scan ports are timed against core_clk, so a chain
-# that began or ended on a fabric_clk flop would put a port path under the
-# crossing bound between the clocks. The nearest core flop of the chain
-# takes the end instead.
+# CHAIN ENDS
+# End every chain on core_clk flops, because the scan ports are timed against
+# core_clk in functional mode. A fabric_clk flop at an end would put a port
+# path under the crossing bound between the clocks.
 proc core_ends {flops} {
   set core {}
   foreach flop $flops {
@@ -121,9 +117,6 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY LOCATION
-# The flops of a phase are cut into vertical stripes of equal count, one a
-# chain. A chain climbs the west half of its stripe and comes down the east
-# half, in snaking bands, so that both of its ends lie near the south edge.
 proc snake {flops band descending} {
   set keyed {}
   foreach flop $flops {
@@ -180,8 +173,8 @@ proc output_net {inst pin} {
   return $net
 }
 
-# The RTL ties each scan output low, through a buffer from a tie cell. The
-# driver goes, and so does a tie cell that is left with no load.
+# The RTL ties each scan output low through a buffer from a tie cell. Remove
+# that buffer, and the tie cell once it has no load.
 proc free_output {net} {
   set driver [driver_of $net]
   if {$driver eq "NULL"} {

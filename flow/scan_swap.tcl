@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SYNCHRONISER PAIRS
-# The flops of a two-flop synchroniser, meta and sync of one instance path,
-# stay plain, so that no chain passes through them.
+# Keep both flops of a two-flop synchroniser (meta and sync of one instance
+# path) plain, so that no chain passes through them.
 set stages {}
 foreach inst [$block getInsts] {
   if {[regexp {^(.*)\.(meta|sync)\$} [$inst getName] -> path stage]} {
@@ -25,7 +25,7 @@ if {$scan_en_net eq "NULL"} {
   $scan_en_port connect $scan_en_net
 }
 
-# SWAP
+# SWAP TO SCAN FLOPS
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

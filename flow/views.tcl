@@ -16,10 +16,10 @@ if {[info exists ::env(MODE)]} {
   write_sdc -digits 3 $view_dir/${level}_$::env(MODE).sdc
 } else {
   # TIMING VIEW
-  # The partition's constraints leave out the driving cell and the derates
-  # under timing_model_view, which the top applies itself. A shift session
-  # writes the arcs of the shift clocks, which scripts/scan_arcs.py adds to
-  # the functional view.
+  # Under timing_model_view the partition's constraints leave out the
+  # driving cell and the derates, which the top applies itself. A shift
+  # session writes the shift clock arcs, which scripts/scan_arcs.py adds
+  # to the functional view.
   set ::timing_model_view 1
   set timing_mode $::env(TIMING_MODE)
   read_sdc constraints/$level/$timing_mode.sdc

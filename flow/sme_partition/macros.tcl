@@ -24,10 +24,8 @@ foreach inst [$block getInsts] {
 set groups [lsort -integer [dict keys $rams]]
 
 # ROWS, SOUTH TO NORTH
-# The SRAMs stand in a west and an east column of six, pins facing the logic
-# strip. A group's two mask SRAMs face each other in one row, and each
-# flow-state row lies between the mask rows of its two groups. A row is
-# {west east}.
+# Each row is {west east}. A group's two mask SRAMs face each other in one row,
+# and each flow-state row lies between the mask rows of its two groups.
 set rows {}
 foreach {first second} $groups {
   lappend rows [list [dict get $rams $first mask0] [dict get $rams $first mask1]]
@@ -39,7 +37,7 @@ foreach {first second} $groups {
   }
 }
 
-# PLACEMENT
+# SRAM PLACEMENT
 set row_pitch [expr {($core_uy - $core_ly) / [llength $rows]}]
 set index 0
 foreach row $rows {
@@ -51,7 +49,7 @@ foreach row $rows {
   set west_x [snap [expr {$core_lx + $MACRO_EDGE_SETBACK}] 0.216]
   set east_x [snap [expr {$core_ux - $MACRO_EDGE_SETBACK - $width}] 0.216]
 
-  # The fakeram pins are on its west edge, so the west column is mirrored.
+  # Mirror the west column, because the SRAM pins are on the west edge.
   place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY -exact
   $west setPlacementStatus LOCKED
   if {$east ne ""} {
@@ -62,9 +60,9 @@ foreach row $rows {
 }
 
 # ROWS IN THE LOGIC STRIP ONLY
-# The narrow rows beside and between the SRAMs would collect feedthrough
-# buffers far from their wires, so each row is cut to the strip between the
-# two SRAM columns.
+# Cut every row to the strip between the two SRAM columns. The narrow rows
+# beside and between the SRAMs would collect feedthrough buffers far from
+# their wires.
 set halo_x [lindex $MACRO_ROWS_HALO 0]
 set strip_lx [expr {round(($west_x + $width + $halo_x) * $dbu)}]
 set strip_ux [expr {round(($east_x - $halo_x) * $dbu)}]

@@ -6,7 +6,7 @@ set core [$block getCoreArea]
 set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
-# Pairs {west east} of one height; an empty name leaves that side free.
+# Pin pairs {west east}
 proc slotted {west east slots width} {
   set pairs {}
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -28,9 +28,9 @@ proc straight {west east width} {
 }
 
 # WEST AND EAST EDGES, SOUTH TO NORTH
-# Slot s of a west bus leaves as slot s - 1 on the east edge at the same
-# height, so each crossing is a straight wire. The slots are interleaved bit
-# by bit, so the shift by one slot moves a wire by one pin pitch.
+# Slot s of a west bus leaves on the east edge as slot s - 1 at the same
+# height, so that each feedthrough is a straight wire. Interleaving the slots
+# bit by bit keeps the shift by one slot to one pin pitch.
 set hits [concat [slotted hit_west_valid hit_east_valid 4 1] [slotted hit_west_vec hit_east_vec 4 256]]
 set half [expr {[llength $hits] / 2}]
 set middle [concat \
@@ -72,8 +72,7 @@ foreach pair $edge {
   incr index
 }
 
-# SOUTH EDGE
-# Clocks at the middle, scan and test pins to either side.
+# SOUTH EDGE, CLOCKS IN THE MIDDLE
 set middle_x [expr {$die_width / 2}]
 set clocks {core_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 set south_west {}

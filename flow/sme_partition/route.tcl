@@ -11,7 +11,6 @@ set PORT_BUFFER_CELL BUFx6f_ASAP7_75t_SL
 set PORT_BUFFER_SKIP {core_clk fabric_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 
 # FILL
-# Each gap is filled in the threshold flavour of the cells beside it.
 set FILL_CELLS {}
 foreach flavour {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

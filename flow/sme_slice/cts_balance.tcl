@@ -1,10 +1,9 @@
 # PARTITION BALANCE
-# The tree builder times a partition's clock pin by the latest register of
-# its timing view, which lies behind a clock gate, and padded the column 85 ps
-# past the partitions' mean. The tree is therefore built without the views'
-# insertion delay, and each of the column's phase muxes then gets buffers on
-# its functional clock input until the column's mean meets the mean of the
-# partitions' registers.
+# The tree is built without the views' insertion delay, and the functional
+# clock input of every column phase mux is then buffered until the column's
+# register mean meets that of the partitions. The tree builder times a
+# partition's clock pin by the latest register of its timing view, which lies
+# behind a clock gate, and padded the column 85 ps past the partitions' mean.
 set handle [open $PARTITION_SUMMARY]
 set partition_summary [read $handle]
 close $handle

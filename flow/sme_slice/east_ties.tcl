@@ -1,6 +1,3 @@
-# The last partition's tied east inputs get their tie cells in the strip of
-# rows between the partition and the east core edge, each level with its pin,
-# so that no tie net crosses the partition or climbs the die margin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set last [$block findInst u_part3]
@@ -24,8 +21,9 @@ foreach iterm [$last getITerms] {
 }
 
 # PLACEMENT IN THE STRIP
-# Ties go just outside the rows' halo, on the row nearest their pin, and the
-# detailed placement spreads those that meet.
+# Place each tie in the rows between u_part3 and the east core edge, just
+# outside the halo and level with its pin, so that no tie net crosses the
+# partition or climbs the die margin.
 set halo [expr {round([lindex $MACRO_ROWS_HALO 0] * $dbu)}]
 set x [expr {[$core xMin] + (($east_edge + $halo - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
 foreach entry $ties {
@@ -37,8 +35,8 @@ foreach entry $ties {
 puts "east ties: [llength $ties] tie cells of u_part3's east pins placed in the east strip"
 
 # UNUSED EAST OUTPUTS
-# The last partition's east outputs have no loads. Repair would otherwise
-# hang a buffer on such a net in the strip, which drives nothing.
+# Keep repair off the loadless east outputs of u_part3, which it would
+# otherwise give buffers in the strip that drive nothing.
 set unused {}
 foreach iterm [$last getITerms] {
   set net [$iterm getNet]

@@ -34,12 +34,10 @@ foreach inst [dict get $by_master sme_partition] {
 }
 
 # NODE TABLE AND RULE TABLE
-# Both have their pins on the east side, towards the walker and the verdict
-# logic. The rule table is mirrored.
-# The node table is turned by 180 degrees: its address pins, at the top of the
-# macro as drawn, then face the walker's logic, which sits towards the key
-# extraction in the south. The turn flips its pins off the M4 tracks unless
-# the origin lies 0.032 um above the 0.048 um grid.
+# Turn the node table by 180 degrees, so that its address pins face the
+# walker's logic towards the key extraction in the south. The turn takes
+# its pins off the M4 tracks unless the origin lies 0.032 um above the
+# 0.048 um grid.
 set node_table [dict get $by_master fakeram7_2048x39]
 lassign [macro_size $node_table] width height
 set x [snap [expr {$column_lx + $MACRO_EDGE_SETBACK}] 0.216]
@@ -52,7 +50,6 @@ set rule_y [snap [expr {$node_y - $MACRO_GAP - $height}] 0.048]
 place_locked $rule_table $x $rule_y MY
 
 # PACKET BUFFERS
-# Stacked down from the north-east corner of the column, buffer 0 on top.
 set buffers [lsort [dict get $by_master fakeregfile_128x64]]
 lassign [macro_size [lindex $buffers 0]] width height
 set x [snap [expr {$column_ux - $MACRO_EDGE_SETBACK - $width}] 0.216]
@@ -64,8 +61,8 @@ foreach inst $buffers {
 }
 
 # CHANNELS
-# The channels beside and below the partitions stay free of logic; only the
-# repair and clock buffers that legalisation puts there may stand in them.
+# Soft blockages keep logic out of the channels beside and below the
+# partitions and leave room for the repair and clock buffers of legalization.
 set core [$block getCoreArea]
 set partition_width [lindex $partition_die 2]
 set partition_height [lindex $partition_die 3]

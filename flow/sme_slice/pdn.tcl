@@ -5,10 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CELL AND BUMP GRID
-# The bumps stand on a 50 um grid, VDD and VSS alternating. A 20 um pad then
-# covers two straps of each net on M9, whose pairs repeat every 10 um. No
-# signal routes above M7, so M8 takes its widest strap (2.0 um) and M9 covers
-# 80% of its layer.
+# M9 pairs repeat every 10 um, so that a 20 um pad on the 50 um bump grid, VDD
+# and VSS alternating, covers two straps of its net. No signal routes above M7,
+# which lets M8 take its widest strap (2.0 um) and M9 cover 80% of its layer.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,17 +19,16 @@ add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default via arrays here break the cut spacing of V6 and V8.
+# V6 and V8 get their own cut pitch, as default arrays break the cut spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-# Over a partition each net's M7 straps repeat every 5.4 um, in place of the
-# core grid's 10.8, and land on the partition's M6 supply pins. A partition
-# draws 70.9 mW through those pins, and at 10.8 um half of the top's drop lay
-# in the pins between two M7 straps (runs/grid-02). The column keeps its M7
-# tracks for its long wires.
+# Repeat each net's M7 straps every 5.4 um over the partitions only, leaving
+# the column its M7 tracks for long wires. A partition draws 70.9 mW through
+# its M6 supply pins, and at 10.8 um half of the top's drop lay in the pins
+# between two M7 straps (run grid-02).
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells sme_partition
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078

@@ -24,14 +24,11 @@ proc place_row {pins layer start pitch side} {
 }
 
 # WEST EDGE
-# Stream and verdicts enter near the south-west corner, beside the MAC.
 set stream [concat s_axis_tvalid s_axis_tready s_axis_tlast [bus s_axis_tkeep 8] [bus s_axis_tuser 8] \
   [bus s_axis_tdata 64] verdict_valid verdict_ready [bus verdict_data 32]]
 place_row $stream $PIN_LAYER_H [expr {$core_ly + 2.004}] 0.240 west
 
 # SOUTH EDGE UNDER THE COLUMN
-# Clocks, resets and test controls at the corner, then the AHB bus and the
-# top's own scan pins.
 set corner_pins {core_clk fabric_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3 core_rst_n fabric_rst_n test_mode scan_en}
 set x [place_row $corner_pins $PIN_LAYER_V [expr {$core_lx + 2.028}] 0.768 south]
 set ahb [concat ahb_hsel [bus ahb_haddr 19] [bus ahb_htrans 2] ahb_hwrite [bus ahb_hsize 3] \
@@ -47,7 +44,6 @@ if {$x > [lindex $column_area 2]} {
 }
 
 # SOUTH EDGE UNDER THE PARTITIONS
-# Each port takes the x of the partition pin that it feeds, on the M5 track.
 set placed_scan 0
 for {set index 0} {$index < 4} {incr index} {
   set partition [$block findInst u_part$index]
@@ -62,6 +58,7 @@ for {set index 0} {$index < 4} {incr index} {
   }
 }
 
+# All ports placed
 set unplaced [lmap bterm [$block getBTerms] { expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]} }]
 if {[llength $unplaced]} {
   error "pins: [llength $unplaced] ports not placed, such as [lindex $unplaced 0]"

@@ -1,8 +1,7 @@
 # PACKET BUFFER PINS
-# The regfiles block only M1 to M4, so the router dropped vias from M5 onto
-# their narrow edge pins and left 1,400 spacing and short markers there.
-# M5 over each regfile is blocked, which leaves the pins to M4 wires from the
-# west.
+# Block M5 over each regfile, so that its pins are reached by M4 wires from
+# the west. The regfiles block only M1 to M4, and the router dropped vias from
+# M5 onto their narrow edge pins, leaving 1,400 spacing and short markers.
 set block [ord::get_db_block]
 set blocked_layer [[[ord::get_db] getTech] findLayer M5]
 foreach inst [$block getInsts] {

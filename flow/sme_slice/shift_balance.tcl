@@ -1,10 +1,4 @@
-# SHIFT CLOCK BALANCE
-# The functional constraints leave the shift clocks as plain nets, which
-# repair buffers along the south channel, so the far partition's shift clock
-# arrived some 780 ps after the column's. Each sink of a shift clock (a
-# partition's pin or a column phase mux) gets delay buffers until it lags
-# the functional clock at the same place by as much as the latest sink does,
-# so that shift mode keeps the functional tree's balance.
+# CLOCK ARRIVALS
 proc clock_arrival {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -13,10 +7,8 @@ proc clock_arrival {pin clock corner} {
   expr {($early + $late) / 2}
 }
 
-# The functional clock at the place of each shift sink: a partition's
-# core_clk pin, or the same mux's functional input.
-# Below its mux, the fabric tree is shorter than the core tree, and its
-# shift clock must make up the difference of the two register means.
+# Below its mux the fabric tree is shorter than the core tree, so a fabric
+# sink's shift clock must make up the difference of the two register means.
 proc register_offset {pin corner} {
   if {![string match *fabric* [get_full_name [$pin instance]]]} {
     return 0.0
@@ -29,6 +21,7 @@ proc register_offset {pin corner} {
   expr {[lindex $means 0] - [lindex $means 1]}
 }
 
+# Functional clock beside each shift sink
 proc functional_twin {pin} {
   set cell [get_full_name [$pin instance]]
   if {[string match u_part* $cell]} {
@@ -39,15 +32,12 @@ proc functional_twin {pin} {
   return [list $twin $clock]
 }
 
-# The functional constraints hold the shift clocks low. The hold is lifted
-# while they are balanced, and set again at the end.
+# The functional constraints hold the shift clocks low. Lift that case
+# analysis while they are balanced, and set it again at the end.
 set shift_ports [get_ports {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
 unset_case_analysis $shift_ports
 
 # SHIFT CLOCK TRUNKS
-# Repair's buffer strings come off, and each shift clock gets a trunk of
-# strong buffers along the south channel, one under each partition's pin,
-# with the column's phase muxes on the first.
 proc buffers_after {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -91,19 +81,24 @@ for {set phase 0} {$phase < 4} {incr phase} {
   insert_buffer -buffer_cell $SHIFT_TRUNK_BUFFER -load_pins $loads -location [list $SHIFT_TRUNK_ROOT_X $trunk_y] \
     -buffer_name shift_trunk_${phase}_root -net_name shift_trunk_${phase}_root
 }
-# Repair would resize the trunks and take the balance buffers off again,
-# since the functional constraints do not time these nets.
+# Keep the trunks out of repair, which would resize them and take the balance
+# buffers off again, because the functional constraints do not time these nets.
 foreach cell [get_cells shift_trunk_*] {
   set_dont_touch $cell
 }
 detailed_placement
 
-# Repair splits trunk segments that are longer than its wire limit, and in
-# the layouts of runs/signoff-02 that made every partition's shift clock
-# about 130 ps earlier than the balance below had left it. The segments are
-# split before the lags are measured.
+# Split the trunk segments longer than the repair wire limit before the lags
+# are measured. In the signoff-02 layouts repair split them after the balance,
+# which made every partition's shift clock about 130 ps earlier.
 repair_design
 
+# LAG BALANCE
+# Give each shift clock sink (a partition pin or a column phase mux) delay
+# buffers until it lags the functional clock at the same place by as much as
+# the latest sink does, so that shift mode keeps the functional tree's balance.
+# Buffered by repair as plain nets, the far partition's shift clock arrived
+# some 780 ps after the column's.
 estimate_parasitics -placement
 set mux_shift_inputs [get_pins -of_objects [get_cells -hierarchical *clock_mux.u_select] -filter "name == B1"]
 for {set phase 0} {$phase < 4} {incr phase} {
@@ -134,8 +129,8 @@ for {set phase 0} {$phase < 4} {incr phase} {
     set count 0
     while {[dict get $lag $name] < $latest - $BALANCE_STEP / 2 && $count < $SHIFT_BALANCE_MAX_STAGES} {
       incr count
-      # The column's buffers stand in the south channel, clear of the
-      # stream logic around the phase muxes.
+      # Place the column's buffers in the south channel, clear of the stream
+      # logic around the phase muxes.
       set place {}
       if {![string match u_part* $name]} {
         set place [list -location [list [expr {$SHIFT_PAD_X + $count * 2.0}] $trunk_y]]
@@ -164,7 +159,7 @@ for {set phase 0} {$phase < 4} {incr phase} {
   delete_clock [get_clocks shift_probe]
 }
 
-# The balanced nets are kept out of later repair, which would rebuffer them.
+# Balanced nets kept out of repair
 set kept 0
 for {set phase 0} {$phase < 4} {incr phase} {
   set port_net [[$block findBTerm shift_clk$phase] getNet]

@@ -1,14 +1,10 @@
 # SHIFT CLOCK REBALANCE
-# The clock tree stage balances the shift clocks on placement estimates,
-# which put each trunk segment some 40 ps slower than it is routed, so that
-# partition 3 lagged the column by about 100 ps and partition 0 led it by
-# 76 ps in the routed top. On the extracted wires each sink that lags less
-# than the latest gets more delay buffers at its pin.
-# The functional constraints hold the shift clocks low. The hold is lifted
-# while they are balanced, and set again at the end.
+# The functional constraints hold the shift clocks low. Lift that case
+# analysis while they are balanced, and set it again at the end.
 set shift_ports [get_ports {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
 unset_case_analysis $shift_ports
 
+# ROUTED ARRIVALS AND LAGS
 proc routed_arrival {pin clock} {
   with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -39,6 +35,11 @@ foreach clock {fabric_clk core_clk} {
 }
 set fabric_offset [expr {[lindex $means 0] - [lindex $means 1]}]
 
+# BUFFERS ON THE ROUTED WIRES
+# Give each sink that lags less than the latest more delay buffers at its pin.
+# The clock tree stage balanced on placement estimates, which put each trunk
+# segment some 40 ps slower than routed, and in the routed top partition 3
+# lagged the column by about 100 ps while partition 0 led it by 76 ps.
 set mux_shift_inputs [get_pins -of_objects [get_cells -hierarchical *clock_mux.u_select] -filter "name == B1"]
 set added 0
 for {set phase 0} {$phase < 4} {incr phase} {
@@ -66,8 +67,7 @@ for {set phase 0} {$phase < 4} {incr phase} {
     while {[dict get $lag $name] < $latest - $BALANCE_STEP / 2 && $count < $SHIFT_BALANCE_MAX_STAGES} {
       incr count
 
-      # The sink's net is kept out of repair; it is opened for the buffer
-      # and closed again with the new net.
+      # Reopen the sink net for the buffer
       [[sta::sta_to_db_pin $pin] getNet] setDoNotTouch 0
       set place {}
       if {![string match u_part* $name]} {
