@@ -1,15 +1,11 @@
 Eidsvoll-SME interface
 ======================
 
-The slice takes one 100 GbE port's packets on a 64-bit AXI4-Stream, classifies each
-packet's header with a decision tree, matches its payload against up to 1,024
-signature positions in each of four matcher partitions, and returns one 32-bit
-verdict per packet. Software configures it through a 32-bit AHB-Lite slave.
-
-This note gives what is seen at the ports and registers of ``sme_slice``. It is
-complete enough to build a reference model and a testbench from, and it states
-the outcome, or that the order is free, wherever two requests can meet on one
-address or resource.
+The slice (``sme_slice``) takes the packets of one 100 GbE port on a 64-bit
+AXI4-Stream, classifies the header of each packet with a decision tree, matches
+its payload against up to 1,024 signature positions in each of four matcher
+partitions, and returns one 32-bit verdict per packet. Software configures it
+through a 32-bit AHB-Lite slave.
 
 Ports
 -----
@@ -92,17 +88,17 @@ Port                      Dir   Width   Description
 ========================= ===== ======= ==================================================
 
 In functional operation ``test_mode`` and ``scan_en`` are 0 and the shift clocks
-are held low. Chains 0 to 7 are the top's own, chain ``8 + 16k + j`` is chain j
-of partition k. Chain j of the top is clocked by ``shift_clk(j / 2)`` and chain j
-of a partition by ``shift_clk(j / 4)``. The RTL drives ``scan_out`` low; the
-chains are stitched in the layout (see the specification, section Scan).
+are held low. Chains 0 to 7 belong to the top, and chain ``8 + 16k + j`` is
+chain j of partition k. Chain j of the top is clocked by ``shift_clk(j / 2)``
+and chain j of a partition by ``shift_clk(j / 4)``. The RTL drives
+``scan_out`` low, and the chains are stitched in the layout
+(*Eidsvoll-SME specification*, section Scan).
 
 Packet stream
 -------------
 
-The stream follows AXI4-Stream. A beat is transferred at a rising edge of
-``core_clk`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both high. Bytes
-are in stream order from byte 0 of the first beat. Every beat but the last of a
+The stream follows AXI4-Stream, with beats transferred at rising edges of
+``core_clk``. Bytes are in stream order from byte 0 of the first beat. Every beat but the last of a
 packet has all eight ``tkeep`` bits set. The last beat has a contiguous run of
 set bits starting at bit 0 (``tkeep`` is 8'h01, 8'h03, ... 8'hFF). Other
 ``tkeep`` patterns are outside this specification. A packet is at least one
@@ -116,13 +112,13 @@ packet's context, returned in its verdict. ``tuser`` of later beats is ignored.
 rises only once every partition has left reset. It can fall between any two
 beats, for these reasons:
 
-- a first beat's partition has a full packet buffer (1 KB) or full record
-  queues;
-- a later beat's partition has a full packet buffer and the overflow store
-  cannot take the beat (the store holds 24 words of one started packet at a
-  time, and a packet's first beat never goes into it);
-- the header path cannot take another header;
-- the first beat of a packet is waiting because its partition is paused.
+- The partition of a first beat has a full packet buffer (1 KB) or full record
+  queues.
+- The partition of a later beat has a full packet buffer, and the overflow
+  store cannot take the beat. The store holds 24 words of one started packet
+  at a time, and the first beat of a packet does not go into it.
+- The header path cannot take another header.
+- The first beat of a packet is waiting because its partition is paused.
 
 Each accepted packet is numbered with a 15-bit sequence number, counted from 0
 after a core reset, in order of the packets' first beats.
@@ -196,8 +192,8 @@ Verdicts
 
 Every accepted packet gets exactly one verdict. Verdicts of one partition leave
 in the order of their packets' arrival. Verdicts of different partitions leave
-in completion order, so a long packet in one partition never holds up verdicts
-of another. ``verdict_valid`` stays high, with ``verdict_data`` unchanged, until
+in completion order, and a long packet in one partition therefore does not hold
+up the verdicts of another. ``verdict_valid`` stays high, with ``verdict_data`` unchanged, until
 the verdict is taken. While ``verdict_ready`` is low, verdicts queue inside the
 slice and, once those queues are full, the stream is held through
 ``s_axis_tready``. No verdict is lost or repeated.
@@ -251,21 +247,21 @@ The slave serves single 32-bit transfers (``HSIZE`` 3'b010) at word-aligned
 addresses. A transfer starts with an address phase in which ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are high. IDLE and BUSY transfers get a
 zero-wait OKAY. Bursts are served as consecutive single transfers. The data
-phase has wait states while the access crosses into the core domain and back:
-at most 12 fabric cycles, and 2k + 1 core cycles more (rounded up to fabric
-cycles) for an access to partition k's window. Accesses to the rule and
+phase has wait states while the access crosses into the core domain and back.
+They last at most 12 fabric cycles, and 2k + 1 core cycles more (rounded up to
+fabric cycles) for an access to the window of partition k. Accesses to the rule and
 node tables have no stated bound, since a write there reads, merges and
 writes a whole entry. The first transfer after a fabric reset can wait up to
 12 fabric cycles more, while the core half finishes an access that the reset
 cut short. The data phase ends with OKAY, or with the two-cycle ERROR response
 of AHB-Lite in these cases, without any effect:
 
-- another size, or an address with bits 1:0 not zero;
-- an address outside the map below, or a write to a read-only register;
-- a partition table access while that partition is not paused;
-- a write to a top table or key offset while the slice is not quiet;
-- the core domain is in reset when the transfer starts or while it waits
-  (see Resets; such a transfer may or may not have taken effect).
+- another size, or an address with bits 1:0 not zero
+- an address outside the map below, or a write to a read-only register
+- a partition table access while that partition is not paused
+- a write to a top table or key offset while the slice is not quiet
+- the core domain is in reset when the transfer starts or while it waits (such
+  a transfer may or may not have taken effect, see Resets)
 
 Address map
 ~~~~~~~~~~~
@@ -376,8 +372,8 @@ Resets
 ------
 
 Both resets are asynchronous active-low inputs. Each takes effect at the first
-rising edge of its own domain's clock at which it is low, and each must be held
-low for at least its minimum length:
+rising edge of the clock of its domain at which it is low, and each must be
+held low for at least its minimum length:
 
 ================ =========================================== ======================
 Reset            Minimum length                              Derived from
@@ -396,19 +392,20 @@ Reset            Minimum length                              Derived from
                                                              with margin
 ================ =========================================== ======================
 
-A core reset alone:
+A core reset alone has these effects:
 
-- drops every packet in flight, beats accepted at the edge where the reset takes
-  effect included, and empties the packet buffers, the overflow store, queues
-  and partitions;
-- restarts sequence numbers at 0 and clears ``PAUSE``, ``STATUS`` and ``LAT_MAX``;
-- keeps the tables and key offsets; a flow-state entry of a flow whose packet
-  was in flight holds its state from before or after that packet;
-- ends an AHB transfer in progress with ERROR, which may or may not have taken
-  effect, and gives ERROR to transfers while the core domain is in reset as the
-  fabric half sees it;
-- holds ``s_axis_tready`` low until the reset has ended and every partition has
-  left reset; ``verdict_valid`` is low during the reset.
+- It drops every packet in flight, including beats accepted at the edge where
+  the reset takes effect, and empties the packet buffers, the overflow store,
+  queues and partitions.
+- It restarts sequence numbers at 0 and clears ``PAUSE``, ``STATUS`` and
+  ``LAT_MAX``.
+- It keeps the tables and key offsets. A flow-state entry of a flow whose
+  packet was in flight holds its state from before or after that packet.
+- It ends an AHB transfer in progress with ERROR, which may or may not have
+  taken effect, and gives ERROR to transfers while the core domain is in reset
+  as the fabric half sees it.
+- It holds ``s_axis_tready`` low until the reset has ended and every partition
+  has left reset. ``verdict_valid`` is low during the reset.
 
 A fabric reset alone returns the AHB slave and both halves of the handshake to
 idle. A transfer in progress ends without a response, and may or may not have
@@ -420,10 +417,13 @@ after ``fabric_rst_n`` rises (the third if the rise falls in the synchroniser's
 setup window). A transfer in the next cycle is served normally.
 
 After a core reset, transfers get ERROR, with no effect, until the core domain
-is ready: out of reset, with every partition out of reset, and seen so by the
-fabric half's synchroniser. That is at most 24 core cycles plus 4 fabric cycles
-after ``core_rst_n`` rises. Later transfers are served normally, and a transfer
-that is refused and repeated takes effect exactly once. ``STATUS`` and the
-stream show the same readiness: ``s_axis_tready`` rises within 24 core cycles of
-``core_rst_n`` rising, and a packet offered in the first cycle that
-``s_axis_tready`` is high, to any partition, is served normally.
+is ready. It is ready when it is out of reset, with every partition out of
+reset, and the synchroniser of the fabric half has seen this. That is at most
+24 core cycles plus 4 fabric cycles after ``core_rst_n`` rises. Later transfers
+are served normally, and a transfer that is refused and repeated takes effect
+exactly once.
+
+``STATUS`` and the stream show the same readiness. ``s_axis_tready`` rises
+within 24 core cycles of ``core_rst_n`` rising, and a packet offered to any
+partition in the first cycle that ``s_axis_tready`` is high is served
+normally.
