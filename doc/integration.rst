@@ -8,10 +8,9 @@ with the top's logic and six SRAMs, and four copies of the matcher partition
 west and south edges, the clocks enter at the south-west corner, and the
 supplies come in through bumps over the whole block.
 
-What the ports and registers do is given in *Eidsvoll-SME interface*, and the
+The ports and registers are specified in *Eidsvoll-SME interface*, and the
 floorplan, clocking and budgets are derived in *Eidsvoll-SME specification*.
-These notes give what the chip needs to place, connect, time and feed a
-slice. A figure names the run in ``runs/`` that measured it. The block is
+Each figure below names the run in ``runs/`` that measured it. The block is
 signed off at both levels, and not yet released (see Open items).
 
 Outline and pins
@@ -57,8 +56,8 @@ Clocks
 
 All six clocks enter at the south-west corner, beside the MAC and the test
 controller. The core clock tree is balanced over both levels, so the chip
-sees one insertion delay at ``core_clk``. Flat over both levels, on the
-layouts of runs/signoff-07 (runs/flat-timing-08):
+sees one insertion delay at ``core_clk``. Flat timing over both levels on the
+layouts of runs/signoff-07 gives these figures (runs/flat-timing-08):
 
 ================================ ========= ========= =======
 Figure                           SS        FF        Limit
@@ -79,8 +78,8 @@ Port budgets
 
 The inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and the outputs
 with a 5 fF load. An input delay is the time that the chip may take outside
-the slice, and an output delay the time that it needs after the pin, both
-against the clock named. Minimum delays are 0 throughout.
+the slice, and an output delay is the time that it needs after the pin. Both
+are counted against the clock named. Minimum delays are 0 throughout.
 
 Functional mode (``test_mode`` and ``scan_en`` at 0):
 
@@ -113,17 +112,15 @@ every functional port                               ``shift_clk0`` 500 ps     50
 The resets belong to no clock. Their paths are bounded by 640 ps from the
 pin and have no hold check, since only the synchronisers take them.
 
-The functional ports carry no data in shift mode. Their 500 ps leave the
-1.25 ns between two phases for a path from such a port into a phase 1 flop,
-or from a phase 3 flop to such a port.
+The functional ports carry no data in shift mode. Their 500 ps are derived in
+*Eidsvoll-SME specification*, section Port budgets of the partition.
 
 Resets
 ------
 
-Both resets are active low and asynchronous to both clocks. Each is
-synchronised inside the slice and takes effect at the first rising edge of
-its clock at which it is low. No order is required between them, and
-either can be asserted alone in the middle of traffic.
+Both resets are active low, asynchronous to both clocks and synchronised
+inside the slice. No order is required between them, and either can be
+asserted alone in the middle of traffic.
 
 ================ =============================== ==========================================
 Reset            Minimum length                  Alone, it
@@ -137,16 +134,10 @@ Reset            Minimum length                  Alone, it
                                                  tables are unaffected.
 ================ =============================== ==========================================
 
-After a core reset ``s_axis_tready`` rises within 24 core cycles of
-``core_rst_n`` rising, once every partition has left reset, and AHB transfers
-get ERROR, without effect, for at most 24 core cycles and 4 fabric cycles.
-The AHB slave serves a transfer from the second rising edge of ``fabric_clk``
-after ``fabric_rst_n`` rises, or the third where the rise falls in the
-synchroniser's setup window. The full rules, including a transfer in progress
-at a reset, are in the Resets section of *Eidsvoll-SME interface*.
-
+The release timing after each reset, and the outcome of a transfer in
+progress at a reset, are given in *Eidsvoll-SME interface*, section Resets.
 Both resets must stay high while the chains shift, as the shift constraints
-assume. The flops of the two-flop synchronisers are the only ones on no chain.
+assume.
 
 Scan
 ----
@@ -163,9 +154,10 @@ Chains                       Shift clock             Count    Length (flops)
 ============================ ======================= ======== ==============
 
 Each phase holds 18 chains (two of the top and four of each partition). The
-tester holds ``test_mode`` and ``scan_en`` at 1 throughout the shift. Each
-shift clock runs at 200 MHz with a 5 ns period and a 50% duty cycle, rising
-1.25 ns after the one before it:
+flops of the two-flop synchronisers are the only flops that are not on a
+chain. The tester holds ``test_mode`` and ``scan_en`` at 1 throughout the
+shift. Each shift clock runs at 200 MHz with a 5 ns period and a 50% duty
+cycle, rising 1.25 ns after the one before it:
 
 ============== ========== ==========
 Clock          Rises at   Falls at
@@ -177,17 +169,18 @@ Clock          Rises at   Falls at
 ============== ========== ==========
 
 The scan input of a chain should change, and its scan output be sampled,
-against the chain's shift clock. After an edge, a chain's output shows the bit
-that its input held before the edge ``L - 1`` edges earlier, for a chain of
-length L, inverted where the chain file marks the chain as inverted. Only shifting is constrained. A capture cycle is
-no mode of the slice's constraints.
+against the shift clock of the chain. For a chain of length L, the output after
+an edge shows the bit that the input held before the edge ``L - 1`` edges
+earlier, inverted where the chain file marks the chain as inverted. Only
+shifting is constrained, and the constraints of the slice have no mode for a
+capture cycle.
 
 Chain file
 ~~~~~~~~~~
 
-``sme_slice_chains.txt`` lists the chains as the nets of the final layout
-run, and the project's scan simulation reads it, so the file and the test
-agree. It is plain text, one record a line, with fields separated by spaces:
+``sme_slice_chains.txt`` lists the chains as the nets of the final layout run
+them. The scan simulation of the project reads the same file. It is plain text,
+one record a line, with fields separated by spaces:
 
 ============================================= ===============================================
 Line                                          Meaning
@@ -201,26 +194,25 @@ Line                                          Meaning
 ``end W``                                     W inverters from the last flop to the output
 ============================================= ===============================================
 
-A flop inside a partition is named ``u_partK/NAME``. Every flop's QN drives
-the next hop, so a chain is inverted where its length and all its W add up to
-an odd number.
+A flop inside a partition is named ``u_partK/NAME``. The QN output of each flop
+drives the next hop, and a chain is therefore inverted where its length and all
+its W add up to an odd number.
 
 Power
 -----
 
 The bumps stand on a 50 um grid over the whole slice, VDD and VSS in a
-checkerboard, with a VDD bump at (25, 25) um from the south-west corner: 13
-columns and 6 rows, 39 bumps for each rail. Each bump's pad is taken as 20 um
-square, covering two M9 straps of its net. The M9 straps are 4.0 um wide,
-in pairs 10 um apart, and run the full height of the block.
+checkerboard, with a VDD bump at (25, 25) um from the south-west corner. The
+13 columns and 6 rows give 39 bumps for each rail. The pad of each bump is
+taken as 20 um square, covering two M9 straps of its net. The M9 straps are
+4.0 um wide, in pairs 10 um apart, and run the full height of the block.
 
-The rails are VDD and VSS, at 0.70 V in the power and IR analysis (TT). The
-requirements allow 3% of static drop per rail at 1.25 times the power. We
-share it between the levels at the measured power: 0.8% inside a partition
-and 1.6% at the top, which add to 3.0% at 1.25 times the power. The
-analysis feeds the slice at its bumps from ideal sources, so none of the 3% is
-left to the chip, and the drop from the package to the bumps must come out of
-the chip's budget.
+The rails are VDD and VSS, at 0.70 V in the power and IR analysis (TT). Of
+the 3% static drop per rail that the requirements allow at 1.25 times the
+power, we give 0.8% to a partition and 1.6% to the top at the measured power,
+which add to 3.0% at 1.25 times the power. The analysis feeds the slice at its
+bumps from ideal sources. None of the 3% is left to the chip, and the drop from
+the package to the bumps must come out of the chip's budget.
 
 ================================ ========= ============== ================ ===================
 Load                             Power     Current a rail Current a rail   Run
@@ -237,8 +229,9 @@ that is about 12.0 mA, or 15.0 mA at 1.25 times the power. The top's static
 drop is 1.30% (VDD) and 0.85% (VSS), and a partition's own 0.384% and
 0.361%, which sum to 2.11% and 1.52% at 1.25 times the power. The SRAM
 figures rest on typical-only views, so they are estimates. Phase 3's window
-has no sign-off figure at the top (see Open items). ``make ir-table`` writes
-the drop of each load into ``doc/ir_drop.rst`` from the sign-off runs.
+has no sign-off figure at the top (see Open items). The drop of each load is
+tabulated in *Eidsvoll-SME specification*, section Static IR drop, which
+``make ir-table`` writes from the sign-off runs.
 
 Views
 -----
@@ -266,16 +259,16 @@ Note that the SRAMs of the kit have no layout, so they are empty cells in
 the GDS, and the chip must bring their layout. The slice's timing models are
 written from the functional constraints, with the shift clocks held low. The
 partition's models also carry the shift clocks' arcs of its scan ports, so
-that the top times its chains in shift mode. Flat timing across the slice also needs the
-partition's netlist and parasitics (``build/sme_partition/views``), read into
-each of the four instances, as ``make flat-timing`` does.
+that the top times its chains in shift mode. Flat timing across the slice also
+needs the partition's netlist and parasitics (``build/sme_partition/views``),
+read into each of the four instances, as ``make flat-timing`` does.
 
 Open items
 ----------
 
 Both levels have a SIGNOFF PASS (runs/signoff-04 for the partition,
 runs/signoff-07 for the top), and flat timing passes in both modes at SS and
-FF (runs/flat-timing-08). What stays open for the chip:
+FF (runs/flat-timing-08). These items stay open for the chip:
 
 - IR drop. The shift windows of phases 0 to 2 pass at both levels
   (runs/ir-windows-03, runs/ir-windows-05). Phase 3's window has no sign-off
