@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each finding came with a failing case worked
-through the plan, and the plan now carries the fix. A second round of cases
-(S1 to S4) was worked through the plan after the pipeline was written down.
-"Covered by" names the testbench run (``+test=NAME``) or the layout run that
-shows each case.
+through the plan, and the plan now carries the fix. After the pipeline was
+written down, a second round of cases (S1 to S4) was worked through the plan.
+In the tables, "Covered by" names the testbench run (``+test=NAME``) or the
+layout run that shows the case.
 
 First round
 -----------
@@ -184,10 +184,15 @@ Configuration registers per hop
 
 Registering the configuration request and response in every partition (F4)
 was reviewed against the requirements before its RTL, by two reviewers who
-had no part in it. Both worked accesses to each partition, read-modify-write,
-back-to-back transfers, both resets in the middle of an access, the select
-slots and the budgets, and found the latency (2k + 1 more cycles) and the
-reset behaviour sound.
+had no part in it. Both worked these cases through the change:
+
+- accesses to each partition
+- read-modify-write
+- back-to-back transfers
+- both resets in the middle of an access
+- the select slots and the budgets
+
+They found the latency (2k + 1 more cycles) and the reset behaviour sound.
 
 .. list-table::
    :header-rows: 1
