@@ -1,7 +1,7 @@
 Eidsvoll-SME integration notes
 ==============================
 
-The slice (``sme_slice``) is a hard block of 637.20 x 318.60 um in ASAP7, and
+The slice (``sme_slice``) is a hard block of 642.60 x 321.30 um in ASAP7, and
 the SmartNIC places eight of them, one per port. Each contains a west column
 with the top's logic and six SRAMs, and four copies of the matcher partition
 (``u_part0`` to ``u_part3``) in a row east of it. The signal pins are on the

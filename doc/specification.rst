@@ -435,7 +435,8 @@ from these delays.
   clears every synchronous flop there. That makes 9 core cycles, and we state
   16.
   The fabric half must also see the core reset (3 fabric cycles of
-  synchroniser and one cycle to act), which gives at least 6 fabric cycles.
+  synchroniser and one cycle to act), which gives 4 fabric cycles, and we
+  state 6.
 - Fabric reset. The fabric synchroniser and one cycle take 4 fabric cycles,
   and we state 6. The core half must see the reset as well (3 core cycles of
   synchroniser and one to act), and we state 10 core cycles.
@@ -736,7 +737,9 @@ holds at both levels and flat.
 For hold, the inputs carry a minimum delay of 25 ps. Flat timing at FF keeps
 at least 15.7 ps of hold on every path into a copy when the inputs change 15
 ps after the mean clock arrival, so 10 ps more stays inside what the copies
-see. Outputs keep a minimum of 0. Without a minimum, hold repair put up to 90 ps
+see. Outputs keep a minimum of 0, but for the configuration hop outputs,
+which must not change until 25 ps after the clock (a minimum of -25 ps),
+because the next copy's inputs assume those 25 ps. Without a minimum, hold repair put up to 90 ps
 of buffers on the west inputs and the feedthroughs, which then missed setup.
 
 In functional mode the scan ports carry no data but stay timed. The scan ports
