@@ -151,7 +151,7 @@ requirements before their RTL, by a reviewer who had no part in them.
    * - O3
      - A quarter of S set with all masks at ones meets the density figure with no switching at all.
      - high
-     - The load also needs an eighth of the positions to change per pair, and masks that differ between classes. The plan asked for a payload over all 64 classes; the bench draws from 16, whose masks all differ, because all 64 would take some 8,200 bus writes before the load starts.
+     - The load also needs an eighth of the positions to change per pair, and masks that differ between classes. The plan asked for a payload over all 64 classes, but the bench draws from 16, whose masks all differ, because all 64 would take some 8,200 bus writes before the load starts.
      - ``workload`` (``FIGURE partial_change_pct``)
      - fixed in the plan
    * - O4
