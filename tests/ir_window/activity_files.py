@@ -15,10 +15,11 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 
 def arguments():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="the partition's layout netlist")
-    parser.add_argument("--design", required=True, help="the partition's design file")
+    parser.add_argument("--netlist", nargs="+", required=True, help="layout netlists, the level's first")
+    parser.add_argument("--top", default="sme_partition", help="module of the level")
+    parser.add_argument("--design", required=True, help="the level's design file")
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--macro-model", nargs="*", default=[], help="models of the partition's SRAMs")
+    parser.add_argument("--macro-model", nargs="*", default=[], help="models of the level's SRAMs")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -29,10 +30,10 @@ def main():
     if not model_files:
         sys.exit(f"activity: no cell models in {args.models}")
     cells = {base_name(name): pins for name, pins in read_cell_pins(model_files).items()}
-    modules = read_modules([args.netlist])
-    if "sme_partition" not in modules:
-        sys.exit(f"activity: no module sme_partition in {args.netlist}")
-    flat = Flat(modules, "sme_partition")
+    modules = read_modules(args.netlist)
+    if args.top not in modules:
+        sys.exit(f"activity: no module {args.top} in {' '.join(args.netlist)}")
+    flat = Flat(modules, args.top)
     used = {master for master, name, pins in flat.cells if base_name(master) in cells}
 
     # CELLS, STUBS AND NETLIST COPY
@@ -48,19 +49,26 @@ def main():
     with open(os.path.join(args.out, "stubs.v"), "w") as handle:
         handle.write(stubs)
     timed = re.compile(r"^(\s*)((?:SDFH|DFF)\w*_ASAP7_75t_(?:R|L|SL)) ", re.M)
-    copy = os.path.join(args.out, "sme_partition.v")
-    with open(args.netlist) as source, open(copy, "w") as handle:
-        handle.write(timed.sub(r"\1\2_timed ", source.read()))
+    copies = []
+    for path in args.netlist:
+        with open(path) as source:
+            text = source.read()
+        name = re.search(r"^\s*module\s+(\S+)", text, re.M).group(1)
+        copies.append(f"{name}.v")
+        with open(os.path.join(args.out, copies[-1]), "w") as handle:
+            handle.write(timed.sub(r"\1\2_timed ", text))
 
     # FILE LIST
-    # Keep the slice and the bench in RTL and give every partition instance the netlist.
+    # Keep the bench and the RTL of every module that no netlist defines, so
+    # that the partition's check runs the slice in RTL around the netlist.
     with open(args.design) as handle:
         design = json.load(handle)
-    sources = [path for path in design["files"] + design["bench"]["files"] if not path.endswith("/sme_partition.sv")]
+    sources = [path for path in design["files"] + design["bench"]["files"]
+               if os.path.splitext(os.path.basename(path))[0] not in modules]
     with open(os.path.join(args.out, "files.f"), "w") as listing:
         for path in sources + args.macro_model:
             listing.write(f"{os.path.abspath(path)}\n")
-        for name in ("sme_partition.v", "cells.v", "stubs.v"):
+        for name in copies + ["cells.v", "stubs.v"]:
             listing.write(f"{os.path.abspath(os.path.join(args.out, name))}\n")
         for path in model_files:
             listing.write(f"{os.path.abspath(path)}\n")
