@@ -262,3 +262,61 @@ ir-window$(1): $$(if $$(IR_WINDOW_VCD),,ir-window-activity$(1))
 	  grep -E "^(PASS|FAIL)|^Error|^\[ERROR" $$(call ir_window_dir,$(1))/ir.log; test $$$$status -eq 0
 endef
 $(foreach phase,0 1 2 3,$(eval $(call ir_window_rules,$(phase))))
+
+# IR DROP OF ONE SHIFT WINDOW AT THE TOP
+# Each partition draws that window's partition power, from the sign-off
+# command's partition runs for phases 0 to 2 and from make ir-window3 for
+# phase 3, which the command does not shift. A phase 3 figure counts only
+# where that check saw its clock mux toggle.
+IR_WINDOW_TOP_VCD ?=
+IR_TOP_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/sme_slice.limits.toml)
+ir_window_top_dir = $(call check_dir,sme_slice)/ir_window_top_p$(1)
+ir_window_top_vcd = $(or $(IR_WINDOW_TOP_VCD),$(call ir_window_top_dir,$(1))/window.vcd)
+ir_window_top_stage = $(TOP)/$(or $(CHECK_STAGE),$(FLOW_STAGE_sme_slice))
+ir_window_partition_netlist = $(PARTITION)/$(or $(CHECK_STAGE),$(FLOW_STAGE_sme_partition)).v
+ir_window_partition_power = $(if $(filter 3,$(1)),$(call ir_window_dir,3)/power.rpt,$(WINDOW_DIR)/sme_partition_p$(1)/report.json)
+ir_window_partition_mw = $(if $(filter 3,$(1)), \
+  grep -q "^PASS shift phase 3 clock mux" $(call ir_window_dir,3)/ir.log \
+    && awk '$$1 == "Total" { print $$5 * 1000 }' $(call ir_window_dir,3)/power.rpt, \
+  jq -r '.figures.power_mw // empty' $(WINDOW_DIR)/sme_partition_p$(1)/report.json)
+SRAM_MODELS = $(foreach ram,$(SRAMS),tb/sram/$(ram).sv)
+
+define ir_window_top_rules
+.PHONY: ir-window-top-activity$(1) ir-window-top$(1)
+ir-window-top-activity$(1):
+	$$(call require,$$(ir_window_top_stage).v)
+	$$(call require,$$(ir_window_partition_netlist))
+	@mkdir -p $$(call ir_window_top_dir,$(1))
+	@python3 tests/ir_window/activity_files.py --top sme_slice --design design.json \
+	  --netlist $$(ir_window_top_stage).v $$(ir_window_partition_netlist) \
+	  --models $$(CELL_MODELS) --macro-model $$(SRAM_MODELS) --out $$(call ir_window_top_dir,$(1))
+	@cd $$(call ir_window_top_dir,$(1)) && $$(SIM_RUN) $$(call SIM_ZERO_START,sme_slice) $$(call sim_sources,files.f,sme_tb) \
+	  +test=shift +phase=$(1) +window_level=sme_slice +window_vcd=window.vcd \
+	  +window_from_ns=$$(IR_WINDOW_FROM_NS) +window_to_ns=$$(IR_WINDOW_TO_NS) \
+	  > sim.log 2>&1; status=$$$$?; grep -E "^(FIGURE|window dump|BENCH FAIL|ERROR)" sim.log; test $$$$status -eq 0
+	@grep -q "^FIGURE shift_start_ns $$(IR_WINDOW_FROM_NS)0*$$$$" $$(call ir_window_top_dir,$(1))/sim.log \
+	  || (echo "ir window top: the bench's shift does not start at $$(IR_WINDOW_FROM_NS) ns"; exit 1)
+	@# The flop models' 10 ps output delay moves s_axis_tready just after a
+	@# core edge, which the bench takes for a path from the inputs. That one
+	@# message is let through, and any other failure of the bench fails the run.
+	@! grep "^BENCH FAIL" $$(call ir_window_top_dir,$(1))/sim.log | grep -qv "s_axis_tready changed 0.010 ns after a core edge" \
+	  || (echo "ir window top: the bench failed before the window ended"; exit 1)
+
+ir-window-top$(1): $$(if $$(IR_WINDOW_TOP_VCD),,ir-window-top-activity$(1))
+	$$(call require,$$(call layout_def,sme_slice))
+	$$(call require,$$(ir_window_top_stage).spef)
+	$$(call require,$$(call ir_window_partition_power,$(1)))
+	$$(call require,$(TOP)/power_sources.toml)
+	@mkdir -p $$(call ir_window_top_dir,$(1))
+	@power=$$$$($$(call ir_window_partition_mw,$(1))); \
+	  test -n "$$$$power" || { echo "FAIL ir window top: no shifted partition power in $$(call ir_window_partition_power,$(1))"; exit 1; }; \
+	  $$(call check_lefs,sme_slice) \
+	  LIBS="$$(call cell_libs,TT) $$(call macro_libs,sme_slice) $$(PARTITION_VIEWS)/sme_partition_TT.lib" \
+	  LAYOUT_DEF=$$(call layout_def,sme_slice) SPEF=$$(ir_window_top_stage).spef \
+	  VCD=$$(call ir_window_top_vcd,$(1)) VCD_SCOPE=sme_tb/dut PHASE=$(1) SUPPLY_V=$$(IR_SUPPLY_V) \
+	  PARTITION_MW=$$$$power PARTITION_MW_FROM=$$(call ir_window_partition_power,$(1)) \
+	  FEED_POINTS=$(TOP)/power_sources.toml IR_LIMIT_PCT=$$(IR_TOP_LIMIT_PCT) REPORT_DIR=$$(call ir_window_top_dir,$(1)) \
+	  $$(call PNR_RUN,sme_slice) scripts/ir_window_top.tcl > $$(call ir_window_top_dir,$(1))/ir.log 2>&1; status=$$$$?; \
+	  grep -E "^(PASS|FAIL|power phase)|^Error|^\[ERROR" $$(call ir_window_top_dir,$(1))/ir.log; test $$$$status -eq 0
+endef
+$(foreach phase,0 1 2 3,$(eval $(call ir_window_top_rules,$(phase))))
