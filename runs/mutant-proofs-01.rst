@@ -3,10 +3,11 @@ mutant-proofs-01: formal proofs for the survivors 7, 14 and 94
 
 The top's mutant check leaves three survivors, and bench-mutants-07 argues
 from the RTL that none of them is seen at the slice's ports in functional
-mode. We have now proved the module-level parts of that argument formally.
-Each proof is a miter of two copies of one module in one netlist, read with
-Yosys's SystemVerilog front end and proved by SymbiYosys with the smtbmc
-engine and Yices 2.7.0 (k-induction, depth 4, time limit 300 s).
+mode. We have now proved that argument formally, for the feeder and the
+partition alone and for the whole slice, except for mutant 14 right after
+power-up. Each proof is a miter of two copies of one module in one netlist,
+read with Yosys's SystemVerilog front end and proved by SymbiYosys with the
+smtbmc engine and Yices 2.7.0 (k-induction, time limit 300 s).
 ``make -f tests/formal/formal.mk mutant-proofs`` runs every proof and every
 wrong claim, and fails unless each gives its expected verdict. A time-out or
 an undecided induction counts as a failure.
@@ -28,10 +29,14 @@ Mutant Instance          Change in ``mutated.v``                    Patch
 94     ``g_feeder[0]``   ``slot_flow`` loads on ``send | 1``        ``mutant_94.patch``
 ====== ================= ========================================== ====================
 
-The feeder proofs use the instance's own ``CONTROL_PHASE`` (1 for mutant 7,
-0 for mutant 94). The proof script copies ``rtl/`` under
-``/var/cache/eidsvoll-sme/mutproof``, applies the patch to a second copy
-and renames the patched module, so that both versions can sit in one miter.
+The feeder patches act only where ``CONTROL_PHASE`` is that of the mutated
+instance (1 for mutant 7, 0 for mutant 94), which singles out one feeder of
+the slice, and the feeder proofs use that value. The proof script copies
+``rtl/`` under ``/var/cache/eidsvoll-sme/mutproof``, applies the patch to a
+second copy and renames the patched module, so that both versions can sit
+in one miter. For the slice miters it also renames ``sme_slice`` in the
+second copy and gives the mutant module to the feeders or to ``u_part0``
+alone.
 
 How the miters are built
 ------------------------
@@ -51,8 +56,10 @@ How the miters are built
   alike (enable, address and data of every write), so both arrays hold the
   same words, and that they read the same address when both read in one
   cycle. A read in one copy alone may return any word. This follows the
-  behaviour of ``tb/sram/fakeram7_64x256.sv`` behind ``sme_ram_64x256``
-  (read data held between reads, no access in test mode).
+  models in ``tb/sram`` behind the four wrappers (read data held between
+  reads and taken from the old word, no access in test mode).
+- The asynchronous clear of the reset synchronisers is taken as acting at
+  the clock edge, as the prover's own conversion of such flops does.
 - The RTL's one concurrent assertion, ``held_request`` in
   ``sme_cfg_node.sv``, is dropped from the copies, because the formal front
   end does not read its ``$past`` form. It has no effect on the logic.
@@ -90,12 +97,27 @@ Proof                   Claim                                               Verd
                         ``core_reset_q`` is low; with ``core_rst_n`` low
                         from power-up, ``core_reset_q`` is low in cycles 1
                         to 16
+``slice_07``            RTL slice and the slice with mutant 7 (54 SRAM      PASS    115 s
+                        wrappers in each copy), same inputs:
+                        every port equal in every cycle; each feeder's
+                        ``slot_first`` and ``slot_flow`` equal under its
+                        ``slot_valid``, every partition's tag registers as
+                        in ``partition_tags``, every other register equal
+``slice_94``            the same for mutant 94                              PASS    110 s
+``slice_14``            RTL slice and the slice with mutant 14, same        PASS    29 s
+                        inputs, start state with ``slot_valid[0]`` low
+                        while ``core_reset_q`` is low and ``valid_p0`` of
+                        ``u_part0`` low while its ``rst_n`` is low: every
+                        port and register equal in every cycle, and both
+                        conditions hold in every cycle
 ======================= =================================================== ======= ======
 
 The times are the prover's wall clock on cores 7 to 14 beside a sign-off
-run. Building all thirteen miters and running them took 1 min 48 s. In
-every proof the induction closed within the depth of 4. For
-``partition_tags`` the summary reads::
+run. Building a slice miter takes about 35 s more. The slice miters run at
+depth 2, because their base case at depth 4 did not finish step 3 within
+the limit, and the others at depth 4. In every proof the induction closed
+within its depth. ``make mutant-proofs`` ran all 19 proofs and wrong claims
+in 11 min 16 s. For ``partition_tags`` the summary reads::
 
     [proof] summary: engine_0 (smtbmc yices) returned pass for basecase
     [proof] summary: engine_0 (smtbmc yices) returned pass for induction
@@ -103,7 +125,9 @@ every proof the induction closed within the depth of 4. For
 
 The 22 related bits of ``partition_tags`` are the tag registers named in
 the claim. The other 13,544 register bits of each copy, 3,072 of them in
-the SRAM read registers, were merged and proved equal.
+the SRAM read registers, were merged and proved equal. In ``slice_07`` and
+``slice_94`` the related bits are the 28 slot tags of the feeders and the
+88 tag registers of the partitions, and 63,568 bits were merged.
 
 Wrong claims
 ------------
@@ -125,31 +149,30 @@ Run                                Wrong claim                                  
 ``partition_14_any_state``         ``partition_14`` from any start state        ``loads.valid_p1``, step 0
 ``slice_reset_order_same_cycle``   ``slot_valid[0]`` low in the same cycle      ``slice_reset_order.sv:82``
                                    as ``core_rst_sync_n``
+``slice_07_every_cycle``           ``slot_first`` equal in every cycle          ``slice_miter.sv:175``, step 1
+``slice_inverted_first``           claim of ``slice_07`` on the inverted        ``loads.u_ingress.g_partition[1].waiting_q``,
+                                   mutant                                       step 1
+``slice_14_any_state``             ``slice_14`` from any start state            ``loads.u_part0.valid_p1``, step 0
 ================================== ============================================ ======================================
 
 The inverted mutant is the one that bench-mutants-07 notes would fail
-every packet of partition 1, and the miter finds it at the port
-``first_pair_sent``. Because the feeder and tag runs keep every assumption
-of their proofs, they also show that those assumptions admit traces.
+every packet of partition 1. The feeder miter finds it at the port
+``first_pair_sent``, and the slice miter in the ingress register that
+counts the first pairs of partition 1. Because the feeder, tag and slice
+runs of mutant 7 keep every assumption of their proofs, they also show that
+those assumptions admit traces.
 
-How the slice follows
----------------------
+Mutant 14 and the reset order
+-----------------------------
 
-The following steps join the proofs at the slice's wiring. We did not prove
-them as one slice miter.
-
-- Mutants 7 and 94. ``sme_slice.sv`` connects each feeder's slot straight
-  to slot k of ``u_part0``, each partition's three east slots to slots 0 to
-  2 of the next partition, with slot 3 tied to 0, and the feeders' other
-  outputs to the rest of the top. The feeder proof gives the
-  partition the input relation of ``partition_tags``, and that proof gives
-  the same relation to the next partition and equal values on every other
-  port. By induction over the cycles, every port of the slice is equal.
-- Mutant 14. ``slice_reset_order`` gives the reset order that
-  ``partition_14`` assumes, from cycle 1 on. From cycle 2 on the slice is
-  always in a start state of ``partition_14``. So from any state that the
-  RTL and the mutant share after that, for example the state at the end of
-  a reset sequence, the two slices stay equal.
+``slice_14`` starts from any common state in which two conditions hold, and
+proves that they hold in every later cycle. ``slice_reset_order`` shows
+that the slice meets the first one from cycle 1 after power-up on, so it
+meets the second from cycle 2 on. From any state that the RTL and the
+mutant share after that, for example the state at the end of a reset
+sequence, the two slices therefore stay equal. ``partition_14`` proves the
+same for the partition alone, with the first condition taken as an
+assumption on its inputs.
 
 Not checked
 -----------
@@ -159,20 +182,19 @@ Not checked
   ``valid_p0`` high at power-up, the mutant's ``valid_p1`` is 1 in cycle 1.
   Because ``u_part0.rst_n`` takes the random power-up value of
   ``core_reset_q`` at the first edge, the groups can see that pair in cycle
-  1 with their reset still high. The reset at the edge after it clears
-  ``valid_p2`` and every other reset register, and what remains are read
-  data (SRAM read registers, ``mask0_q``, ``mask1_q``, ``load_q``,
-  ``read_flow``) that are loaded again before any use. That last step
+  1 with their reset still high. Their reset is low from cycle 2 on, and
+  the edge at the end of cycle 2 clears ``valid_p2`` and every other
+  register with a reset. What remains are read data (SRAM read registers,
+  ``mask0_q``, ``mask1_q``, ``load_q``, ``read_flow``), which are loaded
+  again before any use. That last step
   rests on the reasoning of bench-mutants-07. We tried the claim with the
   reset sequence of the specification (``rst_west_n`` low in cycles 1 to
-  16) and those registers kept apart (6,182 bits), but the base case did
-  not get past step 2 within the 300 s limit.
-- The slice as one miter. The joining steps above are reasoning.
+  16) on the partition, with those registers kept apart (6,182 bits), but
+  the base case did not get past step 2 within the 300 s limit.
 - Test mode and shift. The miters tie ``test_mode`` and ``scan_en`` to 0.
 - The SRAM macros beyond the model's read behaviour, and the clock gate
   beyond an enable sampled at the clock edge.
-- The reset synchroniser's asynchronous clear, which the prover samples at
-  the clock edges.
+- The reset synchroniser's asynchronous clear between clock edges.
 - That the patches equal the mutated netlist. They were written from its
   lines for the three select bits, not proved against it.
 - ``held_request``, which the proof copies leave out.

@@ -9,10 +9,21 @@ FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce",
 CLOCK_GATE = "ICGx1_ASAP7_75t_R"
 
 # SRAM WRAPPERS
-# Each kind names its enable, write enable, address, write data and read data.
-# The read data of a wrapper is a register that loads on a read without a write.
+# Each kind names the ports of a read, a write and the read data. A read
+# loads the read data register, and a port name with ~ stands for its inverse.
+SINGLE_PORT = {
+    "read": ("ce", "~we"), "write": ("ce", "we"),
+    "write_addr": "addr", "write_data": "wdata", "read_addr": "addr", "read_data": "rdata",
+}
 SRAMS = {
-    "sme_ram_64x256": ("ce", "we", "addr", "wdata", "rdata"),
+    "sme_ram_64x256": SINGLE_PORT,
+    "sme_ram_256x256": SINGLE_PORT,
+    "sme_ram_2048x39": SINGLE_PORT,
+    "sme_ram_128x64": {
+        "read": ("read_enable",), "write": ("write_enable",),
+        "write_addr": "write_addr", "write_data": "write_data",
+        "read_addr": "read_addr", "read_data": "read_data",
+    },
 }
 
 
@@ -144,11 +155,21 @@ def cut_srams(net, first, second):
         twin = net.cells.get(twin_name)
         if twin is None or twin["type"] != cell["type"]:
             sys.exit(f"miter: no twin {twin_name} for SRAM {name}")
-        enable, write, address, data, read_data = SRAMS[cell["type"]]
+        ports_of = SRAMS[cell["type"]]
+        read_data = ports_of["read_data"]
         label = name[len(first) + 1:]
         width = len(cell["connections"][read_data])
         word = net.bits(width)
         net.add("$anyseq", f"word.{label}", {"WIDTH": width}, {"Y": "output"}, {"Y": word})
+
+        def condition(ports, terms):
+            bits = []
+            for term in terms:
+                if term.startswith("~"):
+                    bits += net.gate("$not", ports[term[1:]], name="sram")
+                else:
+                    bits += ports[term]
+            return net.gate("$reduce_and", bits, name="sram")
 
         reads = []
         writes = []
@@ -156,9 +177,8 @@ def cut_srams(net, first, second):
             ports = copy["connections"]
             net.check("$assert", net.gate("$logic_not", ports["test_mode"], name="sram"),
                       ["1"], f"functional.{label}")
-            writes.append(net.gate("$and", ports[enable], ports[write], name="sram"))
-            reads.append(net.gate("$and", ports[enable],
-                                  net.gate("$not", ports[write], name="sram"), name="sram"))
+            writes.append(condition(ports, ports_of["write"]))
+            reads.append(condition(ports, ports_of["read"]))
             loaded = net.bits(width)
             net.add("$mux", "sram_read", {"WIDTH": width},
                     {"A": "input", "B": "input", "S": "input", "Y": "output"},
@@ -171,12 +191,13 @@ def cut_srams(net, first, second):
         theirs = twin["connections"]
         net.check("$assert", net.gate("$eq", writes[0], writes[1], name="sram"), ["1"],
                   f"writes.{label}")
-        for port in (address, data):
+        for port in (ports_of["write_addr"], ports_of["write_data"]):
             net.check("$assert", net.gate("$eq", ours[port], theirs[port], name="sram"),
                       writes[0], f"writes.{label}.{port}")
         both = net.gate("$and", reads[0], reads[1], name="sram")
-        net.check("$assert", net.gate("$eq", ours[address], theirs[address], name="sram"),
-                  both, f"reads.{label}.{address}")
+        port = ports_of["read_addr"]
+        net.check("$assert", net.gate("$eq", ours[port], theirs[port], name="sram"),
+                  both, f"reads.{label}.{port}")
         del net.cells[name]
         del net.cells[twin_name]
         pairs += 1
@@ -190,17 +211,32 @@ def next_state(net, cell_name, cache):
         cell = net.cells[cell_name]
         q = cell["connections"]["Q"]
         d = cell["connections"]["D"]
-        if cell["type"] == "$dff":
-            cache[cell_name] = d
-        elif cell["type"] == "$dffe":
-            enable = cell["connections"]["EN"]
-            if int(cell["parameters"]["EN_POLARITY"], 2) == 0:
-                enable = net.gate("$not", enable, name="load")
+        parameters = cell["parameters"]
+        ports = cell["connections"]
+
+        def active(port, polarity):
+            if int(parameters[polarity], 2) == 1:
+                return ports[port]
+            return net.gate("$not", ports[port], name="load")
+
+        def choose(select, no, yes):
             y = net.bits(len(q))
             net.add("$mux", "load", {"WIDTH": len(q)},
                     {"A": "input", "B": "input", "S": "input", "Y": "output"},
-                    {"A": q, "B": d, "S": enable, "Y": y})
-            cache[cell_name] = y
+                    {"A": no, "B": yes, "S": select, "Y": y})
+            return y
+
+        # An asynchronous clear or load is taken as acting at the edge, as the
+        # prover's own conversion of these flops does.
+        if cell["type"] == "$dff":
+            cache[cell_name] = d
+        elif cell["type"] == "$dffe":
+            cache[cell_name] = choose(active("EN", "EN_POLARITY"), q, d)
+        elif cell["type"] == "$adff":
+            value = list(parameters["ARST_VALUE"][::-1])
+            cache[cell_name] = choose(active("ARST", "ARST_POLARITY"), d, value)
+        elif cell["type"] == "$aldff":
+            cache[cell_name] = choose(active("ALOAD", "ALOAD_POLARITY"), d, ports["AD"])
         else:
             sys.exit(f"miter: paired flop {cell_name} of type {cell['type']}")
     return cache[cell_name]

@@ -13,15 +13,17 @@ run() {
 # PROOFS
 # Each proof names its miter, mutant patch, defines and related registers, and
 # the wrong claims among them must fail with a counterexample.
-all_proofs="feeder_07 feeder_94 partition_tags partition_14 slice_reset_order
-feeder_07_every_cycle feeder_94_every_cycle feeder_inverted_first partition_tags_every_cycle
-partition_tags_free partition_14_without_order partition_14_any_state slice_reset_order_same_cycle"
+all_proofs="feeder_07 feeder_94 partition_tags partition_14 slice_reset_order slice_07 slice_94
+slice_14 feeder_07_every_cycle feeder_94_every_cycle feeder_inverted_first
+partition_tags_every_cycle partition_tags_free partition_14_without_order partition_14_any_state
+slice_reset_order_same_cycle slice_07_every_cycle slice_inverted_first slice_14_any_state"
 
 setup() {
   defines=""
   related=""
   patch=""
   params=""
+  instance=""
   case "$1" in
     feeder_07|feeder_07_every_cycle|feeder_inverted_first)
       miter=feeder; params="-G CONTROL_PHASE=1"; related="slot_first slot_flow"
@@ -36,20 +38,26 @@ setup() {
       miter=partition_reset; patch=mutant_14 ;;
     slice_reset_order|slice_reset_order_same_cycle)
       miter=slice_reset_order ;;
+    slice_07|slice_07_every_cycle|slice_inverted_first|slice_94)
+      miter=slice; patch=mutant_${1#slice_}; patch=${patch%_every_cycle}; instance="sme_feeder #("
+      related="slot_first slot_flow u_part*.first_p0 u_part*.first_p1 u_part*.flow_p0 u_part*.flow_p1
+               u_part*.g_group[*].u_group.first_p2 u_part*.g_group[*].u_group.bypass_p2" ;;
+    slice_14|slice_14_any_state)
+      miter=slice; patch=mutant_14; defines="-D MUTANT_14"; instance="sme_partition u_part0 (" ;;
     *)
       echo "prove: unknown proof $1" >&2
       return 1 ;;
   esac
   case "$1" in
-    feeder_inverted_first) patch=inverted_first ;;
+    *_inverted_first) patch=inverted_first ;;
     *_every_cycle) defines="-D CLAIM_EVERY_CYCLE" ;;
     partition_tags_free) defines="-D TAGS_FREE" ;;
     partition_14_without_order) defines="-D WITHOUT_RESET_ORDER" ;;
-    partition_14_any_state) defines="-D WITHOUT_START_STATE" ;;
+    *_14_any_state) defines="$defines -D WITHOUT_START_STATE" ;;
     slice_reset_order_same_cycle) defines="-D CLAIM_SAME_CYCLE" ;;
   esac
   case "$1" in
-    *_every_cycle|feeder_inverted_first|partition_tags_free|*_without_order|*_any_state|*_same_cycle)
+    *_every_cycle|*_inverted_first|partition_tags_free|*_without_order|*_any_state|*_same_cycle)
       expect=FAIL ;;
     *) expect=PASS ;;
   esac
@@ -63,7 +71,7 @@ sources() {
   case "$miter" in
     feeder) echo "rtl/sme_wide_reg.sv rtl/sme_queue.sv rtl/sme_feeder.sv" ;;
     partition_*) echo "$partition_files" ;;
-    slice_reset_order)
+    slice*)
       python3 -c 'import json; print(" ".join(json.load(open("'"$root"'/design.json"))["files"]))' ;;
   esac
 }
@@ -93,14 +101,25 @@ prove() {
     module=$(basename "$changed" .sv)
     mutant_file=$work/mutant/$changed
     sed -i "s/^module $module\\b/module ${module}_mutant/" "$mutant_file"
+
+    # The mutant slice takes the mutant module at the mutated instance only.
+    if [ -n "$instance" ]; then
+      sed -e 's/^module sme_slice\b/module sme_slice_mutant/' \
+          -e "s/^\( *\)$instance/\1${module}_mutant ${instance#* }/" \
+          "$work/rtl/sme_slice.sv" > "$work/mutant/sme_slice.sv"
+      grep -q "${module}_mutant" "$work/mutant/sme_slice.sv" || return 1
+      mutant_file="$mutant_file $work/mutant/sme_slice.sv"
+    fi
   fi
 
   # MITER NETLIST
-  local boxes="--blackboxed-module ICGx1_ASAP7_75t_R --blackboxed-module sme_ram_64x256"
+  local boxes="--blackboxed-module ICGx1_ASAP7_75t_R"
+  for ram in sme_ram_64x256 sme_ram_256x256 sme_ram_2048x39 sme_ram_128x64; do
+    boxes="$boxes --blackboxed-module $ram"
+  done
   local cut=""
   if [ "$miter" = slice_reset_order ]; then
-    boxes="$boxes --blackboxed-module sme_partition --blackboxed-module sme_ram_256x256"
-    boxes="$boxes --blackboxed-module sme_ram_2048x39 --blackboxed-module sme_ram_128x64"
+    boxes="$boxes --blackboxed-module sme_partition"
     cut="delete t:sme_partition t:sme_ram_*; setundef -undriven -anyseq;"
   fi
   local top=${miter}_miter
