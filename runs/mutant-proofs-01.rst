@@ -186,8 +186,12 @@ Not checked
   the edge at the end of cycle 2 clears ``valid_p2`` and every other
   register with a reset. What remains are read data (SRAM read registers,
   ``mask0_q``, ``mask1_q``, ``load_q``, ``read_flow``), which are loaded
-  again before any use. That last step
-  rests on the reasoning of bench-mutants-07. We tried the claim with the
+  again before any use. That last step rests on the reasoning of
+  bench-mutants-07. It also needs every read of a pair to take place. A
+  configuration write to the same SRAM in that cycle would turn it into a
+  write and leave the pair with the old read data. The interface note
+  answers a partition's table access with ERROR unless the partition is
+  paused, and we did not prove that the top keeps to this. We tried the claim with the
   reset sequence of the specification (``rst_west_n`` low in cycles 1 to
   16) on the partition, with those registers kept apart (6,182 bits), but
   the base case did not get past step 2 within the 300 s limit.
