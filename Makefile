@@ -381,3 +381,4 @@ print-%:
 
 # CHECKS THAT SIGN-OFF DOES NOT MAKE
 include scripts/checks.mk
+include tests/formal/formal.mk

@@ -1,7 +1,7 @@
 # FORMAL PROOFS OF THE SURVIVING MUTANTS
 # The proofs run one at a time beside the flow, on the cores in FORMAL_CPUS.
 FORMAL_CPUS ?= 7-14
-MUTPROOF_DIR ?= /var/cache/eidsvoll-sme/mutproof
+MUTPROOF_DIR ?= $(abspath build/mutproof)
 
 .PHONY: mutant-proofs
 mutant-proofs:
