@@ -20,3 +20,5 @@ route-04,sme_partition,8_final (signed off whole: signoff-01),-28.6,-4006,1.0,0,
 route-04,sme_slice,8_final (signed off whole: signoff-01),-3.3,-3.4,6.0,0,0,5556,route-04.rst
 route-05,sme_partition,8_final (signed off whole: signoff-02),-10.1,-73,-4.2,0,0,8802,signoff-02.rst
 route-05,sme_slice,8_final (signed off whole: signoff-02),1.1,0,7.4,0,0,6892,signoff-02.rst
+release-1.0,sme_partition,8_final (clean checkout; SIGNOFF PASS),2.7,0,2.6,0,0,8889,release-1.0.rst
+release-1.0,sme_slice,8_final (clean checkout; SIGNOFF PASS),10.3,0,7.0,0,0,7112,release-1.0.rst
