@@ -315,8 +315,8 @@ covers it.
    * - F10
      - The phase 3 window reads no shift in the sign-off command's simulation.
      - medium
-     - Cut down to a three-line case in the command's simulator (runs/ir-windows-02); our own window check gives the partition's phase 3 drop.
-     - ``make ir-window3``
+     - Cut down to a three-line case in the command's simulator (runs/ir-windows-02). Our own window checks give the phase 3 drop of the partition and of the top (runs/ir-windows-06).
+     - ``make ir-window3``, ``make ir-window-top3``
      - tool fault, listed
    * - F11
      - The pending row on the locked cell count listed no miss.

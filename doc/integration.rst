@@ -10,8 +10,10 @@ supplies come in through bumps over the whole block.
 
 The ports and registers are specified in *Eidsvoll-SME interface*, and the
 floorplan, clocking and budgets are derived in *Eidsvoll-SME specification*.
-Each figure below names the run in ``runs/`` that measured it. The block is
-signed off at both levels, and not yet released (see Open items).
+Each figure below names the run in ``runs/`` that measured it. Release 1.0
+(runs/release-1.0) rebuilt both levels from a clean checkout into the
+layouts of runs/signoff-04 and runs/signoff-07, and both levels pass the
+sign-off there. One window check stays open (see Open items).
 
 Outline and pins
 ----------------
@@ -57,7 +59,7 @@ Clocks
 All six clocks enter at the south-west corner, beside the MAC and the test
 controller. The core clock tree is balanced over both levels, so the chip
 sees one insertion delay at ``core_clk``. Flat timing over both levels on the
-layouts of runs/signoff-07 gives these figures (runs/flat-timing-08):
+layouts of release 1.0 gives these figures (runs/release-1.0):
 
 ================================ ========= ========= =======
 Figure                           SS        FF        Limit
@@ -218,9 +220,9 @@ the package to the bumps must come out of the chip's budget.
 Load                             Power     Current a rail Current a rail   Run
                                  (mW)      (mA)           at 1.25 x (mA)
 ================================ ========= ============== ================ ===================
-functional dense load            328       469            586              signoff-07
-worst shift window (phase 1)     106.1     152            190              ir-windows-05
-one partition, dense load        70.9      101            127              signoff-04
+functional dense load            328       469            586              release-1.0
+worst shift window (phase 1)     106.1     152            190              release-1.0
+one partition, dense load        70.9      101            127              release-1.0
 ================================ ========= ============== ================ ===================
 
 The slice's functional figure is the top's own 44.8 mW and four partitions
@@ -229,7 +231,7 @@ that is about 12.0 mA, or 15.0 mA at 1.25 times the power. The top's static
 drop is 1.30% (VDD) and 0.85% (VSS), and a partition's own 0.384% and
 0.361%, which sum to 2.11% and 1.52% at 1.25 times the power. The SRAM
 figures rest on typical-only views, so they are estimates. Phase 3's window
-has no sign-off figure at the top (see Open items). The drop of each load is
+has only our own figure (see Open items). The drop of each load is
 tabulated in *Eidsvoll-SME specification*, section Static IR drop, which
 ``make ir-table`` writes from the sign-off runs.
 
@@ -266,13 +268,14 @@ read into each of the four instances, as ``make flat-timing`` does.
 Open items
 ----------
 
-Both levels have a SIGNOFF PASS (runs/signoff-04 for the partition,
-runs/signoff-07 for the top), and flat timing passes in both modes at SS and
-FF (runs/flat-timing-08). These items stay open for the chip:
+Both levels have a SIGNOFF PASS in release 1.0 (runs/release-1.0), and flat
+timing passes there in both modes at SS and FF. One item stays open for the
+chip:
 
-- IR drop. The shift windows of phases 0 to 2 pass at both levels
-  (runs/ir-windows-03, runs/ir-windows-05). Phase 3's window has no sign-off
-  figure, since it does not shift in the sign-off command's simulation. It
-  stands in ``signoff/pending``.
-- Release 1.0, a whole ``make signoff`` from a clean checkout, has not been
-  run yet.
+- IR drop of the phase 3 shift window. The windows of phases 0 to 2 pass at
+  both levels in the sign-off command's runs. Phase 3 does not shift in the
+  command's simulation, so its window has no sign-off figure, and it stands
+  in ``signoff/pending``. Our own checks give 0.22% (VDD) and 0.25% (VSS) in
+  the partition at 21.2 mW, and 0.36% and 0.38% at the top at 97.9 mW, which
+  is 0.73% and 0.78% for the slice at 1.25 times the power
+  (runs/ir-windows-06).

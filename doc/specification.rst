@@ -663,12 +663,13 @@ drawing the 70.9 mW of the partition's run. That is 2.11% and 1.52% for the
 slice at 1.25 times the power.
 
 ``make ir-table`` writes the table below from the sign-off reports of the
-functional run and the four window runs of each level. They are those of
-runs/signoff-04 (partition, functional), runs/signoff-07 (top, functional),
-runs/ir-windows-03 (partition windows) and runs/ir-windows-05 (top windows).
-Phase 3 does not shift in the simulation of the sign-off command, so its rows
-read no shift. The cause is in runs/ir-windows-02, and ``make ir-window3``
-gives our own figure for the partition.
+functional run and the four window runs of each level, here those of
+release 1.0 (runs/release-1.0). Phase 3 does not shift in the simulation of
+the sign-off command, so its rows read no shift. The cause is in
+runs/ir-windows-02. ``make ir-window3`` and ``make ir-window-top3`` give our
+own figures for phase 3 on the same layouts, 0.22% (VDD) and 0.25% (VSS) in
+the partition and 0.36% and 0.38% at the top, which is 0.73% and 0.78% for
+the slice at 1.25 times the power (runs/ir-windows-06).
 
 .. include:: ir_drop.rst
 
