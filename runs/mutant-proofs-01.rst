@@ -8,7 +8,7 @@ partition alone and for the whole slice, except for mutant 14 right after
 power-up. Each proof is a miter of two copies of one module in one netlist,
 read with Yosys's SystemVerilog front end and proved by SymbiYosys with the
 smtbmc engine and Yices 2.7.0 (k-induction, time limit 300 s).
-``make -f tests/formal/formal.mk mutant-proofs`` runs every proof and every
+``make mutant-proofs`` runs every proof and every
 wrong claim, and fails unless each gives its expected verdict. A time-out or
 an undecided induction counts as a failure.
 
@@ -32,7 +32,7 @@ Mutant Instance          Change in ``mutated.v``                    Patch
 The feeder patches act only where ``CONTROL_PHASE`` is that of the mutated
 instance (1 for mutant 7, 0 for mutant 94), which singles out one feeder of
 the slice, and the feeder proofs use that value. The proof script copies
-``rtl/`` under ``/var/cache/eidsvoll-sme/mutproof``, applies the patch to a
+``rtl/`` under ``build/mutproof``, applies the patch to a
 second copy and renames the patched module, so that both versions can sit
 in one miter. For the slice miters it also renames ``sme_slice`` in the
 second copy and gives the mutant module to the feeders or to ``u_part0``
