@@ -3,7 +3,7 @@ set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-work_root=${MUTPROOF_DIR:-build/mutproof}
+work_root=${MUTPROOF_DIR:-$root/build/mutproof}
 cpus=${FORMAL_CPUS:-7-14}
 
 run() {
