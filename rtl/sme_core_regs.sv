@@ -340,7 +340,11 @@ module sme_core_regs #(
   always_comb begin
     buffer_next = table_rdata;
     if (rule_access_q) begin
-      buffer_next[32 * address_q[2:0] +: 32] = wdata_q;
+      for (int w = 0; w < 8; w++) begin
+        if (address_q[2:0] == 3'(w)) begin
+          buffer_next[32 * w +: 32] = wdata_q;
+        end
+      end
     end else begin
       buffer_next[38:0] = address_q[0] ? {wdata_q[6:0], node_rdata[31:0]} : {node_rdata[38:32], wdata_q};
     end
