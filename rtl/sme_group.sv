@@ -358,4 +358,28 @@ module sme_group #(
     .q  (cfg_rdata)
   );
 
+  // CHECKS
+  // The bench switches these on once the reset has reached the partition.
+  // First pairs must be at least 4 cycles apart, or the write-back of the
+  // packet before last could still be pending when a read is issued.
+  first_spacing1: assert property (
+    @(posedge clk[CONTROL_PHASE]) disable iff (!rst_n)
+    read_issue |-> !(valid_p2 && first_p2)
+  );
+
+  first_spacing2: assert property (
+    @(posedge clk[CONTROL_PHASE]) disable iff (!rst_n)
+    read_issue |-> !clear_p3
+  );
+
+  first_spacing3: assert property (
+    @(posedge clk[CONTROL_PHASE]) disable iff (!rst_n)
+    clear_p3 |=> !read_issue
+  );
+
+  single_write_back: assert property (
+    @(posedge clk[CONTROL_PHASE]) disable iff (!rst_n)
+    end_p3 |-> !write_pending || write_back
+  );
+
 endmodule

@@ -65,6 +65,12 @@ module sme_verdict #(
       .q     (capture_vector)
     );
 
+    // The bench switches this on once the reset has reached the verdict stage.
+    capture_free: assert property (
+      @(posedge clk[k]) disable iff (!rst_n)
+      hit_valid[k] |-> !capture_valid_q
+    );
+
     logic taken_q;
 
     always_ff @(posedge clk[k]) begin
