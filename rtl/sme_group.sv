@@ -99,6 +99,7 @@ module sme_group #(
   logic              write_back;
   logic              write_pending;
   logic              live_valid;
+  logic              packet_open;  // first pair seen, last pair not yet
   logic              idle;
   logic [5:0]        read_flow;
   logic [5:0]        state_flow;
@@ -261,9 +262,18 @@ module sme_group #(
   end
 
   // LIVE STATE VALID
-  // Pause clears the bit only once the group is idle, so that a packet still
-  // in flight when the pause starts keeps its bypass to the next packet.
-  assign idle = ~pair_valid & ~valid_p2 & ~valid_p3 & ~write_pending;
+  // Pause clears the bit only while the group holds no packet: none between
+  // its first pair and its write-back. A packet whose next pair waits in the
+  // feeder is still open, so that the next packet of its flow keeps the bypass.
+  always_ff @(posedge clk[CONTROL_PHASE]) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+    end else if (pair_valid) begin
+      packet_open <= ~pair_last;
+    end
+  end
+
+  assign idle = ~packet_open & ~pair_valid & ~valid_p2 & ~valid_p3 & ~write_pending;
 
   always_ff @(posedge clk[CONTROL_PHASE]) begin
     if (!rst_n) begin
