@@ -99,12 +99,8 @@ load_ff = 5
 # Mutation runs
 
 [[mutants.keep]]
-module = "sme_core_regs"
-reason = "Yosys writes the word merge of buffer_next as a 32-bit select with a negative base (wdata_q[-32w +: 256]), which Verilator reads as all zeros for every word but 0, so rule and node writes store zeros"
-
-[[mutants.keep]]
 module = "sme_reset_sync"
-reason = "a lost-reset mutant puts the second flop's asynchronous clear behind an OR with its select, and Verilator then clears that flop only at the next clock edge, so s_axis_tready stays high one cycle into a core reset"
+reason = "The mutation build puts the second flop's asynchronous clear behind an OR with its select bit. Verilator 5.046 computes that OR only in its time-zero settle code when the reset is written from class methods, as the bench writes it, so the flop clears at the next clock edge and s_axis_tready stays high one cycle into a core reset with no mutant on. tests/cases/reset_select_sync_tb.sv shows it in one flop pair, and the project's simulator clears the flop at once (runs/bench-mutants-08)."
 
 # Clock crossings
 
