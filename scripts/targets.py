@@ -24,6 +24,11 @@ def read_report(path):
     return figures, failed
 
 
+def listed(pending, key):
+    with open(pending) as handle:
+        return any(line.split()[:1] == [key] for line in handle)
+
+
 def spread_pct(values):
     return 100.0 * (max(values) - min(values)) / min(values)
 
@@ -32,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     partition, partition_failed = read_report(args.partition)
     top, top_failed = read_report(args.top)
@@ -51,12 +57,20 @@ def main():
     failures += not ok
     print(f"{'PASS' if ok else 'FAIL'} slice_chain_count      {len(lengths)} chains")
 
-    # Report the 10% spread over all 72 chains without judging it, because it
-    # can hold only where the top has half the flops of a partition.
+    # The 72 chains shift together, so the 10% bar holds over all of them. A
+    # miss passes only while signoff/pending lists it under chain-spread.
     spread = spread_pct(lengths)
     ratio = sum(top["chain_lengths"]) / sum(partition["chain_lengths"])
-    print(f"NOTE slice_chain_spread     {min(lengths)} to {max(lengths)} flops, {spread:.1f}% of the shortest; "
-          f"the top has {ratio:.2f} of a partition's scan flops")
+    ok = spread <= 10.0
+    figure = (f"{min(lengths)} to {max(lengths)} flops, {spread:.1f}% of the shortest, at most 10%; "
+              f"the top has {ratio:.2f} of a partition's scan flops")
+    if ok:
+        print(f"PASS slice_chain_spread     {figure}")
+    elif listed(args.pending, "chain-spread"):
+        print(f"MISS slice_chain_spread     {figure}; listed in {args.pending} as chain-spread")
+    else:
+        failures += 1
+        print(f"FAIL slice_chain_spread     {figure}; {args.pending} has no row chain-spread")
 
     phases = [PARTITIONS * p + t for p, t in zip(partition["phase_sizes"], top["phase_sizes"])]
     spread = spread_pct(phases)
