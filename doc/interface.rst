@@ -191,8 +191,8 @@ Verdicts
 --------
 
 Every accepted packet gets exactly one verdict. Verdicts of one partition leave
-in the order of their packets' arrival. Verdicts of different partitions leave
-in completion order, and a long packet in one partition therefore does not hold
+in the order of their packets' arrival. The order between verdicts of
+different partitions is free, and a long packet in one partition does not hold
 up the verdicts of another. ``verdict_valid`` stays high, with ``verdict_data`` unchanged, until
 the verdict is taken. While ``verdict_ready`` is low, verdicts queue inside the
 slice and, once those queues are full, the stream is held through
@@ -212,9 +212,9 @@ Throughput
 ~~~~~~~~~~
 
 Each partition matches two bytes a cycle, which is 25 Gb/s. The stream runs at
-100 Gb/s (eight bytes every cycle) only when traffic is spread over the four
-partitions, and the tree takes one header every 8 cycles. With back-to-back
-frames of one size, sent to the partitions in turn:
+line rate only when traffic is spread over the four partitions, and the tree
+takes one header every 8 cycles. Line rate is one beat accepted in every cycle.
+With back-to-back frames of one size, sent to the partitions in turn:
 
 =============== ======================= =====================================
 Frame (bytes)   Stream rate (Gb/s)      Limit
@@ -223,7 +223,7 @@ Frame (bytes)   Stream rate (Gb/s)      Limit
 65 to 1,600     100                     line rate; each partition's 1 KB
                                         buffer and the shared overflow store
                                         absorb each frame's excess
-9,000           about 29                each partition drains 2 bytes a cycle,
+9,000           at least 28             each partition drains 2 bytes a cycle,
                                         one frame at a time
 =============== ======================= =====================================
 
@@ -312,8 +312,13 @@ PAUSE      3:0      0       bit k set: partition k starts no new packet, and the
                             (that beat may wait in the ingress's two-entry
                             buffer, and goes no further)
 STATUS     3:0      0       bit k: partition k is paused (below)
-           4        0       quiet: all four partitions are paused and every
-                            accepted header has been walked
+           4        0       quiet: all four partitions are paused and the
+                            header of every packet whose first beat was
+                            accepted has been walked. A first beat that
+                            ``PAUSE`` holds in the ingress buffer does not
+                            count. Its header is taken and walked once its
+                            partition resumes, with the key offsets and
+                            tables then in force.
 LAT_MAX    7:0      0       largest latency, in core cycles, from a packet's
                             last byte pair entering its partition to its
                             verdict becoming valid, over verdicts since the
@@ -366,6 +371,9 @@ Two partitions on the overflow store        The store serves one started packet 
 Pause and the overflow store                A packet that is not started never enters the
                                             store, so pausing any partitions never holds
                                             the store, and every started packet finishes.
+``LAT_MAX`` clear and a verdict             A verdict that becomes valid while a write
+                                            to ``LAT_MAX`` is in progress may or may not
+                                            count.
 =========================================== ===============================================
 
 Resets
@@ -399,8 +407,9 @@ A core reset alone has these effects:
   queues and partitions.
 - It restarts sequence numbers at 0 and clears ``PAUSE``, ``STATUS`` and
   ``LAT_MAX``.
-- It keeps the tables and key offsets. A flow-state entry of a flow whose
-  packet was in flight holds its state from before or after that packet.
+- It keeps the tables and key offsets. A flow-state entry of a flow with
+  packets in flight holds its state from before them, or from after one of
+  them with every earlier one applied.
 - It ends an AHB transfer in progress with ERROR, which may or may not have
   taken effect, and gives ERROR to transfers while the core domain is in reset
   as the fabric half sees it.
@@ -423,7 +432,8 @@ reset, and the synchroniser of the fabric half has seen this. That is at most
 are served normally, and a transfer that is refused and repeated takes effect
 exactly once.
 
-``STATUS`` and the stream show the same readiness. ``s_axis_tready`` rises
-within 24 core cycles of ``core_rst_n`` rising, and a packet offered to any
+``STATUS`` and the stream show the same readiness. ``s_axis_tready`` first
+rises at the core edge at which the core domain becomes ready, before the
+first transfer after the reset is served. It rises within 24 core cycles of ``core_rst_n`` rising, and a packet offered to any
 partition in the first cycle that ``s_axis_tready`` is high is served
 normally.

@@ -284,7 +284,9 @@ its east request from those registers, and it registers the OR of its own
 response and the response from the east before driving it west. An access
 to partition k therefore reaches it k cycles after partition 0 and is
 acknowledged 2k + 1 cycles later than over plain wires, which gives 7 to 13
-core cycles from the request to the acknowledge at the core half. Only one
+core cycles from the request to the acknowledge at the core half. A partition
+acknowledges an access for itself six cycles after its west edge registers the
+request. Only one
 access is in flight at a time, and the ORs therefore do not merge two answers.
 The core half checks ``STATUS`` before it forwards a write or a partition
 access, and answers ERROR without an access in the cases listed in
@@ -303,6 +305,11 @@ selects) and the OR'ed response are registered in every partition, as
 described under Configuration above. Every signal that crosses a partition
 edge leaves a register in its source level and ends at a register in its
 destination level.
+
+The partition relies on the feeders and the core half for these input rules:
+first pairs at least 4 cycles apart and never while its pause bit is high, a
+packet's last pair only after the previous packet's hits have been ANDed, and
+configuration accesses one at a time and only while it holds no packet.
 
 Pipeline
 ~~~~~~~~
@@ -338,8 +345,13 @@ one cycle later if that cycle holds a read. With packet starts at least 4
 cycles apart, every write-back older than the previous packet's has been done
 before the read is issued, so only the previous packet can still be pending.
 Its state is the live ``S``, which the next packet takes when the flows are
-equal and the live state is valid. Core reset and pause clear the valid bit, so
-that after either of them the next packet reads the SRAM. The write-back takes
+equal and the live state is valid. Core reset clears the valid bit. Pause
+clears it only while the group holds no packet, that is, while no packet lies
+between its first pair in P1 and its write-back. After either, the next packet
+reads the SRAM, which by then holds every write-back. A pause that starts and
+ends while a packet is open, for example while its last pair waits for the rule
+vector, leaves the bit set, so that the next packet of the flow still takes the
+live state. The write-back takes
 its data straight from ``S``, which holds until the next packet's first pair
 reaches P4.
 
@@ -373,7 +385,7 @@ A jumbo frame fills the buffer of its partition, the store and the feeder
 (about ``C = 1,220`` bytes) after ``C / 6`` cycles and is then held to the two
 bytes a cycle of the partition. The next frame can start only after its last
 beat. A frame of ``n`` bytes therefore takes ``(n - C) / 2`` cycles, and the
-stream runs at ``25 n / (n - C)`` Gb/s, about 29 Gb/s for 9,000-byte frames.
+stream runs at ``25 n / (n - C)`` Gb/s, at least 28 Gb/s for 9,000-byte frames.
 Jumbo frames at line rate would need a buffer of three quarters of a frame per
 partition (6,750 bytes at 9,000), which is beyond the 1 KB buffers that the
 requirements give, and we state the lower rate.
