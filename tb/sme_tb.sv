@@ -940,6 +940,15 @@ module sme_tb;
   // BENCH PROCEDURES
   // ===========================================================================
 
+  // The simulator takes assertion control only outside classes.
+  task automatic set_assertions(bit on);
+    if (on) begin
+      $asserton(0, dut);
+    end else begin
+      $assertoff(0, dut);
+    end
+  endtask
+
   // The procedures are class methods so that each is compiled once, not
   // copied into every caller.
   class sme_bench;
@@ -3203,6 +3212,10 @@ module sme_tb;
       end
 
       // SHIFT
+      // Shift loads arbitrary data into the pipeline flags with the reset held
+      // off, so the assertions stay off until the reset after it has reached
+      // the partitions.
+      set_assertions(1'b0);
       test_mode = 1'b1;
       scan_en   = 1'b1;
       #1.0;
@@ -3236,6 +3249,7 @@ module sme_tb;
       knobs.fabric_clock_on = 1'b1;
       reset_pulse(1'b1, 1'b1, CORE_RESET_CORE, CORE_RESET_FABRIC, FABRIC_RESET_CORE, FABRIC_RESET_FABRIC);
       wait_core_ready();
+      set_assertions(1'b1);
 
       // RESET VALUES
       check_word(ADDR_ID, ID_VALUE);
@@ -3395,6 +3409,10 @@ module sme_tb;
   initial begin : main
     int rules;
 
+    // The slice's own assertions read pipeline flags that hold random values
+    // until the first reset has travelled to the partitions.
+    set_assertions(1'b0);
+
     errors           = 0;
     telling_found    = 0;
     telling_wanted   = 0;
@@ -3465,6 +3483,7 @@ module sme_tb;
       bench.reset_pulse(1'b1, 1'b1, 32, 12, 32, 12);
     end
     bench.wait_core_ready();
+    set_assertions(1'b1);
     bench.wait_fabric_cycles(8);
 
     // The shift scrambles every register, so its run configures afterwards,
