@@ -2540,6 +2540,60 @@ module sme_tb;
       pause_partitions(4'hF);
       check_tables(addresses);
       pause_partitions(4'h0, 1'b0);
+      walk_held_hits();
+    endtask
+
+    // With the walk's tables, partition 0 walks one state bit through one
+    // group at a time, three bytes a packet. Each verdict then names the
+    // position that the first byte reached, and the second pair hits only
+    // higher positions, so a hit that is not kept to the end of its packet
+    // changes the verdict. Three starting positions reach positions 1 to 255
+    // of every group. The other partitions are left out because every packet
+    // takes the tree 8 cycles.
+    task automatic walk_held_hits();
+      group_state_t state;
+      byte_queue_t  bytes;
+      int           flow;
+      bit           told[$];               // one entry a packet, set when the model names its first position
+
+      flow = flows[0][0];
+      repeat (3) bytes.push_back(alphabet[0]);
+
+      for (int g = 0; g < N_GROUPS; g++) begin
+        for (int start = 0; start < 3; start++) begin
+
+          // ONE STATE BIT IN THE WALKED GROUP
+          pause_partitions(4'h1);
+          model.get_state(0, flow, state);
+          for (int h = 0; h < N_GROUPS; h++) begin
+            for (int w = 0; w < 8; w++) begin
+              bit [31:0] word;
+              word = (h == g && w == 0) ? 32'h1 << start : 32'h0;
+              if (state[h][32 * w +: 32] !== word) queue_write(state_address(0, h, flow, w), word);
+            end
+          end
+          flush_writes();
+          pause_partitions(4'h0, 1'b0);
+
+          // PACKETS
+          model.get_state(0, flow, state);
+          for (int position = start; position < 255; position += 3) begin
+            verdict_t v;
+            v = model.judge_from(bytes, context_of(0, flow), state);
+            told.push_back(v.match && v.rule == position + 1);
+            send(bytes, context_of(0, flow));
+          end
+          drain();
+        end
+      end
+
+      // Counted from a queue, which the simulator does not fold to its value
+      // before the loop (see reset_in_flight).
+      $display("held-hit walk: %0d of %0d packets name the position of their first byte",
+               told.sum() with (int'(item)), told.size());
+      if (told.size() != 255 * N_GROUPS || told.sum() with (int'(item)) != told.size()) begin
+        fail("the held-hit walk has packets whose verdict does not name the position of their first byte");
+      end
     endtask
 
     // Writes PAUSE from the first fabric cycle after a core reset, repeating
