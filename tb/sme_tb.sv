@@ -3439,6 +3439,12 @@ module sme_tb;
       if (matches_seen - matched != 4 * N_PARTITIONS) begin
         fail($sformatf("%0d of %0d class-table packets matched rule 63", matches_seen - matched, 4 * N_PARTITIONS));
       end
+
+      // Partition 0's whole table is read back as well, so that an entry
+      // changed by an access to another entry or table shows.
+      for (int b = 0; b < 256; b++) begin
+        addresses.push_back(class_address(0, b));
+      end
       pause_partitions(4'hF);
       check_tables(addresses);
       pause_partitions(4'h0, 1'b0);
