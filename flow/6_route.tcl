@@ -34,6 +34,9 @@ estimate_parasitics -global_routing
 stage_reports 6_groute
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
+if {[info exists ROUTE_HOLD_SCENES]} {
+  set hold_wns [tcl::mathfunc::min {*}[lmap scene $ROUTE_HOLD_SCENES {sta::worst_slack -min -scene $scene}]]
+}
 puts [format "route: global route setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
 if {$setup_wns < $ROUTE_SETUP_FLOOR || $hold_wns < $ROUTE_HOLD_FLOOR} {
   save_stage 6_groute
