@@ -20,6 +20,19 @@ module sme_tb;
   localparam int      N_RANDOM_SIZES = 2;
   localparam int      HELD_LENGTH = 8;
 
+  // Pause pulses, in core cycles. The PAUSE writes start PULSE_LAUNCH cycles
+  // after an aligned edge, and the first packet's beat is offered a lead of
+  // some cycles before them. In partition 0 the pause then reaches the groups
+  // lead + 3 cycles after that packet's first pair enters P1, and the
+  // packet's write-back comes 25 cycles after its first pair, so the leads
+  // from -3 to 22 start the pause at each cycle in between.
+  localparam int      PULSE_PARTITION = 0;
+  localparam int      PULSE_LAUNCH = 40;
+  localparam int      PULSE_LEAD = 20;
+  localparam int      PULSE_LEAD_FIRST = -3;
+  localparam int      PULSE_LEAD_LAST = 22;
+  localparam int      PULSE_HOLD = 80;
+
   // Minimum reset lengths, in edges of each clock
   localparam int      CORE_RESET_CORE = 16;
   localparam int      CORE_RESET_FABRIC = 6;
@@ -2433,6 +2446,7 @@ module sme_tb;
       drain();
       gap_sequences();
       walk_positions();
+      pause_pulses();
     endtask
 
     // Short packets of partitions 0 and 1 with 0 to 11 idle beats before
@@ -2538,6 +2552,134 @@ module sme_tb;
       drain();
 
       pause_partitions(4'hF);
+      check_tables(addresses);
+      pause_partitions(4'h0, 1'b0);
+    endtask
+
+    // PAUSE PULSES
+    // PAUSE[k] is set and cleared at once while packets of one flow pass,
+    // and the next packet of the flow must still start from the state that
+    // the packet before it left. The flow is flows[k][0], whose entry
+    // walk_positions wrote in every word.
+    task automatic pause_pulses();
+      byte_queue_t packets[$];
+      int          partition;
+      int          flow;
+
+      partition = PULSE_PARTITION;
+      flow      = flows[partition][0];
+
+      // TABLES IN EVERY WORD
+      // A final bit is kept clear up to three positions above a start bit or
+      // a loop bit that neither class clears, because such a position is hit
+      // whatever state the packet starts from and would fix every verdict.
+      pause_partitions(4'h1 << partition);
+      for (int g = 0; g < N_GROUPS; g++) begin
+        bit [255:0] start;
+        bit [255:0] loop;
+        bit [255:0] mask0;
+        bit [255:0] mask1;
+        bit [255:0] fixed;
+        bit [255:0] final_bits;
+        for (int w = 0; w < 8; w++) begin
+          start[32 * w +: 32]      = random_word(12);
+          loop[32 * w +: 32]       = random_word(25);
+          mask0[32 * w +: 32]      = random_word(75);
+          mask1[32 * w +: 32]      = random_word(75);
+          final_bits[32 * w +: 32] = random_word(50);
+        end
+        fixed = start | (loop & mask0 & mask1);
+        final_bits &= ~(fixed | (fixed << 1) | (fixed << 2) | (fixed << 3));
+        for (int w = 0; w < 8; w++) begin
+          queue_write(vector_address(partition, g, AREA_START, w), start[32 * w +: 32]);
+          queue_write(vector_address(partition, g, AREA_LOOP, w), loop[32 * w +: 32]);
+          queue_write(vector_address(partition, g, AREA_FINAL, w), final_bits[32 * w +: 32]);
+          queue_write(mask_address(partition, g, class_id[partition][0], w), mask0[32 * w +: 32]);
+          queue_write(mask_address(partition, g, class_id[partition][1], w), mask1[32 * w +: 32]);
+        end
+      end
+      flush_writes();
+      pause_partitions(4'h0, 1'b0);
+
+      // THREE PACKETS, VERDICTS HELD AND TAKEN
+      // The pause reaches the groups while the second packet's last pair
+      // waits for its rule vector.
+      pulse_packets(partition, flow, 3, packets);
+      pause_pulse(partition, flow, PULSE_LEAD, 1'b1, packets);
+      pulse_packets(partition, flow, 3, packets);
+      pause_pulse(partition, flow, PULSE_LEAD, 1'b0, packets);
+
+      // EVERY OFFSET
+      for (int lead = PULSE_LEAD_FIRST; lead <= PULSE_LEAD_LAST; lead++) begin
+        pulse_packets(partition, flow, 2, packets);
+        pause_pulse(partition, flow, lead, 1'b0, packets);
+      end
+    endtask
+
+    // Draws packets of 3 to 8 bytes from the two classes of the pulse tables
+    // until the last one, started from the state before the packet ahead of
+    // it, would get another verdict and leave another entry.
+    task automatic pulse_packets(int partition, int flow, int count, output byte_queue_t packets[$]);
+      group_state_t state;
+      group_state_t earlier;
+      verdict_t     right;
+      verdict_t     wrong;
+
+      for (int tries = 0; tries < 400; tries++) begin
+        packets.delete();
+        model.get_state(partition, flow, state);
+        for (int i = 0; i < count; i++) begin
+          byte_queue_t bytes;
+          for (int b = random_range(3, 8); b > 0; b--) begin
+            bytes.push_back(alphabet[random_range(0, 1)]);
+          end
+          packets.push_back(bytes);
+          if (i == count - 2) earlier = state;
+          right = model.judge_from(bytes, context_of(partition, flow), state);
+        end
+        wrong = model.judge_from(packets[count - 1], context_of(partition, flow), earlier);
+        if (pack_verdict(right) == pack_verdict(wrong)) continue;
+        foreach (state[g]) begin
+          if (state[g] != earlier[g]) return;
+        end
+      end
+      fail($sformatf("no packets of flow %0d in partition %0d tell a lost update apart", flow, partition));
+    endtask
+
+    // Sends the packets back to back, the first beat lead core cycles before
+    // the pulse is launched, then reads the entry back in every group.
+    task automatic pause_pulse(int partition, int flow, int lead, bit hold_verdicts, byte_queue_t packets[$]);
+      bit [18:0] addresses[$];
+
+      // 25 core cycles are 16 fabric cycles, so starting on a multiple of
+      // 25 fixes the phase of the AHB transfers against the packets.
+      drain();
+      do @(posedge core_clk); while (cycle % 25 != 0);
+      note($sformatf("pause pulse: %0d packets of flow %0d in partition %0d, lead %0d, verdicts %0s",
+                     packets.size(), flow, partition, lead, hold_verdicts ? "held" : "taken"));
+      knobs.ready_mode = hold_verdicts ? READY_LOW : READY_HIGH;
+      foreach (packets[i]) begin
+        send(packets[i], context_of(partition, flow), (i == 0) ? PULSE_LAUNCH - lead : 0);
+      end
+      wait_cycles(PULSE_LAUNCH);
+
+      // PULSE
+      ahb_list.delete();
+      ahb_list.push_back(ahb_transfer(ADDR_PAUSE, 1'b1, 32'h1 << partition));
+      ahb_list.push_back(ahb_transfer(ADDR_PAUSE, 1'b1, 32'h0));
+      ahb_issue();
+      foreach (ahb_list[i]) check_transfer(ahb_list[i], 1'b0);
+      if (hold_verdicts) begin
+        wait_cycles(PULSE_HOLD);
+        knobs.ready_mode = READY_HIGH;
+      end
+      drain();
+
+      // ENTRY
+      for (int i = 0; i < N_GROUPS * 8; i++) begin
+        addresses.push_back(state_address(partition, i / 8, flow, i % 8));
+      end
+      pause_partitions(4'h1 << partition);
       check_tables(addresses);
       pause_partitions(4'h0, 1'b0);
     endtask
