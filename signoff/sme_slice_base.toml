@@ -100,7 +100,7 @@ load_ff = 5
 
 [[mutants.keep]]
 module = "sme_reset_sync"
-reason = "The mutation build puts the second flop's asynchronous clear behind an OR with its select bit. Verilator 5.046 computes that OR only in its time-zero settle code when the reset is written from class methods, as the bench writes it, so the flop clears at the next clock edge and s_axis_tready stays high one cycle into a core reset with no mutant on. tests/cases/reset_select_sync_tb.sv shows it in one flop pair, and the project's simulator clears the flop at once (runs/bench-mutants-08)."
+reason = "The mutation build puts the second flop's asynchronous clear behind an OR with its select bit. In that build Verilator 5.046 computes the OR only in its time-zero settle code, so the flop takes a core reset at the next clock edge and s_axis_tready stays high one cycle into the reset with no mutant on. tests/cases/reset_select_sync_tb.sv shows the same in one flop pair whose reset is written from class methods, as the bench writes it, and the project's simulator clears the flop at once (runs/bench-mutants-08)."
 
 # Clock crossings
 
