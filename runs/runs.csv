@@ -22,3 +22,6 @@ route-05,sme_partition,8_final (signed off whole: signoff-02),-10.1,-73,-4.2,0,0
 route-05,sme_slice,8_final (signed off whole: signoff-02),1.1,0,7.4,0,0,6892,signoff-02.rst
 release-1.0,sme_partition,8_final (clean checkout; SIGNOFF PASS),2.7,0,2.6,0,0,8889,release-1.0.rst
 release-1.0,sme_slice,8_final (clean checkout; SIGNOFF PASS),10.3,0,7.0,0,0,7112,release-1.0.rst
+signoff-08,sme_partition,8_final (SIGNOFF PASS),0.002,0,0.7,0,0,8570,signoff-08.rst
+signoff-08,sme_slice,6_groute (stopped at the hold gate),-0.4,-0.5,-24.2,0,not routed,,signoff-08.rst
+signoff-08,sme_slice,8_final (SIGNOFF PASS),2.3,0,7.2,0,0,6873,signoff-08.rst
