@@ -10,10 +10,9 @@ supplies come in through bumps over the whole block.
 
 The ports and registers are specified in *Eidsvoll-SME interface*, and the
 floorplan, clocking and budgets are derived in *Eidsvoll-SME specification*.
-Each figure below names the run in ``runs/`` that measured it. Release 1.0
-(runs/release-1.0) rebuilt both levels from a clean checkout into the
-layouts of runs/signoff-04 and runs/signoff-07, and both levels pass the
-sign-off there. One window check stays open (see Open items).
+Each figure below names the run in ``runs/`` that measured it. The layouts
+are those of runs/signoff-08, which ``make signoff`` signed off at both
+levels. One window check stays open (see Open items).
 
 Outline and pins
 ----------------
@@ -30,13 +29,13 @@ clocks, resets, ``test_mode``,      south  M5    x = 4.188 to 11.100, pitch 0.76
 ``scan_en``
 ``ahb_*``                           south  M5    x = 13.404 to 39.900, pitch 0.288
 ``scan_in[7:0]``, ``scan_out[7:0]`` south  M5    x = 41.724 to 47.484, pitch 0.384
-scan pins of partition k            south  M5    under the partition: x = 130.6 to
-(``8 + 16k`` to ``23 + 16k``)                    150.2 for k = 0, then 142.66 um
+scan pins of partition k            south  M5    under the partition: x = 135.3 to
+(``8 + 16k`` to ``23 + 16k``)                    154.9 for k = 0, then 141.89 um
                                                  further east for each k
 ``VDD``, ``VSS``                    face   M9    straps over the whole block
 =================================== ====== ===== ====================================
 
-Positions are those of the current abstract (runs/handoff-01), and the LEF
+Positions are those of the abstract of runs/signoff-08, and the LEF
 of the views is the reference. Within the west group the order is
 ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``tkeep``, ``tuser``,
 ``tdata``, then ``verdict_valid``, ``verdict_ready`` and ``verdict_data``,
@@ -59,13 +58,13 @@ Clocks
 All six clocks enter at the south-west corner, beside the MAC and the test
 controller. The core clock tree is balanced over both levels, so the chip
 sees one insertion delay at ``core_clk``. Flat timing over both levels on the
-layouts of release 1.0 gives these figures (runs/release-1.0):
+layouts of runs/signoff-08 gives these figures:
 
 ================================ ========= ========= =======
 Figure                           SS        FF        Limit
 ================================ ========= ========= =======
-core clock insertion             569.9 ps  370.6 ps  650 ps
-core clock skew over the flops   59.6 ps   56.8 ps   120 ps
+core clock insertion             574.5 ps  375.7 ps  650 ps
+core clock skew over the flops   56.6 ps   49.7 ps   120 ps
 ================================ ========= ========= =======
 
 The port budgets below count from the mean clock arrival at the slice's
@@ -146,13 +145,15 @@ Scan
 
 The slice has 72 chains, each on one of four shift clocks. Chains 0 to 7 are
 the top's, and chain ``8 + 16k + j`` is chain j of partition k. Lengths are
-those of runs/handoff-01.
+those of the chain file of runs/signoff-08. The tester shifts all 72 chains
+together, so a load or unload takes 1,127 shift cycles, set by the top's
+longest chain.
 
 ============================ ======================= ======== ==============
 Chains                       Shift clock             Count    Length (flops)
 ============================ ======================= ======== ==============
-0 to 7                       ``shift_clk(j / 2)``    8        896 to 921
-``8 + 16k + j``, k = 0 to 3  ``shift_clk(j / 4)``    64       643 to 647
+0 to 7                       ``shift_clk(j / 2)``    8        1,090 to 1,127
+``8 + 16k + j``, k = 0 to 3  ``shift_clk(j / 4)``    64       653 to 659
 ============================ ======================= ======== ==============
 
 Each phase holds 18 chains (two of the top and four of each partition). The
@@ -220,16 +221,16 @@ the package to the bumps must come out of the chip's budget.
 Load                             Power     Current a rail Current a rail   Run
                                  (mW)      (mA)           at 1.25 x (mA)
 ================================ ========= ============== ================ ===================
-functional dense load            328       469            586              release-1.0
-worst shift window (phase 1)     106.1     152            190              release-1.0
-one partition, dense load        70.9      101            127              release-1.0
+functional dense load            320       457            571              signoff-08
+worst shift window (phase 1)     99.4      142            178              signoff-08
+one partition, dense load        69.2      99             124              signoff-08
 ================================ ========= ============== ================ ===================
 
-The slice's functional figure is the top's own 44.8 mW and four partitions
-at 70.9 mW each, over the back-to-back window of the dense load. Per bump
-that is about 12.0 mA, or 15.0 mA at 1.25 times the power. The top's static
-drop is 1.30% (VDD) and 0.85% (VSS), and a partition's own 0.384% and
-0.361%, which sum to 2.11% and 1.52% at 1.25 times the power. The SRAM
+The slice's functional figure is the top's own 43.0 mW and four partitions
+at 69.2 mW each, over the back-to-back window of the dense load. Per bump
+that is about 11.7 mA, or 14.6 mA at 1.25 times the power. The top's static
+drop is 1.28% (VDD) and 0.93% (VSS), and a partition's own 0.464% and
+0.365%, which sum to 2.18% and 1.61% at 1.25 times the power. The SRAM
 figures rest on typical-only views, so they are estimates. Phase 3's window
 has only our own figure (see Open items). The drop of each load is
 tabulated in *Eidsvoll-SME specification*, section Static IR drop, which
@@ -268,14 +269,17 @@ read into each of the four instances, as ``make flat-timing`` does.
 Open items
 ----------
 
-Both levels have a SIGNOFF PASS in release 1.0 (runs/release-1.0), and flat
-timing passes there in both modes at SS and FF. One item stays open for the
-chip:
+Both levels have a SIGNOFF PASS in runs/signoff-08, and flat timing passes
+there in both modes at SS and FF. Two items stay open for the chip:
 
 - IR drop of the phase 3 shift window. The windows of phases 0 to 2 pass at
   both levels in the sign-off command's runs. Phase 3 does not shift in the
   command's simulation, so its window has no sign-off figure, and it stands
-  in ``signoff/pending``. Our own checks give 0.22% (VDD) and 0.25% (VSS) in
-  the partition at 21.2 mW, and 0.36% and 0.38% at the top at 97.9 mW, which
-  is 0.73% and 0.78% for the slice at 1.25 times the power
-  (runs/ir-windows-06).
+  in ``signoff/pending``. Our own checks give 0.276% (VDD) and 0.267% (VSS)
+  in the partition at 20.1 mW, and 0.390% and 0.363% at the top at 92.8 mW,
+  which is 0.83% and 0.79% for the slice at 1.25 times the power
+  (runs/signoff-08).
+- Chain lengths. The 72 chains span 653 to 1,127 flops, against 10% between
+  them in the requirements. With 16 chains in a partition and 8 at the top,
+  equal lengths would need the top to hold half a partition's scan flops, and
+  it holds 8,860 against 10,498. Shift time follows the top's chains.

@@ -523,13 +523,13 @@ Sizes
 ================= =========== ============ ========== ==========================
 Level             Cells       Cell area    SRAMs      Region
 ================= =========== ============ ========== ==========================
-partition         34,989      6,574 um2    18,673 um2 core 131.11 x 305.91 um,
-                                                      62.9% used
-column (top)      35,396      5,692 um2    7,304 um2  66.42 x 316.98 um, 61.7% used
+partition         34,312      6,548 um2    18,673 um2 core 130.90 x 305.91 um,
+                                                      63.0% used
+column (top)      35,400      5,693 um2    7,304 um2  67.18 x 316.98 um, 61.0% used
 ================= =========== ============ ========== ==========================
 
 - The cell area includes 765 um2 (partition) and 647 um2 (top) for the swap
-  of 10,494 and 8,860 flops to SDFH. The 8 flops of the top's two-flop
+  of 10,498 and 8,860 flops to SDFH. The 8 flops of the top's two-flop
   synchronisers stay plain. A placed cell takes 0.17 um2 in the
   partition and 0.14 um2 at the top, not the 0.155 um2 of the plan.
 - Utilization is cells and macros over the region, which is the core of the
@@ -543,7 +543,9 @@ The RTL was frozen at commit ``8da5ba9`` after the first full pass. Four
 findings of that pass changed it since, each with its reason in the design
 review: the overflow store (F1), the skid buffer's load enables (F7), the
 group read registers (F6) and the configuration registers per hop (F4 and
-F8). The sizes above are those of the changed RTL. With 63% in the
+F8). A fifth change keeps each group's live flow state valid while a packet
+is open (see Flow state), with one flop per group. The sizes above are those
+of the RTL as it is now, which ``make`` writes to ``build/outline.rpt``. With 63% in the
 partitions, 62% in the column, a 2:1 die, 10 um channels and the east strip,
 they give the outline below. The locked limits now bound its area to 201,000
 to 210,000 um2 for the die and 40,000 to 41,800 um2 for a partition. A later
@@ -564,10 +566,10 @@ this gives:
 Item              Size
 ================= ============================================================
 die               642.60 x 321.30 um (206,467 um2)
-partition         132.19 x 306.99 um (40,582 um2), origins at x = 78.53,
-                  220.61, 362.69 and 504.77 um, y = 12.10 um
-column            x from 2.16 to 68.58 um
-east strip        x from 636.96 to 640.42 um, beside the last partition
+partition         131.98 x 306.99 um (40,515 um2), origins at x = 79.30,
+                  221.18, 363.07 and 504.96 um, y = 12.10 um
+column            x from 2.16 to 69.34 um
+east strip        x from 636.94 to 640.44 um, beside the last partition
 ================= ============================================================
 
 Partition origins lie on a 0.192 um grid, which is a multiple of the M4 to M7
@@ -669,19 +671,19 @@ the bumps is not in these shares.
 
 A shift window is measured with one phase shifting alone at the 1.25 ns
 stagger interval (runs/ir-windows-01). On the dense functional load
-runs/signoff-04 reads 0.384% (VDD) and 0.361% (VSS) in the partition.
-runs/signoff-07 reads 1.30% and 0.85% at the top, with each partition instance
-drawing the 70.9 mW of the partition's run. That is 2.11% and 1.52% for the
-slice at 1.25 times the power.
+runs/signoff-08 reads 0.464% (VDD) and 0.365% (VSS) in the partition, and
+1.28% and 0.93% at the top, with each partition instance drawing the 69.2 mW
+of the partition's run. That is 2.18% and 1.61% for the slice at 1.25 times
+the power.
 
 ``make ir-table`` writes the table below from the sign-off reports of the
 functional run and the four window runs of each level, here those of
-release 1.0 (runs/release-1.0). Phase 3 does not shift in the simulation of
-the sign-off command, so its rows read no shift. The cause is in
-runs/ir-windows-02. ``make ir-window3`` and ``make ir-window-top3`` give our
-own figures for phase 3 on the same layouts, 0.22% (VDD) and 0.25% (VSS) in
-the partition and 0.36% and 0.38% at the top, which is 0.73% and 0.78% for
-the slice at 1.25 times the power (runs/ir-windows-06).
+runs/signoff-08. Phase 3 does not shift in the simulation of the sign-off
+command, so its rows read no shift. The cause is in runs/ir-windows-02.
+``make ir-window3`` and ``make ir-window-top3`` give our own figures for
+phase 3 on the same layouts, 0.276% (VDD) and 0.267% (VSS) in the partition
+and 0.390% and 0.363% at the top, which is 0.83% and 0.79% for the slice at
+1.25 times the power (runs/signoff-08).
 
 .. include:: ir_drop.rst
 
